@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements, the plan and the specification's limits against the kit's LEF and Liberty files, and later a second time against the specification. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. The last column says whether that test or run exists and what it showed.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ``gain_ram`` cannot hold one estimate per carrier at 18 and 20 kHz. Mode A at occupancy 5 has 461 carrier positions and mode B 411, against 256 words.
+     - high
+     - One time-interpolated estimate per scattered-pilot position (at most 116, 206, 141 and 179 entries in modes A to D), interpolated in frequency on read.
+     - Testbench runs in modes A and B at occupancy 5, decoded to a table entry
+     - open
+   * - R2
+     - The throughput could not be measured at the ports. The nearest visible span, FAC cells in to event out, includes traceback and the best-state search.
+     - high
+     - The decoder latches the steps and forward cycles of each block in ``DEC_STEPS`` and ``DEC_CYCLES``, which the ring reads and ``BLOCK_DONE`` carries.
+     - Workload run, ``FIGURE trellis_steps_per_kcycle``
+     - open
+   * - R3
+     - ``ACS_UNITS`` between 33 and 63 adds cells and no speed, and 64 states no longer divide evenly.
+     - medium
+     - ``ACS_UNITS`` takes 64 or 32 only. A missed cell count corrects the planned size.
+     - First synthesis record in ``runs/``
+     - open
+   * - R4
+     - A clock gate inferred by synthesis stays closed during shift unless its test pin is on ``scan_en``, so its chain drops or repeats bits.
+     - high
+     - Every inferred gate is ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
+     - Scan shift simulation through every chain
+     - open
+   * - R5
+     - A reset of one domain can pass a false transfer across a toggle handshake. With req = ack = 1, a core reset clears req, and the sample side sees a toggle and delivers zero words.
+     - high
+     - Replaced by row S2. Crossings use a four-phase handshake, in which only a rising request starts a transfer, so a reset that clears the request ends a transfer and never starts one.
+     - Testbench runs ``reset_core``, ``reset_sample``, ``reset_ring`` and ``reset_min``
+     - open
+   * - R6
+     - Unit gates driven from the core sequencer reached ``ring_clk`` and ``sample_clk`` logic, so a core reset alone stopped the register ring.
+     - medium
+     - The sequencer gates only ``core_clk`` units. ``ring_node`` and the sample side are never gated from the core.
+     - Run ``reset_core`` with ring packets passing the node, and the ``crossings`` check
+     - open
+   * - R7
+     - New flops of a later revision had no room on the frozen clock leaves, because IHP limits fanout to 8 on clocks too.
+     - medium
+     - Leaf buffers drive at most 6 sinks in the base.
+     - Clock report (largest leaf fanout)
+     - open
+   * - R8
+     - Comparing the second ECO with the base adds up both ECOs' moved cells against the 1% bound.
+     - medium
+     - Each revision is frozen against the one before it.
+     - ``cells_moved`` in each ECO's sign-off run
+     - open
+   * - R9
+     - ``cells = 64000`` in the limits was read as a relaxed size.
+     - high as reported
+     - No change. The figure bounds the synthesized netlist, not the design's size, which the sizing rule of R3 and the README's count against 32,000 hold.
+     - First synthesis record
+     - open
+   * - R10
+     - The sample clock's setup uncertainty was 0.4 ps under 3% of the period.
+     - low
+     - 2.442 ns.
+     - ``sdc`` check
+     - open
+   * - R11
+     - South-edge ports behind ``table_ram`` and ``core_clk`` on ``deint_ram`` had no path north, because the SRAMs block Metal1 to Metal4.
+     - high
+     - The south row starts about 160 um from the west corner, and that window holds the ring, event and scan ports. ``core_clk`` and ``core_rst_n`` use the gap between ``gain_ram`` and ``deint_ram``.
+     - Floorplan target check of pin sides and windows, and global route with no overflow
+     - open
+   * - R12
+     - The stated outline gave 43% utilization, not 46%.
+     - medium
+     - One outline, 2,330 x 1,456 um with a 25 um core inset and an 815.5 x 422.2 um keep-out, derived in the specification.
+     - Floorplan target check of utilization against 46%
+     - open
+   * - R13
+     - A 0.5 ns early SRAM clock does not close SRAM hold (0.87 to 1.04 ns at slow against a 0.32 ns clock-to-output).
+     - medium
+     - SRAM clock branches arrive about 1.0 ns early at slow, and hold buffers cover the rest.
+     - Hold slack at slow and fast in sign-off, and the clock report of each SRAM branch's offset
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - ``table_ram`` powers up with random words. About 38% of random words decode as correct or correctable, so about 98 of 256 entries look like data and most of the rest report double errors. Zero-filled simulation memory hides it.
+     - high
+     - After every core reset the scorer writes an empty, encoded word to all 256 entries (about 260 cycles) and holds scans and table latches until it is done. ``STATUS.TABLE_READY`` shows it.
+     - Testbench reads of table entries after reset, on memories that gate simulation fills at random
+     - open
+   * - S2
+     - A reset of one domain cleared, asynchronously, flops that the other domain samples. A core reset during a pending ring read could corrupt the ring node's state, and ``tready`` could fall anywhere in the ``sample_clk`` cycle and break its 37 ns budget.
+     - high
+     - The core's reset state enters the sample and ring domains through a two-stage synchronizer, which closes ``tready`` and clears the FIFO write pointer synchronously, or drops a pending ring request. Handshakes are four-phase, held words have no reset, and a request register is the only flop of a crossing that a reset clears.
+     - Runs ``reset_core`` and ``reset_min``, and the ``crossings`` check
+     - open
+   * - S3
+     - ``tuser`` could not show which correction a symbol was made with, so a symbol made with an older mixer word was processed as corrected and spoiled the channel estimate.
+     - high
+     - Each correction carries a 4-bit tag (``fe_tag``) that the front end returns in ``tuser``. Only symbols whose 1,024 samples all carry the latest tag are used.
+     - Run ``stale_tag``
+     - open

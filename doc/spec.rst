@@ -1,0 +1,395 @@
+Specification
+=============
+
+``drm_scanner`` is the background ensemble scanner of a digital radio receiver. While the main tuner plays one DRM service, a second narrow path captures other channels in the tuner's idle gaps. The block finds a DRM signal in each capture, decodes its FAC and SDC, and keeps a table of receivable services for service following. It is built in IHP SG13G2 at 106 MHz, flat, with eight SRAM macros. Ports, registers, events and reset behaviour are in ``interface.rst``.
+
+Normal operation
+----------------
+
+You start a scan by writing ``CHANNEL`` and then ``START`` over the register ring. One scan runs these steps.
+
+1. Capture and acquisition. The block takes 4,096 raw samples (tag 0) through the FIFO into the 2,048-sample ring. As each sample arrives, the guard-interval correlator updates its sums for all four robustness modes.
+2. Coarse correction. The mode, the symbol start and the fractional frequency offset go to the front end with a new tag.
+3. Pilot search. The first corrected symbol is transformed, and the frequency pilots give the integer frequency offset. The spread of power over the carriers gives the spectrum occupancy.
+4. Fine correction. The integer offset goes to the front end with a new tag.
+5. Channel estimate. Each following symbol is transformed, and its gain references update one estimate per pilot position. The first symbol's pilot power gives its position in the pilot pattern.
+6. FAC and SDC. Once every pilot position has an estimate, the block takes the data cells from the next symbol at pattern position 0 on, demaps and deinterleaves them, and decodes the FAC block and then the SDC block.
+7. Scoring. The SNR comes from the gain-reference error. A FAC that passes its CRC updates the service table, and the scan ends with its events.
+
+A scan takes 4,096 raw samples for acquisition and at most 2 P + 3 corrected symbols, where P is the pilot pattern's period in symbols (5, 3, 2 and 3 in modes A to D).
+
+Signal format
+-------------
+
+The block decodes a reduced DRM frame. The OFDM parameters, carrier ranges, pilot positions, mother code, puncturing of the FAC, CRC polynomials and interleaver follow the DRM system specification (ETSI ES 201 980, clauses on the transmission frame, on pilot cells and on channel coding). The reduced frame differs from it as follows: every pilot cell has the value sqrt(2) with zero phase, the FAC block begins at the first data cell of each symbol at pilot pattern position 0, the SDC block follows it directly, and there is no energy dispersal or MSC. A full DRM cell map and the MSC are outside this revision.
+
+OFDM symbols at 48 kS/s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Tu
+     - Tg
+     - Ts
+     - Carrier spacing
+     - Gain reference carriers in symbol s
+     - Frequency pilots
+   * - A
+     - 1,152
+     - 128
+     - 1,280
+     - 41.67 Hz
+     - 2 + 4 (s mod 5) + 20 p
+     - 18, 54, 72
+   * - B
+     - 1,024
+     - 256
+     - 1,280
+     - 46.88 Hz
+     - 1 + 2 (s mod 3) + 6 p
+     - 16, 48, 64
+   * - C
+     - 704
+     - 256
+     - 960
+     - 68.18 Hz
+     - 1 + 2 (s mod 2) + 4 p
+     - 11, 33, 44
+   * - D
+     - 448
+     - 352
+     - 800
+     - 107.14 Hz
+     - 1 + (s mod 3) + 3 p
+     - 7, 21, 28
+
+Carrier ranges (lowest and highest carrier) by spectrum occupancy. Modes C and D use occupancies 3 and 5 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - A
+     - 2 to 102
+     - 2 to 114
+     - −102 to 102
+     - −114 to 114
+     - −98 to 314
+     - −110 to 350
+   * - B
+     - 1 to 91
+     - 1 to 103
+     - −91 to 91
+     - −103 to 103
+     - −87 to 279
+     - −99 to 311
+   * - C
+     -
+     -
+     -
+     - −69 to 69
+     -
+     - −67 to 213
+   * - D
+     -
+     -
+     -
+     - −44 to 44
+     -
+     - −43 to 135
+
+Carrier 0 is unused in every mode, and carriers −1 and 1 also in mode A. Frequency pilots and gain references have the value sqrt(2). Every other carrier in the range is a data cell, 4-QAM with I = (1 − 2 b0) / sqrt(2) and Q = (1 − 2 b1) / sqrt(2). Data cells are numbered by symbol and then by ascending carrier, from the first symbol at pattern position 0.
+
+After the 1,024-point FFT of a corrected symbol, carrier k lies in bin k mod 1,024.
+
+Channel coding
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Data bits
+     - CRC
+     - Tail
+     - Trellis steps
+     - Rate
+     - Coded bits
+     - Cells
+   * - FAC
+     - 64
+     - CRC-8
+     - 6
+     - 78
+     - 3/5
+     - 130
+     - 65
+   * - SDC
+     - 40
+     - CRC-16
+     - 6
+     - 62
+     - 1/2
+     - 124
+     - 62
+
+The mother code has constraint length 7 and rate 1/4, with generators 133, 171, 145 and 133 (octal) for outputs b0 to b3. The generator's most significant bit taps the current input bit. The encoder starts in state 0 and six zero tail bits return it there. Puncturing keeps, for the FAC in a period of three steps, b0 and b1 of the first step, b0 of the second and b0 and b1 of the third. For the SDC it keeps b0 and b1 of every step. Coded bits are ordered by step and then by output.
+
+The CRC of a block covers its data bits. CRC-8 uses x^8 + x^4 + x^3 + x^2 + 1 and CRC-16 uses x^16 + x^12 + x^5 + 1. The register starts at all ones and the data bits enter first bit first. The check bits sent are the complement of the register, highest power first.
+
+The bit interleaver of a block of L coded bits uses s = 2^ceil(log2 L), q = s/4 − 1 and t0 = 13. The sequence starts at 0, each next value is (t0 x previous + q) mod s, and values of L or more are skipped. Position i of the transmitted stream carries coded bit PI(i), the i-th value of the sequence. The FAC's 130 bits are followed by the SDC's 124, each block interleaved on its own, and mapped two bits to a cell, b0 on I.
+
+The FAC's 64 data bits, first bit sent as bit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [0]
+     - Base or enhancement layer
+   * - [2:1]
+     - Identity
+   * - [3]
+     - Reduced-mode flag
+   * - [7:4]
+     - Spectrum occupancy
+   * - [8]
+     - Interleaver depth
+   * - [10:9]
+     - MSC mode
+   * - [11]
+     - SDC mode
+   * - [15:12]
+     - Number of services
+   * - [18:16]
+     - Reconfiguration index
+   * - [19]
+     - Toggle
+   * - [43:20]
+     - Service identifier, most significant bit first
+   * - [63:44]
+     - Further service parameters, not used by the block
+
+The SDC's 40 data bits are [3:0] the AFS index and [39:4] data entity content. The block uses only the SDC's CRC result.
+
+Processing
+----------
+
+Acquisition
+~~~~~~~~~~~
+
+For every raw sample r[n] and every mode, the correlator keeps the running sums over the last Tg samples
+
+  gamma(n) = sum r[m] conj(r[m − Tu]) and phi(n) = sum (|r[m]|^2 + |r[m − Tu]|^2) / 2,
+
+for m from n − Tg + 1 to n. It uses one shared complex multiplier and reads the older samples from the ring. From sample Tu + Tg − 1 on, where the first window is full, it tracks the position of the largest |gamma| − phi/2 up to sample 4,095, which spans at least two symbols of every mode. The mode with the largest |gamma| / phi at its peak is chosen, and a signal is found if that ratio exceeds 0.5. The symbol start is the peak's n − Tu − Tg + 1, modulo Ts. The fractional offset in carriers is angle(gamma) / 2 pi at the peak, found by CORDIC and reported as a signed 16-bit angle with 32,768 for pi.
+
+Pilot search
+~~~~~~~~~~~~
+
+The search takes the FFT power P[k] of the first symbol with the coarse tag. The integer offset d, from −32 to 32, maximizes the sum of P over the mode's three frequency pilots shifted by d. Occupancy o is present if the mean power over its outer carriers (those of its range that lie in no narrower range of the mode) is at least a quarter of the mean power over the mode's narrowest range, both shifted by d. The block takes the widest occupancy present, and the narrowest if none is. If the pilots' power does not exceed 4 times the mean power of the narrowest range, no signal is found.
+
+FFT
+~~~
+
+A radix-2, decimation-in-time, in-place 1,024-point FFT with one pipelined butterfly. Samples are loaded from a ring slot in bit-reversed order. Each stage halves its results with rounding, so the output is the DFT divided by 1,024. Data are 16-bit I and Q and twiddles 16 bits from a quarter-wave table in logic.
+
+Channel estimate and equalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gain_ram`` holds one estimate for each pilot position folded over the pattern, at most 116, 206, 141 and 179 entries in modes A to D. For the first symbol after the fine correction, the equalizer sums the power at the gain-reference carriers of each pattern position and takes the largest as that symbol's position. Each symbol then writes its gain references, divided by sqrt(2), into the entries at its positions. Before it does so, it adds |H|^2 to the signal sum and |H_new − H_old|^2 to the error sum wherever the entry already held an estimate. Data cells are equalized as z = Y conj(H), where H is interpolated linearly in frequency between the nearest pilot positions on read. The soft value of each bit is 3 bits, 0 for a certain 0 and 7 for a certain 1, from the component of z scaled by the mean |H|^2 of the symbol.
+
+SNR
+~~~
+
+SNR in dB is 10 log10(2 x signal sum / error sum) over the symbols of the scan, clamped to 0 to 31. The factor 2 is there because both H_new and H_old carry noise.
+
+Decoder
+~~~~~~~
+
+Each soft value goes into the deinterleaver word of its trellis step, which holds the four outputs of one step as a 3-bit value and a valid bit each. Punctured outputs stay invalid and add nothing to a branch metric. A valid output adds q where the branch expects 0 and 7 − q where it expects 1, so a branch metric is at most 28. Path metrics are 10 bits and compared modulo 1,024, and every state starts at 0. The state is the last six input bits with the newest in bit 5, and the decision of a state is bit 0 of its chosen predecessor. Traceback starts from the state with the best final metric, found by a sequential search over the 64 metrics. The decoded data and CRC bits of the block are checked against the CRC.
+
+Scoring and table
+~~~~~~~~~~~~~~~~~
+
+See the table rules in ``interface.rst``. The SNR is the one above, and the channel is ``CHANNEL`` at the scan's start.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Memories
+   * - ``capture``
+     - FIFO from ``sample_clk``, tag filter, ring writer and arbiter
+     - ``ring_lo``, ``ring_hi``
+   * - ``acquisition``
+     - Guard-interval correlation, peak and mode decision, CORDIC
+     - reads the ring
+   * - ``corrections``
+     - Correction words and their handshake to ``sample_clk``
+     -
+   * - ``fft``
+     - 1,024-point FFT
+     - ``fft_ram``
+   * - ``pilot_search``
+     - Integer offset and occupancy
+     - reads ``fft_ram``
+   * - ``equalizer``
+     - Gain references, pattern position, interpolation, equalization, SNR sums
+     - ``gain_ram``
+   * - ``demapper``
+     - Soft bits, interleaver sequence, deinterleaver writes
+     - ``deint_ram``
+   * - ``viterbi``
+     - Branch metrics, ``ACS_UNITS`` ACS units, survivors, traceback, CRC-8 and CRC-16
+     - ``surv_lo``, ``surv_hi``
+   * - ``scorer``
+     - SNR in dB, SEC-DED table, search and update, table latch
+     - ``table_ram``
+   * - ``ring_node``
+     - Ring node, crossing to ``core_clk`` and register file
+     -
+   * - ``event_out``
+     - Event formatting, FIFO and output register
+     -
+   * - ``sequencer``
+     - Scan state machine, tags, unit starts and clock enables
+     -
+
+Units hand over through registered signals. A start is a one-cycle pulse, and a unit answers with a one-cycle done pulse and holds its results until its next start. A read port of a unit's memory returns data two cycles after the address, through the SRAM and the register behind it.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - Samples, ``sample_clk`` to ``core_clk``
+     - 16-entry FIFO with Gray pointers through two-stage synchronizers
+   * - Corrections, ``core_clk`` to ``sample_clk``
+     - Held words with a four-phase request and acknowledge
+   * - Register accesses, ``ring_clk`` to ``core_clk`` and back
+     - Held address, data and read value with a four-phase request and acknowledge
+   * - Core reset into the sample and ring domains
+     - A two-stage synchronizer of the core's reset state, which closes ``tready`` and clears the FIFO write pointer, or drops a pending ring request
+
+A request register is the only flop of a crossing that a reset clears, and a request only starts a transfer on its rising edge. A reset that clears a request therefore ends a transfer and never starts one, and no reset changes a flop that another domain is sampling apart from the request itself. The held words have no reset.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 106 MHz (9.434 ns)
+     - 25 MHz
+     - 0.28 ns
+     - 0.05 ns
+   * - ``sample_clk``
+     - 12.288 MHz (81.380 ns)
+     - 25 MHz
+     - 2.442 ns
+     - 0.05 ns
+   * - ``ring_clk``
+     - 25 MHz (40.000 ns)
+     - 25 MHz
+     - 1.2 ns
+     - 0.05 ns
+
+Setup uncertainty is 3% of the period on every clock but ``core_clk`` in the functional mode (2.442 ns is 3% of 81.380 ns rounded up). Timing is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner (1.32 V, −40 C).
+
+Port budgets count from the mean clock arrival at the registers. They are given in ``interface.rst`` by port group and repeated here as delays outside the block: sample stream inputs 35 ns and ``tready`` 37 ns, correction outputs 37 ns, event stream outputs 4.7 ns and ``tready`` 4.2 ns, ring inputs 16 ns and outputs 18 ns, scan inputs 16 ns and outputs 18 ns in shift mode. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+The event stream leaves 9.434 − 4.7 − 0.28 = 4.45 ns for the output register's clock-to-output and the wire to the pin, and 9.434 − 4.2 − 0.28 = 4.95 ns from ``tready`` to the output slice. Both are registered at the port.
+
+SRAM timing
+~~~~~~~~~~~
+
+A 1,024-word macro reads in 7.25 ns at the slow corner and a 256-word macro in 5.25 ns. Read data therefore go straight into a register, which leaves 9.434 − 7.25 − 0.28 = 1.9 ns for the wire and setup. The macros' inputs need 0.87 to 1.04 ns of hold at the slow corner, more than a register's 0.34 ns clock-to-output. Each SRAM's clock branch is built to arrive 1.0 ns ahead of the registers that drive it, which also adds 1.0 ns to the read path. The write side can afford it because address and data setup are negative and enable setup is 0.40 ns, so a write path keeps 9.434 − 1.0 − 0.40 − 0.28 = 7.75 ns. Hold buffers cover the rest.
+
+Path metric width
+~~~~~~~~~~~~~~~~~
+
+A branch metric is at most 4 x 7 = 28. The spread of path metrics of a code with six memory bits stays below 6 x 28 = 168. A later revision gives state 0 a start advantage of 256, a quarter of the 1,024 range, so the spread stays below 256 + 168 = 424. Modulo comparison needs a spread under 512, so 10 bits serve both revisions.
+
+Throughput
+~~~~~~~~~~
+
+With 64 ACS units the array takes one trellis step per cycle, and with 32 one step per two cycles. The decoder latches the trellis steps and the forward cycles of every block (``DEC_STEPS`` and ``DEC_CYCLES``), and the testbench reports 1,000 times their ratio, which must be at least 495.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle with its long edges north and south, and the core lies 25 um inside it. Utilization is cell and macro area over the core less the keep-out, taken at placement start, and it is 46%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Kit macro
+     - Size (um)
+     - Area (um2)
+   * - ``ring_lo``, ``ring_hi``, ``fft_ram``
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 416.64 x 336.46
+     - 3 x 140,183
+   * - ``deint_ram``
+     - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+     - 236.80 x 336.46
+     - 79,674
+   * - ``gain_ram``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 49,489
+   * - ``table_ram``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - 70,850
+   * - ``surv_lo``, ``surv_hi``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 2 x 96,267
+   * - total
+     -
+     -
+     - 813,093
+
+With 517,000 um2 of standard cells (scan flops included), 46% needs a core less keep-out of (813,093 + 517,000) / 0.46 = 2,891,500 um2. A die of 2,330 x 1,456 um gives a core of 2,280 x 1,406 um (3,205,680 um2). The keep-out takes 0.35 of the die's width by 0.29 of its height in the north-east corner (815.5 x 422.2 um), of which 790.5 x 397.2 um (313,987 um2) lies in the core, so the core less the keep-out is 2,891,693 um2. The outline is fixed at RTL freeze from the measured cell area. Utilization over the whole core, as signoff reports it, is then 41.5%.
+
+The keep-out holds the second tuner's PLL. It has no cell and no wire of the block, signal or supply, and the power grid stops at its edges.
+
+The three 1,024x32 macros form the north row with their pins facing south. ``surv_hi`` sits directly under the keep-out with its pins facing south, and ``surv_lo`` in the south-east corner with its pins facing north, so the ACS array lies between two pin edges and each macro takes 32 decision bits from the side that faces it. The band between them is 790 um wide and about 650 um high inside the macro halos, and holds the decoder at about 40% local density. ``table_ram``, ``gain_ram`` and ``deint_ram`` form the south row with their pins facing north, at least 40 um apart.
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses a macro north-south. The south row starts about 160 um from the west corner, and that window holds the ring, event and scan ports next to ``ring_node`` and ``event_out``. ``core_clk`` and ``core_rst_n`` enter through the gap between ``gain_ram`` and ``deint_ram``. The sample stream and correction ports sit on the west edge next to the FIFO.
+
+Power
+-----
+
+Rails are on Metal1. Straps run east-west on Metal5, across the SRAMs' vertical Metal4 supply pins, and north-south on TopMetal1, which carries the block's supply pins. TopMetal2 belongs to the SoC and carries nothing of the block. Static drop is held within 3% on each rail, with the supply fed only where the SoC's TopMetal2 straps cross the block's TopMetal1 pins (see ``integration.rst``).
+
+Clock tree and scan
+-------------------
+
+Each clock has its own tree with its root at its port. Leaf buffers drive at most 6 sinks, under the kit's fanout limit of 8, so that flops added later can join an existing leaf without a change to the tree. Every gated unit has a ``clock_gate`` (``sg13g2_slgcp_1``) enabled by the sequencer, and register banks with an enable get gates from synthesis of the same cell. The test pin of every gate is on ``scan_en``, so every gate is open during shift. ``ring_node`` and the ``sample_clk`` logic are not gated from the core, because a core reset alone must not stop the ring or the sample side.
+
+Scan replaces every flop. Chains are stitched by placement within one clock domain, eight on ``core_clk`` and one each on ``sample_clk`` and ``ring_clk``, so no chain needs a lockup latch. In test mode the reset synchronizers pass the port reset straight through. No chain ends on a synchronizer's first stage.
