@@ -195,7 +195,7 @@ for m from n − Tg + 1 to n. It uses one shared complex multiplier and reads th
 Pilot search
 ~~~~~~~~~~~~
 
-The search takes the FFT power P[k] of the first symbol with the coarse tag. The integer offset d, from −32 to 32, maximizes the sum of P over the mode's three frequency pilots shifted by d. Occupancy o is present if the mean power over its outer carriers (those of its range that lie in no narrower range of the mode) is at least a quarter of the mean power over the mode's narrowest range, both shifted by d. The block takes the widest occupancy present, and the narrowest if none is. If the pilots' power does not exceed 4 times the mean power of the narrowest range, no signal is found.
+The search takes the FFT power P[k] of the first symbol with the coarse tag. The integer offset d, from −32 to 32, maximizes the sum of P over the mode's three frequency pilots shifted by d. Occupancy o is present if the mean power over its outer carriers (those of its range that lie in no narrower range of the mode) is at least a quarter of the mean power over the mode's narrowest range, both shifted by d. The block takes the widest occupancy present, and the narrowest if none is. If the mean power of the three pilots at the best offset does not exceed 4/3 of the mean power over the narrowest range, no signal is found. Pilots carry twice the power of a data cell, so a reduced-frame signal gives a ratio of 1.45 (mode D, occupancy 3) to 1.9 (mode A, occupancy 5). The test is a consistency check and cannot reject noise on its own, because the largest of 65 candidate offsets of noise often passes it. Noise is rejected by the acquisition's correlation ratio. The range means count every carrier from the lowest to the highest, unused ones included, and a narrower range is one of a lower occupancy number.
 
 FFT
 ~~~
