@@ -3,7 +3,7 @@
 package drm_scanner_pkg;
 
   // Trellis array size, 64 or 32 only
-  localparam int ACS_UNITS = 64;
+  localparam int ACS_UNITS = 32;
 
   // Robustness modes
   localparam logic [1:0] MODE_A = 2'd0;
