@@ -45,7 +45,6 @@ module acquisition (
   logic [1:0]  issue_kind;
   logic        issue_valid;
   logic [2:0]  arrive_valid;
-  logic [1:0]  arrive_mode [3];
   logic [1:0]  arrive_kind [3];
   logic [2:0]  arrive_in_range;
 
@@ -114,11 +113,9 @@ module acquisition (
 
   always_ff @(posedge clk) begin
     acq_rd_addr        <= read_base[10:0] - read_lag[10:0];
-    arrive_mode[0]     <= issue_mode;
     arrive_kind[0]     <= issue_kind;
     arrive_in_range[0] <= read_base >= read_lag;
     for (int i = 1; i < 3; i++) begin
-      arrive_mode[i]     <= arrive_mode[i-1];
       arrive_kind[i]     <= arrive_kind[i-1];
       arrive_in_range[i] <= arrive_in_range[i-1];
     end
@@ -128,29 +125,51 @@ module acquisition (
   // Operation issue
   // ---------------------------------------------------------------------------
 
-  logic [23:0]        ring_sample;
-  logic [23:0]        hold_tu;
-  logic [23:0]        hold_tg;
-  logic [23:0]        hold_ts;
+  logic signed [12:0] now_re;
+  logic signed [12:0] now_im;
+  logic signed [12:0] ring_re;
+  logic signed [12:0] ring_im;
+  logic signed [12:0] hold_tu_re;
+  logic signed [12:0] hold_tu_im;
+  logic signed [12:0] hold_tg_re;
+  logic signed [12:0] hold_tg_im;
+  logic               arrive_tu;
+  logic               arrive_tg;
+  logic               arrive_ts;
   logic               power_pending;
-  logic [1:0]         power_mode;
   logic [1:0]         op_kind;
-  logic [1:0]         op_mode;
   logic signed [12:0] op_a_re;
   logic signed [12:0] op_a_im;
   logic signed [12:0] op_b_re;
   logic signed [12:0] op_b_im;
 
-  // Samples before the first one of the capture read as zero
-  assign ring_sample = arrive_in_range[2] ? {acq_rd_data[31:20], acq_rd_data[15:4]} : 24'd0;
+  assign now_re = 13'(signed'(sample_now[23:12]));
+  assign now_im = 13'(signed'(sample_now[11:0]));
 
+  // Samples before the first one of the capture read as zero
+  assign ring_re = arrive_in_range[2] ? 13'(signed'(acq_rd_data[31:20])) : 13'sd0;
+  assign ring_im = arrive_in_range[2] ? 13'(signed'(acq_rd_data[15:4])) : 13'sd0;
+
+  assign arrive_tu = arrive_valid[2] && arrive_kind[2] == READ_TU;
+  assign arrive_tg = arrive_valid[2] && arrive_kind[2] == READ_TG;
+  assign arrive_ts = arrive_valid[2] && arrive_kind[2] == READ_TS;
+
+  // Keep r[n-Tu] and r[n-Tg] until their product is issued, then replace them by the
+  // differences r[n] - r[n-Tu] and r[n-Tg] - r[n-Ts] that the power term squares
   always_ff @(posedge clk) begin
-    if (arrive_valid[2]) begin
-      case (arrive_kind[2])
-        READ_TU: hold_tu <= ring_sample;
-        READ_TG: hold_tg <= ring_sample;
-        default: hold_ts <= ring_sample;
-      endcase
+    if (arrive_tu) begin
+      hold_tu_re <= ring_re;
+      hold_tu_im <= ring_im;
+    end else if (arrive_tg) begin
+      hold_tu_re <= now_re - hold_tu_re;
+      hold_tu_im <= now_im - hold_tu_im;
+    end
+    if (arrive_tg) begin
+      hold_tg_re <= ring_re;
+      hold_tg_im <= ring_im;
+    end else if (arrive_ts) begin
+      hold_tg_re <= hold_tg_re - ring_re;
+      hold_tg_im <= hold_tg_im - ring_im;
     end
   end
 
@@ -158,38 +177,32 @@ module acquisition (
     if (!rst_n) begin
       power_pending <= 1'b0;
     end else begin
-      power_pending <= arrive_valid[2] && arrive_kind[2] == READ_TS;
+      power_pending <= arrive_ts;
     end
   end
 
-  always_ff @(posedge clk) begin
-    power_mode <= arrive_mode[2];
-  end
-
   // Choose this cycle's operation: r[n] conj(r[n-Tu]), then r[n-Tg] conj(r[n-Ts]),
-  // then the squared differences r[n] - r[n-Tu] and r[n-Tg] - r[n-Ts]
+  // then the squared differences
   always_comb begin
     op_kind = 2'd0;
-    op_mode = arrive_mode[2];
-    op_a_re = 13'(signed'(sample_now[23:12]));
-    op_a_im = 13'(signed'(sample_now[11:0]));
-    op_b_re = 13'(signed'(hold_tu[23:12]));
-    op_b_im = 13'(signed'(hold_tu[11:0]));
+    op_a_re = hold_tu_re;
+    op_a_im = hold_tu_im;
+    op_b_re = hold_tg_re;
+    op_b_im = hold_tg_im;
     if (power_pending) begin
       op_kind = OP_POWER;
-      op_mode = power_mode;
-      op_a_re = 13'(signed'(sample_now[23:12])) - 13'(signed'(hold_tu[23:12]));
-      op_a_im = 13'(signed'(sample_now[11:0])) - 13'(signed'(hold_tu[11:0]));
-      op_b_re = 13'(signed'(hold_tg[23:12])) - 13'(signed'(hold_ts[23:12]));
-      op_b_im = 13'(signed'(hold_tg[11:0])) - 13'(signed'(hold_ts[11:0]));
-    end else if (arrive_valid[2] && arrive_kind[2] == READ_TG) begin
+    end else if (arrive_tg) begin
       op_kind = OP_ADD;
-    end else if (arrive_valid[2] && arrive_kind[2] == READ_TS) begin
+      op_a_re = now_re;
+      op_a_im = now_im;
+      op_b_re = hold_tu_re;
+      op_b_im = hold_tu_im;
+    end else if (arrive_ts) begin
       op_kind = OP_SUBTRACT;
-      op_a_re = 13'(signed'(hold_tg[23:12]));
-      op_a_im = 13'(signed'(hold_tg[11:0]));
-      op_b_re = 13'(signed'(ring_sample[23:12]));
-      op_b_im = 13'(signed'(ring_sample[11:0]));
+      op_a_re = hold_tg_re;
+      op_a_im = hold_tg_im;
+      op_b_re = ring_re;
+      op_b_im = ring_im;
     end
   end
 
@@ -207,83 +220,93 @@ module acquisition (
     .lane_im (lane_im)
   );
 
-  // Follow each operation through the four multiplier stages
-  logic [1:0] stage_kind [4];
-  logic [1:0] stage_mode [4];
+  // Follow each operation through the three multiplier stages
+  logic [1:0] stage_kind [3];
+  logic [1:0] sum_kind;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 3; i++) begin
         stage_kind[i] <= 2'd0;
-        stage_mode[i] <= 2'd0;
       end
     end else begin
       stage_kind[0] <= op_kind;
-      stage_mode[0] <= op_mode;
-      for (int i = 1; i < 4; i++) begin
+      for (int i = 1; i < 3; i++) begin
         stage_kind[i] <= stage_kind[i-1];
-        stage_mode[i] <= stage_mode[i-1];
       end
     end
   end
+
+  assign sum_kind = stage_kind[2];
 
   // ---------------------------------------------------------------------------
   // Running sums
   // ---------------------------------------------------------------------------
 
-  // gamma is sum r[m] conj(r[m-Tu]) and difference_sum is sum |r[m] - r[m-Tu]|^2 / 2,
-  // both over the last Tg samples and scaled by 2^-4, so phi = difference_sum + Re(gamma)
-  logic signed [29:0] gamma_re [4];
-  logic signed [29:0] gamma_im [4];
-  logic [29:0]        difference_sum [4];
-  logic [1:0]         sum_kind;
-  logic [1:0]         sum_mode;
-  logic signed [29:0] operand_re;
-  logic signed [29:0] operand_im;
-  logic [29:0]        operand_sum;
-  logic signed [29:0] next_re;
-  logic signed [29:0] next_im;
-  logic [29:0]        next_sum;
-  logic               forward_gamma;
-  logic               forward_sum;
+  // gamma is sum r[m] conj(r[m-Tu]) and difference_sum is sum |r[m] - r[m-Tu]|^2 / 2, both over
+  // the last Tg samples and scaled by 2^-4, so phi = difference_sum + Re(gamma). The modes are
+  // handled in turn, so their sums rotate through four slots: slot 0 is the mode being updated,
+  // and each power term moves the updated sums into slot 3 and the next mode into slot 0.
+  logic signed [28:0] gamma_re [4];
+  logic signed [28:0] gamma_im [4];
+  logic [28:0]        difference_sum [4];
+  logic [3:0]         stale;
+  logic [1:0]         slot_mode;
+  logic               rotate;
+  logic               subtract;
+  logic [28:0]        addend_re;
+  logic [28:0]        addend_im;
+  logic [28:0]        next_re;
+  logic [28:0]        next_im;
 
-  assign sum_kind = stage_kind[3];
-  assign sum_mode = stage_mode[3];
+  assign rotate = sum_kind == OP_POWER;
+  assign subtract = sum_kind == OP_SUBTRACT;
 
+  // A start marks every slot stale, and the first term of a stale slot restarts its sums
   always_comb begin
-    if (sum_kind == OP_SUBTRACT) begin
-      next_re = operand_re - 30'(lane_re);
-      next_im = operand_im - 30'(lane_im);
+    if (rotate) begin
+      addend_re = difference_sum[0];
+    end else if (stale[0]) begin
+      addend_re = '0;
     end else begin
-      next_re = operand_re + 30'(lane_re);
-      next_im = operand_im + 30'(lane_im);
+      addend_re = gamma_re[0];
     end
-    next_sum = operand_sum + 30'(lane_re);
-  end
-
-  // Read the sums for the next operation a cycle early and forward this cycle's result,
-  // because the two products of one mode update the same gamma in consecutive cycles.
-  assign forward_gamma = (sum_kind == OP_ADD || sum_kind == OP_SUBTRACT) && sum_mode == stage_mode[2];
-  assign forward_sum = sum_kind == OP_POWER && sum_mode == stage_mode[2];
-
-  always_ff @(posedge clk) begin
-    operand_re  <= forward_gamma ? next_re : gamma_re[stage_mode[2]];
-    operand_im  <= forward_gamma ? next_im : gamma_im[stage_mode[2]];
-    operand_sum <= forward_sum ? next_sum : difference_sum[stage_mode[2]];
+    addend_im = stale[0] ? '0 : gamma_im[0];
+    next_re = addend_re + (29'(lane_re) ^ {29{subtract}}) + 29'(subtract);
+    next_im = addend_im + (29'(lane_im) ^ {29{subtract}}) + 29'(subtract);
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      for (int m = 0; m < 4; m++) begin
-        gamma_re[m]       <= 30'sd0;
-        gamma_im[m]       <= 30'sd0;
-        difference_sum[m] <= 30'd0;
+    if (rotate) begin
+      for (int s = 0; s < 3; s++) begin
+        gamma_re[s]       <= gamma_re[s+1];
+        gamma_im[s]       <= gamma_im[s+1];
+        difference_sum[s] <= difference_sum[s+1];
       end
-    end else if (sum_kind == OP_POWER) begin
-      difference_sum[sum_mode] <= next_sum;
+      gamma_re[3]       <= gamma_re[0];
+      gamma_im[3]       <= gamma_im[0];
+      difference_sum[3] <= next_re;
     end else if (sum_kind != 2'd0) begin
-      gamma_re[sum_mode] <= next_re;
-      gamma_im[sum_mode] <= next_im;
+      gamma_re[0] <= next_re;
+      gamma_im[0] <= next_im;
+      if (stale[0]) begin
+        difference_sum[0] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale     <= 4'b1111;
+      slot_mode <= 2'd0;
+    end else if (start) begin
+      stale     <= 4'b1111;
+      slot_mode <= 2'd0;
+    end else if (rotate) begin
+      stale     <= {1'b0, stale[3:1]};
+      slot_mode <= slot_mode + 2'd1;
+    end else if (sum_kind != 2'd0) begin
+      stale[0] <= 1'b0;
     end
   end
 
@@ -291,102 +314,85 @@ module acquisition (
   // Peak tracking, one mode every three cycles
   // ---------------------------------------------------------------------------
 
-  logic               peak_valid [5];
-  logic [1:0]         peak_mode [5];
-  logic [11:0]        peak_n;
-  logic               peak_last;
-  logic signed [29:0] selected_re;
-  logic signed [29:0] selected_im;
-  logic [29:0]        selected_sum;
-  logic [28:0]        abs_re;
-  logic [28:0]        abs_im;
-  logic signed [30:0] phi_signed;
-  logic [29:0]        phi [3];
-  logic [29:0]        magnitude [2];
-  logic [29:0]        stored_magnitude;
-  logic [29:0]        stored_phi;
-  logic signed [30:0] metric;
-  logic signed [30:0] best_metric;
-  logic [11:0]        window_start;
-  logic               better;
-  logic               decide;
+  // The sums of the mode just rotated stay in slot 3 for three cycles, which covers both stages
+  logic        peak_first;
+  logic        peak_second;
+  logic [1:0]  peak_mode;
+  logic [11:0] peak_n;
+  logic        peak_last;
+  logic [27:0] abs_re;
+  logic [27:0] abs_im;
+  logic [28:0] phi_signed;
+  logic [27:0] magnitude;
+  logic [27:0] phi;
+  logic [11:0] window_start;
+  logic [28:0] metric;
+  logic [28:0] best_metric;
+  logic        better;
+  logic        decide;
+  logic [3:0]  have_peak;
 
-  // Best peak of each mode
-  logic [29:0]        best_magnitude [4];
-  logic [29:0]        best_phi [4];
-  logic signed [29:0] best_re [4];
-  logic signed [29:0] best_im [4];
+  // Best peak of each mode, with the gamma there normalized for the CORDIC
+  logic [27:0]        best_magnitude [4];
+  logic [27:0]        best_phi [4];
+  logic signed [17:0] best_re [4];
+  logic signed [17:0] best_im [4];
   logic [11:0]        best_n [4];
-  logic [3:0]         have_peak;
+  logic [1:0]         best_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 5; i++) begin
-        peak_valid[i] <= 1'b0;
-        peak_mode[i]  <= 2'd0;
-      end
+      peak_first  <= 1'b0;
+      peak_second <= 1'b0;
+      peak_mode   <= 2'd0;
     end else begin
-      peak_valid[0] <= sum_kind == OP_POWER;
-      peak_mode[0]  <= sum_mode;
-      for (int i = 1; i < 5; i++) begin
-        peak_valid[i] <= peak_valid[i-1];
-        peak_mode[i]  <= peak_mode[i-1];
+      peak_first  <= rotate;
+      peak_second <= peak_first;
+      if (rotate) begin
+        peak_mode <= slot_mode;
       end
     end
   end
 
-  // Copy out the sums of the mode, and the sample index while it is still held
+  // Take the sample index while it is still held
   always_ff @(posedge clk) begin
-    selected_re  <= gamma_re[peak_mode[0]];
-    selected_im  <= gamma_im[peak_mode[0]];
-    selected_sum <= difference_sum[peak_mode[0]];
-    if (peak_valid[0] && peak_mode[0] == 2'd0) begin
+    if (peak_first && peak_mode == 2'd0) begin
       peak_n    <= sample_n;
       peak_last <= sample_n == 12'd4095;
     end
   end
 
-  // Take |re|, |im| and phi, clamping the small negative phi that rounding can leave
-  assign phi_signed = 31'(selected_sum) + 31'(selected_re);
+  // Approximate |gamma| by max(|re|, |im|) + min(|re|, |im|) / 2, which reads between 1.0 and
+  // 1.118 times the true magnitude, and clamp the small negative phi that rounding can leave
+  assign abs_re = 28'(gamma_re[3] < 0 ? -gamma_re[3] : gamma_re[3]);
+  assign abs_im = 28'(gamma_im[3] < 0 ? -gamma_im[3] : gamma_im[3]);
+  assign phi_signed = difference_sum[3] + gamma_re[3];
 
   always_ff @(posedge clk) begin
-    abs_re <= 29'(selected_re < 0 ? -selected_re : selected_re);
-    abs_im <= 29'(selected_im < 0 ? -selected_im : selected_im);
-    phi[0] <= phi_signed < 0 ? 30'd0 : phi_signed[29:0];
-  end
-
-  // Approximate |gamma| by max(|re|, |im|) + min(|re|, |im|) / 2, which reads
-  // between 1.0 and 1.118 times the true magnitude
-  always_ff @(posedge clk) begin
-    if (abs_re > abs_im) begin
-      magnitude[0] <= 30'(abs_re) + 30'(abs_im >> 1);
-    end else begin
-      magnitude[0] <= 30'(abs_im) + 30'(abs_re >> 1);
+    if (peak_first) begin
+      if (abs_re > abs_im) begin
+        magnitude <= abs_re + (abs_im >> 1);
+      end else begin
+        magnitude <= abs_im + (abs_re >> 1);
+      end
+      phi <= phi_signed[28] ? 28'd0 : phi_signed[27:0];
     end
-    phi[1]           <= phi[0];
-    stored_magnitude <= best_magnitude[peak_mode[2]];
-    stored_phi       <= best_phi[peak_mode[2]];
   end
 
-  // Form the metric |gamma| - phi/2 for this sample and for the stored peak
-  always_ff @(posedge clk) begin
-    metric       <= 31'(magnitude[0]) - 31'(phi[1] >> 1);
-    best_metric  <= 31'(stored_magnitude) - 31'(stored_phi >> 1);
-    magnitude[1] <= magnitude[0];
-    phi[2]       <= phi[1];
-  end
-
-  // Peaks count from the first full window, at n = Ts - 1
+  // Compare |gamma| - phi/2 with the one at the stored peak
   always_comb begin
-    case (peak_mode[4])
+    case (peak_mode)
       2'd0, 2'd1: window_start = 12'd1279;
       2'd2:       window_start = 12'd959;
       default:    window_start = 12'd799;
     endcase
   end
 
-  assign better = peak_valid[4] && peak_n >= window_start
-               && (!have_peak[peak_mode[4]] || metric > best_metric);
+  assign metric = 29'(magnitude) - 29'(phi >> 1);
+  assign best_metric = 29'(best_magnitude[best_index]) - 29'(best_phi[best_index] >> 1);
+
+  assign better = peak_second && peak_n >= window_start
+               && (!have_peak[peak_mode] || $signed(metric) > $signed(best_metric));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,20 +403,38 @@ module acquisition (
       decide    <= 1'b0;
     end else begin
       if (better) begin
-        have_peak[peak_mode[4]] <= 1'b1;
+        have_peak[peak_mode] <= 1'b1;
       end
-      decide <= peak_valid[4] && peak_mode[4] == 2'd3 && peak_last;
+      decide <= peak_second && peak_mode == 2'd3 && peak_last;
     end
   end
 
-  // The sums of this mode stay unchanged until its next sample, so read them again here
+  // Shift both parts of gamma left while their three top bits agree, at most 28 times, and keep
+  // the top 18 bits. This is the CORDIC's input scaling, done here so only 18 bits are stored.
+  logic [28:0]        sign_change;
+  logic [4:0]         shift;
+  logic signed [17:0] normal_re;
+  logic signed [17:0] normal_im;
+
+  always_comb begin
+    sign_change = 29'(gamma_re[3] ^ (gamma_re[3] >>> 1)) | 29'(gamma_im[3] ^ (gamma_im[3] >>> 1));
+    shift = 5'd28;
+    for (int i = 0; i < 28; i++) begin
+      if (sign_change[i]) begin
+        shift = 5'(27 - i);
+      end
+    end
+    normal_re = 18'((30'(gamma_re[3]) <<< shift) >>> 12);
+    normal_im = 18'((30'(gamma_im[3]) <<< shift) >>> 12);
+  end
+
   always_ff @(posedge clk) begin
     if (better) begin
-      best_magnitude[peak_mode[4]] <= magnitude[1];
-      best_phi[peak_mode[4]]       <= phi[2];
-      best_re[peak_mode[4]]        <= gamma_re[peak_mode[4]];
-      best_im[peak_mode[4]]        <= gamma_im[peak_mode[4]];
-      best_n[peak_mode[4]]         <= peak_n;
+      best_magnitude[peak_mode] <= magnitude;
+      best_phi[peak_mode]       <= phi;
+      best_re[peak_mode]        <= normal_re;
+      best_im[peak_mode]        <= normal_im;
+      best_n[peak_mode]         <= peak_n;
     end
   end
 
@@ -432,8 +456,7 @@ module acquisition (
   decision_t   decision;
   logic [1:0]  ratio_mode;
   logic [3:0]  divide_count;
-  logic [31:0] remainder;
-  logic [29:0] divisor;
+  logic [28:0] remainder;
   logic [12:0] quotient;
   logic [12:0] best_quotient;
   logic        best_remainder_nonzero;
@@ -444,6 +467,17 @@ module acquisition (
   logic        angle_done;
   logic [15:0] angle;
   logic        angle_ready;
+
+  // Share one read port of the stored peaks between tracking and decision
+  always_comb begin
+    if (decision == IDLE) begin
+      best_index = peak_mode;
+    end else if (decision == RATIO_LOAD || decision == RATIO_DIVIDE || decision == RATIO_COMPARE) begin
+      best_index = ratio_mode;
+    end else begin
+      best_index = chosen_mode;
+    end
+  end
 
   always_comb begin
     case (chosen_mode)
@@ -498,7 +532,7 @@ module acquisition (
         RATIO_COMPARE: begin
           if (ratio_mode == 2'd0 || quotient > best_quotient) begin
             best_quotient          <= quotient;
-            best_remainder_nonzero <= remainder != 32'd0;
+            best_remainder_nonzero <= remainder != 29'd0;
             chosen_mode            <= ratio_mode;
           end
           ratio_mode <= ratio_mode + 2'd1;
@@ -536,26 +570,29 @@ module acquisition (
   end
 
   // Divide |gamma| by phi into a ratio with twelve fraction bits. A zero phi gives 0, and a ratio
-  // of 2 or more, which only the rounding of tiny sums can produce, saturates.
-  logic ratio_zero;
-  logic ratio_saturate;
+  // of 2 or more, which only the rounding of tiny sums can produce, saturates. The remainder
+  // stays below twice phi, so 29 bits hold it.
+  logic        ratio_zero;
+  logic        ratio_saturate;
+  logic [28:0] divisor;
+
+  assign divisor = 29'(best_phi[best_index]);
 
   always_ff @(posedge clk) begin
     case (decision)
       RATIO_LOAD: begin
-        remainder      <= 32'(best_magnitude[ratio_mode]);
-        divisor        <= best_phi[ratio_mode];
+        remainder      <= 29'(best_magnitude[best_index]);
         quotient       <= 13'd0;
-        ratio_zero     <= best_phi[ratio_mode] == 30'd0;
-        ratio_saturate <= 31'(best_magnitude[ratio_mode]) >= {best_phi[ratio_mode], 1'b0};
+        ratio_zero     <= best_phi[best_index] == 28'd0;
+        ratio_saturate <= 29'(best_magnitude[best_index]) >= {best_phi[best_index], 1'b0};
       end
       RATIO_DIVIDE: begin
         if (ratio_zero) begin
           quotient <= 13'd0;
         end else if (ratio_saturate) begin
           quotient <= 13'h1FFF;
-        end else if (remainder >= 32'(divisor)) begin
-          remainder <= (remainder - 32'(divisor)) << 1;
+        end else if (remainder >= divisor) begin
+          remainder <= (remainder - divisor) << 1;
           quotient  <= {quotient[11:0], 1'b1};
         end else begin
           remainder <= remainder << 1;
@@ -569,7 +606,7 @@ module acquisition (
   // Take the symbol start modulo Ts
   always_ff @(posedge clk) begin
     if (decision == TIMING_LOAD) begin
-      symbol_start <= best_n[chosen_mode] - symbol_length + 12'd1;
+      symbol_start <= best_n[best_index] - symbol_length + 12'd1;
     end
     if (decision == TIMING_REDUCE && symbol_start >= symbol_length) begin
       symbol_start <= symbol_start - symbol_length;
@@ -580,8 +617,8 @@ module acquisition (
     .clk   (clk),
     .rst_n (rst_n),
     .start (angle_start),
-    .x_in  (best_re[chosen_mode]),
-    .y_in  (best_im[chosen_mode]),
+    .x_in  (best_re[best_index]),
+    .y_in  (best_im[best_index]),
     .done  (angle_done),
     .angle (angle)
   );
