@@ -1,0 +1,79 @@
+# drm_scanner flow settings
+
+# Design and run
+set design drm_scanner
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set sdc_func constraints/drm_scanner_func.sdc
+set sdc_shift constraints/drm_scanner_shift.sdc
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_kinds {
+  RM_IHPSG13_1P_1024x32_c2_bm_bist
+  RM_IHPSG13_1P_1024x16_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set cell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_suffix(slow) slow_1p08V_125C
+set sram_suffix(fast) fast_1p32V_m55C
+set corners {slow fast}
+
+# Synthesis
+set clock_period_ps 9434
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_bank 8
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+set synth_dont_use [concat $dont_use sg13g2_sdf*]
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+# The outline gives 46% over the core less the keep-out for the measured cell and macro area at placement start.
+set die_width 2560
+set die_height 1600
+set core_margin 25
+set keepout_width_share 0.35
+set keepout_height_share 0.29
+set macro_spacing 40
+set macro_halo 20
+set south_row_start 160
+set utilization_target 46
+set utilization_tolerance 4
+
+# Pins
+set pins_west {s_axis_sample_* fe_* sample_clk sample_rst_n}
+set pins_south_window {ring_* m_axis_event_* scan_* test_mode ring_clk ring_rst_n}
+set pins_core {core_clk core_rst_n}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Scan
+set scan_chains(core_clk) 8
+set scan_chains(sample_clk) 1
+set scan_chains(ring_clk) 1
+set scan_first_chain(core_clk) 0
+set scan_first_chain(sample_clk) 8
+set scan_first_chain(ring_clk) 9
+
+# Power grid
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+
+# Placement
+set place_density 0.60
+set routing_layers Metal2-Metal5
+set slew_margin 20
+set cap_margin 20
