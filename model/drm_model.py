@@ -1,0 +1,665 @@
+#!/usr/bin/env python3
+# DRM scanner reference model
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+# OFDM parameters of the robustness modes A to D at 48 kS/s
+# (ETSI ES 201 980, Digital Radio Mondiale (DRM) System Specification,
+# clause "Transmission structure", robustness mode parameters)
+USEFUL = [1152, 1024, 704, 448]
+GUARD = [128, 256, 256, 352]
+PERIOD = [5, 3, 2, 3]
+
+# Frequency pilots, clause "Pilot cells", frequency references
+FREQUENCY_PILOTS = [(18, 54, 72), (16, 48, 64), (11, 33, 44), (7, 21, 28)]
+
+# Gain reference k = first + step (s mod P) + step P p, clause "Pilot cells", gain references
+GAIN_FIRST = [2, 1, 1, 1]
+GAIN_STEP = [4, 2, 2, 1]
+
+# Lowest and highest carrier by spectrum occupancy, clause "Transmission structure"
+CARRIER_RANGES = [
+    {0: (2, 102), 1: (2, 114), 2: (-102, 102), 3: (-114, 114), 4: (-98, 314), 5: (-110, 350)},
+    {0: (1, 91), 1: (1, 103), 2: (-91, 91), 3: (-103, 103), 4: (-87, 279), 5: (-99, 311)},
+    {3: (-69, 69), 5: (-67, 213)},
+    {3: (-44, 44), 5: (-43, 135)},
+]
+UNUSED = [(-1, 0, 1), (0,), (0,), (0,)]
+
+# Mother code, clause "Channel coding", convolutional encoding (octal, outputs b0 to b3)
+GENERATORS = [0o133, 0o171, 0o145, 0o133]
+FAC_PUNCTURE = [(0, 1), (0,), (0, 1)]
+SDC_PUNCTURE = [(0, 1)]
+
+# CRC, clause "Channel coding", CRC of the FAC and SDC
+CRC8_POLY = 0x1D
+CRC16_POLY = 0x1021
+
+FFT_SIZE = 1024
+RAW_SAMPLES = 4096
+FAC_DATA_BITS = 64
+SDC_DATA_BITS = 40
+TAIL_BITS = 6
+FAC_CELLS = 65
+SDC_CELLS = 62
+SQRT2 = np.sqrt(2.0)
+MODE_NAMES = "ABCD"
+
+# Cases: mode, occupancy, offset in carriers, symbol start, data SNR in dB, channel paths
+CASES = {
+    "mode_a": dict(mode=0, occupancy=5, offset=7.23, start=517, snr=25.0, channel=0x21,
+                   service=0x5A1234, paths=[(0.0, 1.0), (2.5, 0.12 * np.exp(5.6j)), (6.0, 0.05 * np.exp(1.4j))],
+                   seed=11),
+    "mode_b": dict(mode=1, occupancy=5, offset=-11.35, start=903, snr=25.0, channel=0x47,
+                   service=0xC0FFEE, paths=[(0.0, 1.0), (3.0, 0.12 * np.exp(0.7j)), (9.5, 0.05 * np.exp(2.8j))],
+                   seed=12),
+    "mode_c": dict(mode=2, occupancy=3, offset=4.1, start=301, snr=25.0, channel=0x08,
+                   service=0x13579B, paths=[(0.0, 1.0), (1.5, 0.12 * np.exp(0.0j)), (12.0, 0.05 * np.exp(2.8j))],
+                   seed=13),
+    "mode_d": dict(mode=3, occupancy=3, offset=-3.2, start=411, snr=25.0, channel=0x99,
+                   service=0x2468AC, paths=[(0.0, 1.0), (4.0, 0.12 * np.exp(0.7j)), (20.0, 0.05 * np.exp(1.4j))],
+                   seed=14),
+    "nosignal": dict(mode=None, channel=0x55, seed=15),
+}
+
+TARGET_RMS = 6000.0
+CORRECTED_LATENCY_SYMBOLS = 2
+SNR_MARGIN_DB = 4
+TIMING_TOLERANCE = 8
+
+
+def carrier_range(mode, occupancy):
+    low, high = CARRIER_RANGES[mode][occupancy]
+    return [k for k in range(low, high + 1) if k not in UNUSED[mode]]
+
+
+def gain_carriers(mode, occupancy, position):
+    span = GAIN_STEP[mode] * PERIOD[mode]
+    first = GAIN_FIRST[mode] + GAIN_STEP[mode] * position
+    return [k for k in carrier_range(mode, occupancy) if (k - first) % span == 0]
+
+
+def pilot_position(mode, k):
+    return ((k - GAIN_FIRST[mode]) // GAIN_STEP[mode]) % PERIOD[mode]
+
+
+def pilot_entries(mode, occupancy):
+    return sorted(set(k for p in range(PERIOD[mode]) for k in gain_carriers(mode, occupancy, p)))
+
+
+def data_carriers(mode, occupancy, position):
+    pilots = set(gain_carriers(mode, occupancy, position)) | set(FREQUENCY_PILOTS[mode])
+    return [k for k in carrier_range(mode, occupancy) if k not in pilots]
+
+
+def crc(bits, width, poly):
+    register = (1 << width) - 1
+    for bit in bits:
+        feedback = bit ^ (register >> (width - 1))
+        register = (register << 1) & ((1 << width) - 1)
+        if feedback:
+            register ^= poly
+    register ^= (1 << width) - 1
+    return [(register >> (width - 1 - i)) & 1 for i in range(width)]
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def branch_outputs(state, bit):
+    register = (bit << 6) | state
+    return [parity(register & g) for g in GENERATORS]
+
+
+def encode(bits, puncture):
+    state = 0
+    coded = []
+    for step, bit in enumerate(bits):
+        outputs = branch_outputs(state, bit)
+        coded += [outputs[b] for b in puncture[step % len(puncture)]]
+        state = (state >> 1) | (bit << 5)
+    return coded
+
+
+def interleaver(length):
+    size = 1 << int(np.ceil(np.log2(length)))
+    q = size // 4 - 1
+    sequence = []
+    value = 0
+    while len(sequence) < length:
+        if value < length:
+            sequence.append(value)
+        value = (13 * value + q) % size
+    return sequence
+
+
+def coded_positions(steps, puncture):
+    return [(step, b) for step in range(steps) for b in puncture[step % len(puncture)]]
+
+
+def block_bits(data, width, poly):
+    return data + crc(data, width, poly) + [0] * TAIL_BITS
+
+
+def block_cells(data, width, poly, puncture):
+    coded = encode(block_bits(data, width, poly), puncture)
+    order = interleaver(len(coded))
+    stream = [coded[order[i]] for i in range(len(coded))]
+    return [complex(1 - 2 * stream[2 * j], 1 - 2 * stream[2 * j + 1]) / SQRT2 for j in range(len(stream) // 2)]
+
+
+def fac_bits(case, random):
+    bits = [int(b) for b in random.integers(0, 2, FAC_DATA_BITS)]
+
+    # base layer, identity 0, reduced mode
+    bits[0:4] = [0, 0, 0, 1]
+    bits[4:8] = [(case["occupancy"] >> i) & 1 for i in range(4)]
+
+    # short interleaver, SDC mode 0, one service, no toggle
+    bits[8] = 0
+    bits[11] = 0
+    bits[12:16] = [1, 0, 0, 0]
+    bits[19] = 0
+
+    bits[20:44] = [(case["service"] >> (23 - i)) & 1 for i in range(24)]
+    return bits
+
+
+def bits_value(bits):
+    return sum(b << i for i, b in enumerate(bits))
+
+
+# Signal of the band
+
+class Band:
+    def __init__(self, case):
+        self.case = case
+        self.mode = case["mode"]
+        self.random = np.random.default_rng(case["seed"])
+        self.useful = USEFUL[self.mode] if self.mode is not None else 0
+        if self.mode is None:
+            return
+        mode = self.mode
+        self.guard = GUARD[mode]
+        self.symbol = self.useful + self.guard
+        self.period = PERIOD[mode]
+        self.fac = fac_bits(case, self.random)
+        self.sdc = [int(b) for b in self.random.integers(0, 2, SDC_DATA_BITS)]
+        self.control_cells = (block_cells(self.fac, 8, CRC8_POLY, FAC_PUNCTURE)
+                              + block_cells(self.sdc, 16, CRC16_POLY, SDC_PUNCTURE))
+        self.carriers = np.arange(CARRIER_RANGES[mode][case["occupancy"]][0],
+                                  CARRIER_RANGES[mode][case["occupancy"]][1] + 1)
+        self.coarse_first = int(np.ceil((RAW_SAMPLES + CORRECTED_LATENCY_SYMBOLS * self.symbol
+                                         - case["start"]) / self.symbol))
+        self.fine_first = self.coarse_first + 2 + CORRECTED_LATENCY_SYMBOLS
+        self.index_offset = (-self.fine_first) % self.period
+        self.cells = {}
+
+    def symbol_cells(self, index):
+        if index in self.cells:
+            return self.cells[index]
+        mode, occupancy = self.mode, self.case["occupancy"]
+        position = index % self.period
+        values = np.zeros(len(self.carriers), complex)
+        lookup = {k: i for i, k in enumerate(self.carriers)}
+        for k in gain_carriers(mode, occupancy, position) + list(FREQUENCY_PILOTS[mode]):
+            values[lookup[k]] = SQRT2
+        offset = sum(len(data_carriers(mode, occupancy, p % self.period)) for p in range(position))
+        for n, k in enumerate(data_carriers(mode, occupancy, position)):
+            cell = offset + n
+            if cell < len(self.control_cells):
+                values[lookup[k]] = self.control_cells[cell]
+            else:
+                bits = self.random_cell_bits(index, k)
+                values[lookup[k]] = complex(1 - 2 * bits[0], 1 - 2 * bits[1]) / SQRT2
+        self.cells[index] = values
+        return values
+
+    def random_cell_bits(self, index, k):
+        generator = np.random.default_rng([self.case["seed"], index + 1000, k + 1000])
+        return generator.integers(0, 2, 2)
+
+    def clean(self, times):
+        # evaluate the transmitted OFDM signal at raw times (no channel)
+        start = self.case["start"]
+        symbols = np.floor((times - start) / self.symbol).astype(int)
+        result = np.zeros(len(times), complex)
+        for j in np.unique(symbols):
+            select = symbols == j
+            relative = times[select] - start - j * self.symbol - self.guard
+            cells = self.symbol_cells(j + self.index_offset)
+            phase = np.exp(2j * np.pi * np.outer(relative, self.carriers) / self.useful)
+            result[select] = phase @ cells
+        return result
+
+    def received(self, times):
+        signal = np.zeros(len(times), complex)
+        for delay, gain in self.case["paths"]:
+            signal += gain * self.clean(times - delay)
+        return signal * np.exp(2j * np.pi * self.case["offset"] * times / self.useful)
+
+
+def quantize(samples):
+    i = np.clip(np.round(samples.real), -32768, 32767).astype(int)
+    q = np.clip(np.round(samples.imag), -32768, 32767).astype(int)
+    return i + 1j * q
+
+
+def noise(random, count, variance):
+    return np.sqrt(variance / 2) * (random.standard_normal(count) + 1j * random.standard_normal(count))
+
+
+def make_raw(band):
+    random = band.random
+    times = np.arange(RAW_SAMPLES, dtype=float)
+    if band.mode is None:
+        return quantize(noise(random, RAW_SAMPLES, TARGET_RMS ** 2))
+    clean = band.received(times)
+    band.amplitude = TARGET_RMS / np.sqrt(np.mean(np.abs(clean) ** 2) * (1 + 10 ** (-band.case["snr"] / 10)))
+    band.cell_power = band.amplitude ** 2
+    variance = band.cell_power * band.useful / 10 ** (band.case["snr"] / 10)
+    return quantize(band.amplitude * clean + noise(random, RAW_SAMPLES, variance))
+
+
+def make_corrected(band, first, count, mixer, timing):
+    # front end: mix by the word, take the useful part at the reported timing, resample to 1,024
+    symbols = []
+    variance = band.cell_power * FFT_SIZE / 10 ** (band.case["snr"] / 10)
+    for j in range(first, first + count):
+        begin = timing + band.guard + j * band.symbol
+        times = begin + np.arange(FFT_SIZE) * band.useful / FFT_SIZE
+        samples = band.amplitude * band.received(times) * np.exp(2j * np.pi * mixer * times / 2 ** 24)
+        symbols.append(quantize(samples + noise(band.random, FFT_SIZE, variance)))
+    return np.concatenate(symbols)
+
+
+# Reference receiver
+
+def acquire(raw):
+    best = None
+    results = []
+    power = np.abs(raw) ** 2
+    for mode in range(4):
+        useful, guard = USEFUL[mode], GUARD[mode]
+        product = np.zeros(RAW_SAMPLES, complex)
+        product[useful:] = raw[useful:] * np.conj(raw[:-useful])
+        energy = np.zeros(RAW_SAMPLES)
+        energy[useful:] = (power[useful:] + power[:-useful]) / 2
+        product_sum = np.concatenate(([0], np.cumsum(product)))
+        energy_sum = np.concatenate(([0], np.cumsum(energy)))
+        n = np.arange(useful + guard - 1, RAW_SAMPLES)
+        gamma = product_sum[n + 1] - product_sum[n + 1 - guard]
+        phi = energy_sum[n + 1] - energy_sum[n + 1 - guard]
+        metric = np.abs(gamma) - phi / 2
+        peak = int(np.argmax(metric))
+        ratio = np.abs(gamma[peak]) / phi[peak]
+        start = (n[peak] - useful - guard + 1) % (useful + guard)
+        angle = int(np.round(np.angle(gamma[peak]) / np.pi * 32768))
+        angle = ((angle + 32768) % 65536) - 32768
+        candidates = {}
+        for i in range(len(n)):
+            timing = (n[i] - useful - guard + 1) % (useful + guard)
+            if circular_error(timing, start, useful + guard) in range(-TIMING_TOLERANCE, TIMING_TOLERANCE + 1):
+                word = int(np.round(np.angle(gamma[i]) / np.pi * 32768))
+                candidates.setdefault(int(timing), []).append(((word + 32768) % 65536) - 32768)
+        results.append(dict(mode=mode, ratio=ratio, timing=start, angle=angle, candidates=candidates))
+        if best is None or ratio > best["ratio"]:
+            best = results[-1]
+    best = dict(best)
+    best["found"] = best["ratio"] > 0.5
+    best["ratios"] = [r["ratio"] for r in results]
+    return best
+
+
+def mixer_word(angle, offset, useful):
+    return -int(np.round((angle / 65536 + offset) * 2 ** 24 / useful))
+
+
+def spectrum(symbol):
+    return np.fft.fft(symbol) / FFT_SIZE
+
+
+def pilot_search(mode, symbol):
+    power = np.abs(spectrum(symbol)) ** 2
+    pilots = np.array(FREQUENCY_PILOTS[mode])
+    sums = {d: power[(pilots + d) % FFT_SIZE].sum() for d in range(-32, 33)}
+    offset = max(sums, key=lambda d: (sums[d], -abs(d)))
+    ranges = CARRIER_RANGES[mode]
+    width = {o: r[1] - r[0] for o, r in ranges.items()}
+    narrowest = min(ranges, key=lambda o: width[o])
+
+    def mean_power(carriers):
+        return power[(np.array(carriers) + offset) % FFT_SIZE].mean()
+
+    reference = mean_power(range(ranges[narrowest][0], ranges[narrowest][1] + 1))
+    occupancy = narrowest
+    ratios = {}
+    for o in sorted(ranges, key=lambda o: width[o]):
+        narrower = set()
+        for other in ranges:
+            if width[other] < width[o]:
+                narrower |= set(range(ranges[other][0], ranges[other][1] + 1))
+        outer = [k for k in range(ranges[o][0], ranges[o][1] + 1) if k not in narrower]
+        if not narrower:
+            continue
+        ratios[o] = mean_power(outer) / reference
+        if ratios[o] >= 0.25:
+            occupancy = o
+    pilot_ratio = sums[offset] / reference
+    return dict(offset=offset, occupancy=occupancy, found=pilot_ratio > 4, pilot_ratio=pilot_ratio,
+                occupancy_ratios=ratios)
+
+
+def soft_value(component, scale):
+    return int(np.clip(np.round(3.5 - 3.5 * SQRT2 * component / scale), 0, 7))
+
+
+def interpolate(estimates, entries, k):
+    if k in estimates:
+        return estimates[k]
+    below = max(e for e in entries if e < k)
+    above = min(e for e in entries if e > k)
+    weight = (k - below) / (above - below)
+    return (1 - weight) * estimates[below] + weight * estimates[above]
+
+
+def equalize(mode, occupancy, symbols):
+    entries = pilot_entries(mode, occupancy)
+    period = PERIOD[mode]
+    spectra = [spectrum(s) for s in symbols]
+    sums = [sum(abs(spectra[0][k % FFT_SIZE]) ** 2 for k in gain_carriers(mode, occupancy, p)) for p in range(period)]
+    position = int(np.argmax(sums))
+    estimates = {}
+    signal_sum = 0.0
+    error_sum = 0.0
+    soft = []
+    streaming = False
+    used = 0
+    for bins in spectra:
+        complete_before = len(estimates) == len(entries)
+        references = gain_carriers(mode, occupancy, position)
+        gains = {k: bins[k % FFT_SIZE] / SQRT2 for k in references}
+        for k, value in gains.items():
+            if k in estimates:
+                signal_sum += abs(value) ** 2
+                error_sum += abs(value - estimates[k]) ** 2
+            estimates[k] = value
+        if len(soft) < 2 * (FAC_CELLS + SDC_CELLS) and (streaming or (complete_before and position == 0)):
+            streaming = True
+            used += 1
+            scale = np.mean([abs(v) ** 2 for v in gains.values()])
+            for k in data_carriers(mode, occupancy, position):
+                if len(soft) == 2 * (FAC_CELLS + SDC_CELLS):
+                    break
+                z = bins[k % FFT_SIZE] * np.conj(interpolate(estimates, entries, k))
+                soft += [soft_value(z.real, scale), soft_value(z.imag, scale)]
+        position = (position + 1) % period
+    return dict(soft=soft, signal_sum=signal_sum, error_sum=error_sum, first_position=int(np.argmax(sums)),
+                data_symbols=used)
+
+
+def deinterleave(soft, steps, puncture):
+    positions = coded_positions(steps, puncture)
+    order = interleaver(len(positions))
+    words = [[None] * 4 for _ in range(steps)]
+    for i, value in enumerate(soft):
+        step, output = positions[order[i]]
+        words[step][output] = value
+    return words
+
+
+def better(a, b):
+    # compare 10-bit path metrics modulo 1,024: True when a is smaller
+    return ((a - b) % 1024) >= 512
+
+
+def viterbi(words):
+    metrics = [0] * 64
+    decisions = []
+    spread = 0
+    for word in words:
+        new_metrics = [0] * 64
+        choice = [0] * 64
+        for state in range(64):
+            bit = state >> 5
+            candidates = []
+            for low in (0, 1):
+                previous = ((state << 1) & 63) | low
+                outputs = branch_outputs(previous, bit)
+                branch = sum((q if outputs[b] == 0 else 7 - q) for b, q in enumerate(word) if q is not None)
+                candidates.append((metrics[previous] + branch) % 1024)
+            pick = 1 if better(candidates[1], candidates[0]) else 0
+            new_metrics[state] = candidates[pick]
+            choice[state] = pick
+        metrics = new_metrics
+        decisions.append(choice)
+        lowest = min(metrics, key=lambda m: (m - metrics[0] + 512) % 1024)
+        highest = max(metrics, key=lambda m: (m - metrics[0] + 512) % 1024)
+        spread = max(spread, (highest - lowest) % 1024)
+    state = 0
+    for candidate in range(1, 64):
+        if better(metrics[candidate], metrics[state]):
+            state = candidate
+    bits = []
+    for choice in reversed(decisions):
+        bits.append(state >> 5)
+        state = ((state << 1) & 63) | choice[state]
+    return bits[::-1], spread
+
+
+def decode(soft, data_bits, width, poly, puncture):
+    steps = data_bits + width + TAIL_BITS
+    bits, spread = viterbi(deinterleave(soft, steps, puncture))
+    data = bits[:data_bits]
+    crc_ok = crc(data, width, poly) == bits[data_bits:data_bits + width]
+    return data, crc_ok, spread
+
+
+def snr_db(signal_sum, error_sum):
+    if error_sum == 0:
+        return 31
+    return int(np.clip(np.floor(10 * np.log10(2 * signal_sum / error_sum)), 0, 31))
+
+
+# Case generation and checking
+
+def build(name):
+    case = CASES[name]
+    band = Band(case)
+    raw = make_raw(band)
+    acquisition = acquire(raw)
+    result = dict(name=name, raw=raw, acquisition=acquisition, band=band)
+    if case["mode"] is None or not acquisition["found"]:
+        return result
+    mode = acquisition["mode"]
+    useful = USEFUL[mode]
+    coarse_mixer = mixer_word(acquisition["angle"], 0, useful)
+    coarse = make_corrected(band, band.coarse_first, 2, coarse_mixer, acquisition["timing"])
+    search = pilot_search(mode, coarse[:FFT_SIZE])
+    fine_mixer = mixer_word(acquisition["angle"], search["offset"], useful)
+    occupancy = search["occupancy"]
+    data_symbols = 1
+    while sum(len(data_carriers(mode, occupancy, p % PERIOD[mode])) for p in range(data_symbols)) < FAC_CELLS + SDC_CELLS:
+        data_symbols += 1
+    fine_count = PERIOD[mode] + data_symbols + 1
+    fine = make_corrected(band, band.fine_first, fine_count, fine_mixer, acquisition["timing"])
+    symbols = [fine[i * FFT_SIZE:(i + 1) * FFT_SIZE] for i in range(fine_count)]
+    equalized = equalize(mode, occupancy, symbols)
+    soft = equalized["soft"]
+    fac, fac_ok, fac_spread = decode(soft[:2 * FAC_CELLS], FAC_DATA_BITS, 8, CRC8_POLY, FAC_PUNCTURE)
+    sdc, sdc_ok, sdc_spread = decode(soft[2 * FAC_CELLS:], SDC_DATA_BITS, 16, CRC16_POLY, SDC_PUNCTURE)
+    result.update(coarse=coarse, fine=fine, search=search, coarse_mixer=coarse_mixer, fine_mixer=fine_mixer,
+                  equalized=equalized, fac=fac, fac_ok=fac_ok, sdc=sdc, sdc_ok=sdc_ok,
+                  spread=max(fac_spread, sdc_spread), fine_count=fine_count, data_symbols=data_symbols,
+                  snr=snr_db(equalized["signal_sum"], equalized["error_sum"]))
+    return result
+
+
+def circular_error(value, truth, modulus):
+    return ((value - truth + modulus // 2) % modulus) - modulus // 2
+
+
+def check(result):
+    name = result["name"]
+    case = CASES[name]
+    acquisition = result["acquisition"]
+    failures = []
+    print(f"{name}: acquisition ratios " + " ".join(f"{r:.3f}" for r in acquisition["ratios"]))
+    if case["mode"] is None:
+        if acquisition["found"]:
+            failures.append("noise taken for a signal")
+        return failures
+    mode = case["mode"]
+    if not acquisition["found"] or acquisition["mode"] != mode:
+        return failures + [f"acquisition found {acquisition['found']} mode {acquisition['mode']}"]
+    symbol = USEFUL[mode] + GUARD[mode]
+    timing_error = circular_error(acquisition["timing"], case["start"], symbol)
+    fraction = acquisition["angle"] / 65536
+    true_fraction = case["offset"] - round(case["offset"])
+    search = result["search"]
+    print(f"{name}: mode {MODE_NAMES[mode]} timing {acquisition['timing']} (error {timing_error}) "
+          f"fraction {fraction:.4f} (true {true_fraction:.4f})")
+    print(f"{name}: offset {search['offset']} occupancy {search['occupancy']} pilot ratio "
+          f"{search['pilot_ratio']:.2f} occupancy ratios "
+          + " ".join(f"{o}:{r:.3f}" for o, r in search["occupancy_ratios"].items()))
+    equalized = result["equalized"]
+    print(f"{name}: first position {equalized['first_position']} data symbols {equalized['data_symbols']} "
+          f"SNR {result['snr']} dB, FAC CRC {int(result['fac_ok'])}, SDC CRC {int(result['sdc_ok'])}, "
+          f"metric spread {result['spread']}")
+    if abs(timing_error) > 8:
+        failures.append(f"timing error {timing_error}")
+    if abs(fraction - true_fraction) > 0.02:
+        failures.append(f"fractional offset {fraction:.4f}")
+    if search["offset"] != round(case["offset"]) or not search["found"]:
+        failures.append(f"integer offset {search['offset']} found {search['found']}")
+    if search["occupancy"] != case["occupancy"]:
+        failures.append(f"occupancy {search['occupancy']}")
+    if equalized["first_position"] != 0:
+        failures.append(f"pattern position {equalized['first_position']}")
+    if not (result["fac_ok"] and result["fac"] == result["band"].fac):
+        failures.append("FAC not recovered")
+    if not (result["sdc_ok"] and result["sdc"] == result["band"].sdc):
+        failures.append("SDC not recovered")
+    if result["spread"] >= 512:
+        failures.append(f"metric spread {result['spread']}")
+    if bits_value(result["fac"][20:44][::-1]) != case["service"]:
+        failures.append("service identifier")
+    return failures
+
+
+def hex_words(samples):
+    words = ((samples.real.astype(int) & 0xFFFF) << 16) | (samples.imag.astype(int) & 0xFFFF)
+    return "".join(f"{w:08x}\n" for w in words)
+
+
+def expectations(result):
+    name = result["name"]
+    case = CASES[name]
+    acquisition = result["acquisition"]
+    values = {"channel": case["channel"], "found": int("coarse" in result)}
+    if "coarse" in result:
+        mode = acquisition["mode"]
+        search = result["search"]
+        fac = result["fac"]
+        sdc = result["sdc"]
+        service = bits_value(fac[20:44][::-1])
+        snr = result["snr"]
+        values.update({
+            "mode": mode,
+            "occupancy": search["occupancy"],
+            "timing": acquisition["timing"],
+            "frac_angle": acquisition["angle"],
+            "coarse_mixer": result["coarse_mixer"],
+            "fine_mixer": result["fine_mixer"],
+            "rate": USEFUL[mode] * 16,
+            "int_offset": search["offset"],
+            "coarse_symbols": 2,
+            "fine_symbols": result["fine_count"],
+            "fac_crc_ok": int(result["fac_ok"]),
+            **angle_ranges(acquisition),
+            "sdc_crc_ok": int(result["sdc_ok"]),
+            "service_id": service,
+            "fac_low": bits_value(fac[:32]),
+            "fac_high": bits_value(fac[32:]),
+            "sdc_low": bits_value(sdc[:32]),
+            "sdc_high": bits_value(sdc[32:]),
+            "snr_db": snr,
+            "snr_min": max(0, snr - SNR_MARGIN_DB),
+            "snr_max": min(31, snr + SNR_MARGIN_DB),
+            "fac_steps": FAC_DATA_BITS + 8 + TAIL_BITS,
+            "sdc_steps": SDC_DATA_BITS + 16 + TAIL_BITS,
+            "entry_low": (1 | service << 1 | (case["channel"] & 0x7F) << 25) & 0xFFFFFFFF,
+            "entry_high": (case["channel"] >> 7) | mode << 1 | int(result["sdc_ok"]) << 8,
+        })
+    channel_field = case["channel"] << 20
+    if values["found"]:
+        values["event_fac"] = 1 << 28 | channel_field | values["fac_crc_ok"]
+        values["event_sdc"] = 1 << 28 | channel_field | 1 << 1 | values["sdc_crc_ok"]
+        values["event_scan"] = (2 << 28 | channel_field | 1 | values["fac_crc_ok"] << 1 | values["sdc_crc_ok"] << 2
+                                | values["fac_crc_ok"] << 3 | values["mode"] << 12 | values["occupancy"] << 14)
+        values["event_service"] = values["service_id"]
+    else:
+        values["event_scan"] = 2 << 28 | channel_field
+        values["event_service"] = 0
+    return values
+
+
+def angle_ranges(acquisition):
+    # a fixed-point correlator may pick another window of the same symbol start, so give the span of each
+    useful = USEFUL[acquisition["mode"]]
+    ranges = {}
+    for timing, angles in sorted(acquisition["candidates"].items()):
+        mixers = [mixer_word(a, 0, useful) for a in angles]
+        ranges[f"angle_low_{timing}"] = min(angles)
+        ranges[f"angle_high_{timing}"] = max(angles)
+        ranges[f"mixer_low_{timing}"] = min(mixers)
+        ranges[f"mixer_high_{timing}"] = max(mixers)
+    return ranges
+
+
+def write(result, root):
+    folder = os.path.join(root, result["name"])
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "raw.hex"), "w") as f:
+        f.write(hex_words(result["raw"]))
+    if "coarse" in result:
+        with open(os.path.join(folder, "coarse.hex"), "w") as f:
+            f.write(hex_words(result["coarse"]))
+        with open(os.path.join(folder, "fine.hex"), "w") as f:
+            f.write(hex_words(result["fine"]))
+    with open(os.path.join(folder, "expect.txt"), "w") as f:
+        for key, value in expectations(result).items():
+            f.write(f"{key} {value}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="DRM scanner reference model")
+    parser.add_argument("--check", action="store_true", help="run the reference receiver on every case")
+    parser.add_argument("--write", action="store_true", help="write tests/cases")
+    parser.add_argument("--case", action="append", help="limit to these cases")
+    arguments = parser.parse_args()
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    failed = False
+    for name in arguments.case or CASES:
+        result = build(name)
+        if arguments.check or not arguments.write:
+            failures = check(result)
+            for failure in failures:
+                print(f"{name}: FAIL {failure}")
+            print(f"{name}: {'FAIL' if failures else 'pass'}")
+            failed |= bool(failures)
+        if arguments.write:
+            write(result, root)
+            print(f"{name}: written")
+    if arguments.check:
+        print("MODEL FAIL" if failed else "MODEL PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
