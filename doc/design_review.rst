@@ -126,3 +126,15 @@ Second review
      - Each correction carries a 4-bit tag (``fe_tag``) that the front end returns in ``tuser``. Only symbols whose 1,024 samples all carry the latest tag are used.
      - Run ``stale_tag``
      - open
+   * - S4
+     - The pilot search sees one symbol. In modes B and D two frequency pilots are a whole number of gain-reference spacings apart, so a wrong shift that puts two pilots on gain references scores 5 against 6 for the true one. The reference model picks the wrong shift in 2 of 8 flat channels at 20 dB in mode B.
+     - medium
+     - Not fixed in this revision. Averaging the pilot power over one pilot pattern, with ``gain_ram`` as the store, removes the ambiguity. Until then the specification states the margin and the test cases use 25 dB and mild echoes.
+     - Reference model self-check (``python3 model/drm_model.py --check``)
+     - open
+   * - S5
+     - A sample reset that arrives in the cycle after ``fe_valid`` rises cut the strobe short, while the acknowledge had already gone back, so the correction was lost and the next one came with the following tag.
+     - medium
+     - The sample side acknowledges only after the strobe has been out for a whole cycle, so a cut strobe leaves the request pending and the correction is delivered again after release.
+     - Testbench run ``reset_min`` and the corrections unit bench
+     - open

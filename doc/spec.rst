@@ -190,12 +190,12 @@ For every raw sample r[n] and every mode, the correlator keeps the running sums 
 
   gamma(n) = sum r[m] conj(r[m − Tu]) and phi(n) = sum (|r[m]|^2 + |r[m − Tu]|^2) / 2,
 
-for m from n − Tg + 1 to n. It uses one shared complex multiplier and reads the older samples from the ring. From sample Tu + Tg − 1 on, where the first window is full, it tracks the position of the largest |gamma| − phi/2 up to sample 4,095, which spans at least two symbols of every mode. The mode with the largest |gamma| / phi at its peak is chosen, and a signal is found if that ratio exceeds 0.5. The symbol start is the peak's n − Tu − Tg + 1, modulo Ts. The fractional offset in carriers is angle(gamma) / 2 pi at the peak, found by CORDIC and reported as a signed 16-bit angle with 32,768 for pi.
+for m from n − Tg + 1 to n. It uses one shared complex multiplier and reads the older samples from the ring. From sample Tu + Tg − 1 on, where the first window is full, it tracks the position of the largest |gamma| − phi/2 up to sample 4,095, which spans at least two symbols of every mode. |gamma| is taken as max(|Re|, |Im|) + min(|Re|, |Im|)/2, which reads up to 11.8% high, so the peak can land on a neighbouring position where two positions are within that error, and the ratio test below fires at a true ratio of 0.447 to 0.5. The mode with the largest |gamma| / phi at its peak is chosen, and a signal is found if that ratio exceeds 0.5. The correlator uses the top 12 bits of I and Q. The symbol start is the peak's n − Tu − Tg + 1, modulo Ts. The fractional offset in carriers is angle(gamma) / 2 pi at the peak, found by CORDIC and reported as a signed 16-bit angle with 32,768 for pi. A testbench accepts a symbol start within 8 samples of the true one, modulo Ts, with the angle of the correlation at that start. The correction words follow from the reported start and angle exactly, with the mixer word rounded to nearest and halves rounded up.
 
 Pilot search
 ~~~~~~~~~~~~
 
-The search takes the FFT power P[k] of the first symbol with the coarse tag. The integer offset d, from −32 to 32, maximizes the sum of P over the mode's three frequency pilots shifted by d. Occupancy o is present if the mean power over its outer carriers (those of its range that lie in no narrower range of the mode) is at least a quarter of the mean power over the mode's narrowest range, both shifted by d. The block takes the widest occupancy present, and the narrowest if none is. If the mean power of the three pilots at the best offset does not exceed 4/3 of the mean power over the narrowest range, no signal is found. Pilots carry twice the power of a data cell, so a reduced-frame signal gives a ratio of 1.45 (mode D, occupancy 3) to 1.9 (mode A, occupancy 5). The test is a consistency check and cannot reject noise on its own, because the largest of 65 candidate offsets of noise often passes it. Noise is rejected by the acquisition's correlation ratio. The range means count every carrier from the lowest to the highest, unused ones included, and a narrower range is one of a lower occupancy number.
+The search takes the FFT power P[k] of the first symbol with the coarse tag. The integer offset d, from −32 to 32, maximizes the sum of P over the mode's three frequency pilots shifted by d. Occupancy o is present if the mean power over its outer carriers (those of its range that lie in no narrower range of the mode) is at least a quarter of the mean power over the mode's narrowest range, both shifted by d. The block takes the widest occupancy present, and the narrowest if none is. If the mean power of the three pilots at the best offset does not exceed 4/3 of the mean power over the narrowest range, no signal is found. Pilots carry twice the power of a data cell, so a reduced-frame signal gives a ratio of 1.45 (mode D, occupancy 3) to 1.9 (mode A, occupancy 5). The search sees one symbol only, and in modes B and D two of the three frequency pilots are a whole number of gain-reference spacings apart, so some wrong shift puts two pilots on gain references and scores 5 against 6 for the true one. Over random channels the reference model finds the wrong shift in 2 of 8 flat channels at 20 dB in mode B, and more often with echoes, so this revision needs about 25 dB and mild echoes. Averaging the power over a whole pilot pattern would remove the ambiguity and is left for a later revision. The found test is a consistency check and cannot reject noise on its own, because the largest of 65 candidate offsets of noise often passes it. Noise is rejected by the acquisition's correlation ratio. The range means count every carrier from the lowest to the highest, unused ones included, and a narrower range is one of a lower occupancy number.
 
 FFT
 ~~~
@@ -205,12 +205,12 @@ A radix-2, decimation-in-time, in-place 1,024-point FFT with one pipelined butte
 Channel estimate and equalization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``gain_ram`` holds one estimate for each pilot position folded over the pattern, at most 116, 206, 141 and 179 entries in modes A to D. For the first symbol after the fine correction, the equalizer sums the power at the gain-reference carriers of each pattern position and takes the largest as that symbol's position. Each symbol then writes its gain references, divided by sqrt(2), into the entries at its positions. Before it does so, it adds |H|^2 to the signal sum and |H_new − H_old|^2 to the error sum wherever the entry already held an estimate. Data cells are equalized as z = Y conj(H), where H is interpolated linearly in frequency between the nearest pilot positions on read. The soft value of each bit is 3 bits, 0 for a certain 0 and 7 for a certain 1, from the component of z scaled by the mean |H|^2 of the symbol.
+``gain_ram`` holds one estimate for each pilot position folded over the pattern, at most 116, 206, 141 and 179 entries in modes A to D. In mode D the position at carrier 0 is unused and never written, so 178 entries hold estimates there. For the first symbol after the fine correction, the equalizer sums the power at the gain-reference carriers of each pattern position and takes the largest as that symbol's position. Each symbol then writes its gain references, divided by sqrt(2), into the entries at its positions. Before it does so, it adds |H|^2 to the signal sum and |H_new − H_old|^2 to the error sum wherever the entry already held an estimate. Data cells are equalized as z = Y conj(H), where H is interpolated linearly in frequency between the nearest pilot positions on read. The soft value of each bit is 3 bits, 0 for a certain 0 and 7 for a certain 1, from the component of z against thresholds at T, 2T and 3T on each side of zero, where T is the mean |H|^2 of the symbol's gain references divided by 4 sqrt(2). A noiseless cell on a carrier with the mean gain lies at 4T, so it gives 0 or 7.
 
 SNR
 ~~~
 
-SNR in dB is 10 log10(2 x signal sum / error sum) over the symbols of the scan, clamped to 0 to 31. The factor 2 is there because both H_new and H_old carry noise.
+SNR in dB is 10 log10(2 x signal sum / error sum) over the symbols of the scan, rounded to the nearest dB and clamped to 0 to 31. The factor 2 is there because both H_new and H_old carry noise.
 
 Decoder
 ~~~~~~~

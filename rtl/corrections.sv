@@ -172,6 +172,8 @@ module corrections (
   );
 
   // Take the words on the rising request and answer with acknowledge
+  // The acknowledge waits until the strobe has been out for a whole cycle. A sample reset that cuts the strobe short
+  // then leaves the request pending, and the words are delivered again after release.
   always_ff @(posedge sample_clk or negedge sample_rst_n) begin
     if (!sample_rst_n) begin
       acknowledge   <= 1'b0;
@@ -182,9 +184,9 @@ module corrections (
       fe_mixer_freq <= 24'd0;
       fe_rate       <= 16'd0;
     end else begin
-      acknowledge <= request_sample;
-      fe_valid    <= request_sample && !acknowledge;
-      if (request_sample && !acknowledge) begin
+      acknowledge <= request_sample && (acknowledge || fe_valid);
+      fe_valid    <= request_sample && !acknowledge && !fe_valid;
+      if (request_sample && !acknowledge && !fe_valid) begin
         fe_tag        <= held_tag;
         fe_mode       <= held_mode;
         fe_timing     <= held_timing;

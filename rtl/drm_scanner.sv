@@ -557,6 +557,7 @@ module drm_scanner (
     .equalizer_start_symbol   (equalizer_start_symbol),
     .equalizer_symbol_done    (equalizer_symbol_done),
     .demapper_start           (demapper_start),
+    .block_open               (block_open),
     .fac_ready                (fac_ready),
     .sdc_ready                (sdc_ready),
     .viterbi_start            (viterbi_start),

@@ -48,6 +48,7 @@ module sequencer (
   input  logic        equalizer_symbol_done,
 
   output logic        demapper_start,
+  input  logic        block_open,
   input  logic        fac_ready,
   input  logic        sdc_ready,
 
@@ -126,6 +127,8 @@ module sequencer (
   logic next_slot;
   logic fac_seen;
   logic sdc_seen;
+  logic block_opened;
+  logic cells_complete;
   logic [3:0] next_tag;
 
   // Outstanding unit operations, waited for after an abort
@@ -300,6 +303,20 @@ module sequencer (
     end
   end
 
+  // Track the demapper's block. The feed stops when the block closes, because sdc_ready can
+  // follow the last symbol's done by a cycle and let one more symbol through.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_opened <= 1'b0;
+    end else if (!(scan_state inside {ESTIMATE, DECODE}) || demapper_start) begin
+      block_opened <= 1'b0;
+    end else if (block_open) begin
+      block_opened <= 1'b1;
+    end
+  end
+
+  assign cells_complete = block_opened && !block_open;
+
   // Hand full slots to the FFT in fill order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -334,7 +351,7 @@ module sequencer (
       case (feed_state)
         FEED_SLOT: begin
           if (feed_active && scan_state == scan_state_next && slot_full[next_slot] &&
-              !(scan_state inside {ESTIMATE, DECODE} && sdc_seen)) begin
+              !(scan_state inside {ESTIMATE, DECODE} && cells_complete)) begin
             fft_start  <= 1'b1;
             fft_slot   <= next_slot;
             next_slot  <= !next_slot;
@@ -362,8 +379,8 @@ module sequencer (
         default: feed_state <= FEED_SLOT;
       endcase
 
-      // Stop feeding once every SDC cell is in the deinterleaver
-      if (sdc_seen && feed_state == FEED_SLOT && scan_state inside {ESTIMATE, DECODE}) begin
+      // Stop feeding once the demapper has taken every FAC and SDC cell
+      if (cells_complete && feed_state == FEED_SLOT && scan_state inside {ESTIMATE, DECODE}) begin
         feed_active <= 1'b0;
       end
     end
