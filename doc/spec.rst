@@ -287,7 +287,7 @@ Crossings
    * - Core reset into the sample and ring domains
      - A two-stage synchronizer of the core's reset state, which closes ``tready`` and clears the FIFO write pointer, or drops a pending ring request
 
-A request register is the only flop of a crossing that a reset clears, and a request only starts a transfer on its rising edge. A reset that clears a request therefore ends a transfer and never starts one, and no reset changes a flop that another domain is sampling apart from the request itself. The held words have no reset.
+The request and acknowledge registers are the only flops of a crossing that a reset clears, and a transfer starts only on a rising request. Clearing either register moves its handshake towards idle, so a reset ends a transfer and never starts one. No reset changes any other flop that another domain samples, and the held words have no reset.
 
 Clocks and timing
 -----------------

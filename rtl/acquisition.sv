@@ -79,9 +79,14 @@ module acquisition (
     end
   end
 
-  // Step through the twelve reads of a sample, one per cycle
+  // Step through the twelve reads of a sample, one per cycle. A start drops whatever an abort
+  // froze in the pipeline, because a late power term would rotate the slots of the new capture.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reading   <= 1'b0;
+      read_mode <= 2'd0;
+      read_kind <= READ_TU;
+    end else if (start) begin
       reading   <= 1'b0;
       read_mode <= 2'd0;
       read_kind <= READ_TU;
@@ -103,6 +108,9 @@ module acquisition (
   // Register the read and follow it to its data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      acq_rd_en    <= 1'b0;
+      arrive_valid <= 3'b000;
+    end else if (start) begin
       acq_rd_en    <= 1'b0;
       arrive_valid <= 3'b000;
     end else begin
@@ -176,6 +184,8 @@ module acquisition (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       power_pending <= 1'b0;
+    end else if (start) begin
+      power_pending <= 1'b0;
     end else begin
       power_pending <= arrive_ts;
     end
@@ -226,6 +236,10 @@ module acquisition (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        stage_kind[i] <= 2'd0;
+      end
+    end else if (start) begin
       for (int i = 0; i < 3; i++) begin
         stage_kind[i] <= 2'd0;
       end
@@ -314,9 +328,11 @@ module acquisition (
   // Peak tracking, one mode every three cycles
   // ---------------------------------------------------------------------------
 
-  // The sums of the mode just rotated stay in slot 3 for three cycles, which covers both stages
+  // The sums of the mode just rotated stay in slot 3 for three cycles, which covers all three
+  // stages, and the next rotation comes no sooner
   logic        peak_first;
   logic        peak_second;
+  logic        peak_third;
   logic [1:0]  peak_mode;
   logic [11:0] peak_n;
   logic        peak_last;
@@ -344,10 +360,16 @@ module acquisition (
     if (!rst_n) begin
       peak_first  <= 1'b0;
       peak_second <= 1'b0;
+      peak_third  <= 1'b0;
       peak_mode   <= 2'd0;
+    end else if (start) begin
+      peak_first  <= 1'b0;
+      peak_second <= 1'b0;
+      peak_third  <= 1'b0;
     end else begin
       peak_first  <= rotate;
       peak_second <= peak_first;
+      peak_third  <= peak_second;
       if (rotate) begin
         peak_mode <= slot_mode;
       end
@@ -388,10 +410,18 @@ module acquisition (
     endcase
   end
 
-  assign metric = 29'(magnitude) - 29'(phi >> 1);
-  assign best_metric = 29'(best_magnitude[best_index]) - 29'(best_phi[best_index] >> 1);
+  // Form both metrics ahead of the comparison, because the read mux, two subtractions and the
+  // comparison do not fit one cycle. No update of this mode lies in between.
+  always_ff @(posedge clk) begin
+    if (peak_first) begin
+      best_metric <= 29'(best_magnitude[peak_mode]) - 29'(best_phi[peak_mode] >> 1);
+    end
+    if (peak_second) begin
+      metric <= 29'(magnitude) - 29'(phi >> 1);
+    end
+  end
 
-  assign better = peak_second && peak_n >= window_start
+  assign better = peak_third && peak_n >= window_start
                && (!have_peak[peak_mode] || $signed(metric) > $signed(best_metric));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -468,11 +498,9 @@ module acquisition (
   logic [15:0] angle;
   logic        angle_ready;
 
-  // Share one read port of the stored peaks between tracking and decision
+  // Read the stored peaks of the mode under decision
   always_comb begin
-    if (decision == IDLE) begin
-      best_index = peak_mode;
-    end else if (decision == RATIO_LOAD || decision == RATIO_DIVIDE || decision == RATIO_COMPARE) begin
+    if (decision == RATIO_LOAD) begin
       best_index = ratio_mode;
     end else begin
       best_index = chosen_mode;
@@ -571,28 +599,29 @@ module acquisition (
 
   // Divide |gamma| by phi into a ratio with twelve fraction bits. A zero phi gives 0, and a ratio
   // of 2 or more, which only the rounding of tiny sums can produce, saturates. The remainder
-  // stays below twice phi, so 29 bits hold it.
+  // stays below twice phi, so 29 bits hold it. Both tests read the loaded words, because a
+  // saturated remainder is never changed and any other one never reaches twice phi.
   logic        ratio_zero;
   logic        ratio_saturate;
-  logic [28:0] divisor;
+  logic [27:0] divisor;
 
-  assign divisor = 29'(best_phi[best_index]);
+  assign ratio_zero = divisor == 28'd0;
+  assign ratio_saturate = remainder >= {divisor, 1'b0};
 
   always_ff @(posedge clk) begin
     case (decision)
       RATIO_LOAD: begin
-        remainder      <= 29'(best_magnitude[best_index]);
-        quotient       <= 13'd0;
-        ratio_zero     <= best_phi[best_index] == 28'd0;
-        ratio_saturate <= 29'(best_magnitude[best_index]) >= {best_phi[best_index], 1'b0};
+        divisor   <= best_phi[best_index];
+        remainder <= 29'(best_magnitude[best_index]);
+        quotient  <= 13'd0;
       end
       RATIO_DIVIDE: begin
         if (ratio_zero) begin
           quotient <= 13'd0;
         end else if (ratio_saturate) begin
           quotient <= 13'h1FFF;
-        end else if (remainder >= divisor) begin
-          remainder <= (remainder - divisor) << 1;
+        end else if (remainder >= 29'(divisor)) begin
+          remainder <= (remainder - 29'(divisor)) << 1;
           quotient  <= {quotient[11:0], 1'b1};
         end else begin
           remainder <= remainder << 1;
@@ -613,12 +642,23 @@ module acquisition (
     end
   end
 
+  // Hold the chosen gamma for the CORDIC, which takes it with the start one cycle later
+  logic signed [17:0] angle_re;
+  logic signed [17:0] angle_im;
+
+  always_ff @(posedge clk) begin
+    if (decision == TIMING_LOAD) begin
+      angle_re <= best_re[best_index];
+      angle_im <= best_im[best_index];
+    end
+  end
+
   acquisition_cordic u_cordic (
     .clk   (clk),
     .rst_n (rst_n),
     .start (angle_start),
-    .x_in  (best_re[best_index]),
-    .y_in  (best_im[best_index]),
+    .x_in  (angle_re),
+    .y_in  (angle_im),
     .done  (angle_done),
     .angle (angle)
   );
