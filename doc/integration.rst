@@ -6,7 +6,7 @@ This page is for the SoC team that places ``drm_scanner``. The block is delivere
 Placement
 ---------
 
-The block is a 2,330 x 1,456 um rectangle with its long edges north and south. The north-east corner, 815.5 x 422.2 um, is a keep-out for the second tuner's PLL and its VCO. The block has no cell, signal wire or supply strap there, and you can place the PLL in it. The PLL's own routing must stay inside that corner or above TopMetal1.
+The block is a 2,560 x 1,600 um rectangle with its long edges north and south. The north-east corner, 896 x 464 um, is a keep-out for the second tuner's PLL and its VCO. The block has no cell, signal wire or supply strap there, and you can place the PLL in it. The PLL's own routing must stay inside that corner or above TopMetal1.
 
 Pins
 ----

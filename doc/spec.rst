@@ -374,11 +374,13 @@ The die is a 1.6:1 rectangle with its long edges north and south, and the core l
      -
      - 813,093
 
-With 517,000 um2 of standard cells (scan flops included), 46% needs a core less keep-out of (813,093 + 517,000) / 0.46 = 2,891,500 um2. A die of 2,330 x 1,456 um gives a core of 2,280 x 1,406 um (3,205,680 um2). The keep-out takes 0.35 of the die's width by 0.29 of its height in the north-east corner (815.5 x 422.2 um), of which 790.5 x 397.2 um (313,987 um2) lies in the core, so the core less the keep-out is 2,891,693 um2. The outline is fixed at RTL freeze from the measured cell area. Utilization over the whole core, as signoff reports it, is then 41.5%.
+The plan estimated 32,000 logic cells and 517,000 um2 of standard cells, which gave a die of 2,330 x 1,456 um. The first synthesis of the full RTL gave 44,344 logic cells (``runs/first_synthesis.rst``), and at placement start the standard cells, with scan flops and the buffers that placement adds, come to about 798,000 um2. With the 813,093 um2 of macros, 46% needs a core less the keep-out of (813,093 + 798,000) / 0.46 = 3,502,000 um2.
+
+A die of 2,560 x 1,600 um gives a core of 2,510 x 1,550 um (3,890,500 um2). The keep-out takes 0.35 of the die's width by 0.29 of its height in the north-east corner (896 x 464 um), of which 871 x 439 um (382,369 um2) lies in the core, so the core less the keep-out is 3,508,131 um2 and utilization is 46%. The outline is fixed at RTL freeze from the measured area. Utilization over the whole core, as signoff reports it, is then 41.4%.
 
 The keep-out holds the second tuner's PLL. It has no cell and no wire of the block, signal or supply, and the power grid stops at its edges.
 
-The three 1,024x32 macros form the north row with their pins facing south. ``surv_hi`` sits directly under the keep-out with its pins facing south, and ``surv_lo`` in the south-east corner with its pins facing north, so the ACS array lies between two pin edges and each macro takes 32 decision bits from the side that faces it. The band between them is 790 um wide and about 650 um high inside the macro halos, and holds the decoder at about 40% local density. ``table_ram``, ``gain_ram`` and ``deint_ram`` form the south row with their pins facing north, at least 40 um apart.
+The three 1,024x32 macros form the north row with their pins facing south. ``surv_hi`` sits directly under the keep-out with its pins facing south, and ``surv_lo`` in the south-east corner with its pins facing north, so the ACS array lies between two pin edges and each macro takes 32 decision bits from the side that faces it. The band between them is 871 um wide and about 760 um high inside the macro halos, and holds the decoder. ``table_ram``, ``gain_ram`` and ``deint_ram`` form the south row with their pins facing north, at least 40 um apart.
 
 The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses a macro north-south. The south row starts about 160 um from the west corner, and that window holds the ring, event and scan ports next to ``ring_node`` and ``event_out``. ``core_clk`` and ``core_rst_n`` enter through the gap between ``gain_ram`` and ``deint_ram``. The sample stream and correction ports sit on the west edge next to the FIFO.
 
