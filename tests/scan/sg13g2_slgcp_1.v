@@ -1,0 +1,19 @@
+// Scan clock gate model
+
+module sg13g2_slgcp_1 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable;
+
+  // Latch the enable while the clock is low
+  always_latch
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
