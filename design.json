@@ -105,7 +105,8 @@
       "+test=reset_core",
       "+test=reset_sample",
       "+test=reset_ring",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=low_snr"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,38 +20,38 @@ Plan review
      - ``gain_ram`` cannot hold one estimate per carrier at 18 and 20 kHz. Mode A at occupancy 5 has 461 carrier positions and mode B 411, against 256 words.
      - high
      - One time-interpolated estimate per scattered-pilot position (at most 116, 206, 141 and 179 entries in modes A to D), interpolated in frequency on read.
-     - Testbench runs in modes A and B at occupancy 5, decoded to a table entry
-     - open
+     - Testbench run ``workload`` (mode A and mode B, occupancy 5, decoded to table entries)
+     - passes, commit 98db8aa
    * - R2
      - The throughput could not be measured at the ports. The nearest visible span, FAC cells in to event out, includes traceback and the best-state search.
      - high
      - The decoder latches the steps and forward cycles of each block in ``DEC_STEPS`` and ``DEC_CYCLES``, which the ring reads and ``BLOCK_DONE`` carries.
      - Workload run, ``FIGURE trellis_steps_per_kcycle``
-     - open
+     - 504 at 32 units, commit 98db8aa
    * - R3
      - ``ACS_UNITS`` between 33 and 63 adds cells and no speed, and 64 states no longer divide evenly.
      - medium
      - ``ACS_UNITS`` takes 64 or 32 only. A missed cell count corrects the planned size.
-     - First synthesis record in ``runs/``
-     - open
+     - First synthesis record (``runs/first_synthesis.rst``)
+     - done: 47,351 cells at 64 units and 44,344 at 32, so 32 units and a corrected planned size
    * - R4
      - A clock gate inferred by synthesis stays closed during shift unless its test pin is on ``scan_en``, so its chain drops or repeats bits.
      - high
      - Every inferred gate is ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
-     - Scan shift simulation through every chain
-     - open
+     - Scan shift simulation (``tests/scan/run.sh``) through every chain
+     - passes on the placement at commit 98db8aa, 146 inferred gates
    * - R5
      - A reset of one domain can pass a false transfer across a toggle handshake. With req = ack = 1, a core reset clears req, and the sample side sees a toggle and delivers zero words.
      - high
      - Replaced by row S2. Crossings use a four-phase handshake, in which only a rising request starts a transfer, so a reset that clears the request ends a transfer and never starts one.
      - Testbench runs ``reset_core``, ``reset_sample``, ``reset_ring`` and ``reset_min``
-     - open
+     - pass, commit 98db8aa
    * - R6
      - Unit gates driven from the core sequencer reached ``ring_clk`` and ``sample_clk`` logic, so a core reset alone stopped the register ring.
      - medium
      - The sequencer gates only ``core_clk`` units. ``ring_node`` and the sample side are never gated from the core.
      - Run ``reset_core`` with ring packets passing the node, and the ``crossings`` check
-     - open
+     - run passes, commit 98db8aa; ``crossings`` not yet run on a routed database
    * - R7
      - New flops of a later revision had no room on the frozen clock leaves, because IHP limits fanout to 8 on clocks too.
      - medium
@@ -69,25 +69,25 @@ Plan review
      - high as reported
      - No change. The figure bounds the synthesized netlist, not the design's size, which the sizing rule of R3 and the README's count against 32,000 hold.
      - First synthesis record
-     - open
+     - done, see R3
    * - R10
      - The sample clock's setup uncertainty was 0.4 ps under 3% of the period.
      - low
      - 2.442 ns.
      - ``sdc`` check
-     - open
+     - passes in ``signoff run --early`` on the placed database
    * - R11
      - South-edge ports behind ``table_ram`` and ``core_clk`` on ``deint_ram`` had no path north, because the SRAMs block Metal1 to Metal4.
      - high
      - The south row starts about 160 um from the west corner, and that window holds the ring, event and scan ports. ``core_clk`` and ``core_rst_n`` use the gap between ``gain_ram`` and ``deint_ram``.
      - Floorplan target check of pin sides and windows, and global route with no overflow
-     - open
+     - pin check passes; global route open
    * - R12
      - The stated outline gave 43% utilization, not 46%.
      - medium
-     - One outline, 2,330 x 1,456 um with a 25 um core inset and an 815.5 x 422.2 um keep-out, derived in the specification.
+     - One outline with a 25 um core inset and a keep-out of 0.35 by 0.29 of the die, derived in the specification from the measured area (2,560 x 1,600 um at the first synthesis).
      - Floorplan target check of utilization against 46%
-     - open
+     - 46.5% at global placement on 2,560 x 1,600 um, commit 98db8aa
    * - R13
      - A 0.5 ns early SRAM clock does not close SRAM hold (0.87 to 1.04 ns at slow against a 0.32 ns clock-to-output).
      - medium
@@ -119,13 +119,13 @@ Second review
      - high
      - The core's reset state enters the sample and ring domains through a two-stage synchronizer, which closes ``tready`` and clears the FIFO write pointer synchronously, or drops a pending ring request. Handshakes are four-phase, held words have no reset, and a request register is the only flop of a crossing that a reset clears.
      - Runs ``reset_core`` and ``reset_min``, and the ``crossings`` check
-     - open
+     - runs pass, commit 98db8aa; ``crossings`` open
    * - S3
      - ``tuser`` could not show which correction a symbol was made with, so a symbol made with an older mixer word was processed as corrected and spoiled the channel estimate.
      - high
      - Each correction carries a 4-bit tag (``fe_tag``) that the front end returns in ``tuser``. Only symbols whose 1,024 samples all carry the latest tag are used.
      - Run ``stale_tag``
-     - open
+     - passes, commit 98db8aa
    * - S4
      - The pilot search sees one symbol. In modes B and D two frequency pilots are a whole number of gain-reference spacings apart, so a wrong shift that puts two pilots on gain references scores 5 against 6 for the true one. The reference model picks the wrong shift in 2 of 8 flat channels at 20 dB in mode B.
      - medium
@@ -137,4 +137,4 @@ Second review
      - medium
      - The sample side acknowledges only after the strobe has been out for a whole cycle, so a cut strobe leaves the request pending and the correction is delivered again after release.
      - Testbench run ``reset_min`` and the corrections unit bench
-     - open
+     - pass, commit 98db8aa

@@ -49,7 +49,8 @@ SDC_CELLS = 62
 SQRT2 = np.sqrt(2.0)
 MODE_NAMES = "ABCD"
 
-# Cases: mode, occupancy, offset in carriers, symbol start, data SNR in dB, channel paths
+# Cases: mode, occupancy, offset in carriers, symbol start, SNR in dB, channel paths. Optional keys:
+# level (raw RMS), symbol_level (RMS of the corrected symbols), fine_snr, first_position (of the first fine symbol)
 CASES = {
     "mode_a": dict(mode=0, occupancy=5, offset=7.23, start=517, snr=25.0, channel=0x21,
                    service=0x5A1234, paths=[(0.0, 1.0), (2.5, 0.12 * np.exp(5.6j)), (6.0, 0.05 * np.exp(1.4j))],
@@ -64,6 +65,12 @@ CASES = {
                    service=0x2468AC, paths=[(0.0, 1.0), (4.0, 0.12 * np.exp(0.7j)), (20.0, 0.05 * np.exp(1.4j))],
                    seed=14),
     "nosignal": dict(mode=None, channel=0x55, seed=15),
+    "quiet": dict(mode=None, level=200.0, channel=0x5C, seed=16),
+
+    # Weak raw band, fine symbols near the decoder's limit with an odd scaling shift, pattern position 4 first
+    "low_snr": dict(mode=0, occupancy=1, offset=-5.4, start=733, snr=25.0, fine_snr=4.5, level=500.0,
+                    symbol_level=4243.0, first_position=4, channel=0x3A, service=0x7E5A01,
+                    paths=[(0.0, 1.0), (2.0, 0.2 * np.exp(2.1j)), (5.0, 0.1 * np.exp(4.0j))], seed=26),
 }
 
 TARGET_RMS = 6000.0
@@ -197,7 +204,7 @@ class Band:
         self.coarse_first = int(np.ceil((RAW_SAMPLES + CORRECTED_LATENCY_SYMBOLS * self.symbol
                                          - case["start"]) / self.symbol))
         self.fine_first = self.coarse_first + 2 + CORRECTED_LATENCY_SYMBOLS
-        self.index_offset = (-self.fine_first) % self.period
+        self.index_offset = (case.get("first_position", 0) - self.fine_first) % self.period
         self.cells = {}
 
     def symbol_cells(self, index):
@@ -257,23 +264,26 @@ def noise(random, count, variance):
 def make_raw(band):
     random = band.random
     times = np.arange(RAW_SAMPLES, dtype=float)
+    level = band.case.get("level", TARGET_RMS)
     if band.mode is None:
-        return quantize(noise(random, RAW_SAMPLES, TARGET_RMS ** 2))
+        return quantize(noise(random, RAW_SAMPLES, level ** 2))
     clean = band.received(times)
-    band.amplitude = TARGET_RMS / np.sqrt(np.mean(np.abs(clean) ** 2) * (1 + 10 ** (-band.case["snr"] / 10)))
+    band.amplitude = level / np.sqrt(np.mean(np.abs(clean) ** 2) * (1 + 10 ** (-band.case["snr"] / 10)))
     band.cell_power = band.amplitude ** 2
     variance = band.cell_power * band.useful / 10 ** (band.case["snr"] / 10)
     return quantize(band.amplitude * clean + noise(random, RAW_SAMPLES, variance))
 
 
-def make_corrected(band, first, count, mixer, timing):
+def make_corrected(band, first, count, mixer, timing, snr):
     # front end: mix by the word, take the useful part at the reported timing, resample to 1,024
     symbols = []
-    variance = band.cell_power * FFT_SIZE / 10 ** (band.case["snr"] / 10)
+    gain = band.case.get("symbol_level", band.case.get("level", TARGET_RMS)) / band.case.get("level", TARGET_RMS)
+    amplitude = band.amplitude * gain
+    variance = amplitude ** 2 * FFT_SIZE / 10 ** (snr / 10)
     for j in range(first, first + count):
         begin = timing + band.guard + j * band.symbol
         times = begin + np.arange(FFT_SIZE) * band.useful / FFT_SIZE
-        samples = band.amplitude * band.received(times) * np.exp(2j * np.pi * mixer * times / 2 ** 24)
+        samples = amplitude * band.received(times) * np.exp(2j * np.pi * mixer * times / 2 ** 24)
         symbols.append(quantize(samples + noise(band.random, FFT_SIZE, variance)))
     return np.concatenate(symbols)
 
@@ -297,7 +307,7 @@ def acquire(raw):
         phi = energy_sum[n + 1] - energy_sum[n + 1 - guard]
         metric = np.abs(gamma) - phi / 2
         peak = int(np.argmax(metric))
-        ratio = np.abs(gamma[peak]) / phi[peak]
+        ratio = np.abs(gamma[peak]) / phi[peak] if phi[peak] > 0 else 0.0
         start = (n[peak] - useful - guard + 1) % (useful + guard)
         angle = int(np.round(np.angle(gamma[peak]) / np.pi * 32768))
         angle = ((angle + 32768) % 65536) - 32768
@@ -356,7 +366,9 @@ def pilot_search(mode, symbol):
 
 
 def soft_value(component, scale):
-    return int(np.clip(np.round(3.5 - 3.5 * SQRT2 * component / scale), 0, 7))
+    threshold = scale / (4 * SQRT2)
+    level = sum(abs(component) >= k * threshold for k in (1, 2, 3))
+    return 4 + level if component < 0 else 3 - level
 
 
 def interpolate(estimates, entries, k):
@@ -463,7 +475,7 @@ def decode(soft, data_bits, width, poly, puncture):
 def snr_db(signal_sum, error_sum):
     if error_sum == 0:
         return 31
-    return int(np.clip(np.floor(10 * np.log10(2 * signal_sum / error_sum)), 0, 31))
+    return int(np.clip(np.floor(10 * np.log10(2 * signal_sum / error_sum) + 0.5), 0, 31))
 
 
 # Case generation and checking
@@ -479,15 +491,20 @@ def build(name):
     mode = acquisition["mode"]
     useful = USEFUL[mode]
     coarse_mixer = mixer_word(acquisition["angle"], 0, useful)
-    coarse = make_corrected(band, band.coarse_first, 2, coarse_mixer, acquisition["timing"])
+    coarse = make_corrected(band, band.coarse_first, 2, coarse_mixer, acquisition["timing"], case["snr"])
     search = pilot_search(mode, coarse[:FFT_SIZE])
     fine_mixer = mixer_word(acquisition["angle"], search["offset"], useful)
     occupancy = search["occupancy"]
     data_symbols = 1
     while sum(len(data_carriers(mode, occupancy, p % PERIOD[mode])) for p in range(data_symbols)) < FAC_CELLS + SDC_CELLS:
         data_symbols += 1
-    fine_count = PERIOD[mode] + data_symbols + 1
-    fine = make_corrected(band, band.fine_first, fine_count, fine_mixer, acquisition["timing"])
+
+    # the first data symbol is the first at position 0 after every position has been seen once
+    first_position = case.get("first_position", 0)
+    first_data = PERIOD[mode] + (-first_position) % PERIOD[mode]
+    fine_count = first_data + data_symbols + 1
+    fine = make_corrected(band, band.fine_first, fine_count, fine_mixer, acquisition["timing"],
+                          case.get("fine_snr", case["snr"]))
     symbols = [fine[i * FFT_SIZE:(i + 1) * FFT_SIZE] for i in range(fine_count)]
     equalized = equalize(mode, occupancy, symbols)
     soft = equalized["soft"]
@@ -539,7 +556,7 @@ def check(result):
         failures.append(f"integer offset {search['offset']} found {search['found']}")
     if search["occupancy"] != case["occupancy"]:
         failures.append(f"occupancy {search['occupancy']}")
-    if equalized["first_position"] != 0:
+    if equalized["first_position"] != case.get("first_position", 0):
         failures.append(f"pattern position {equalized['first_position']}")
     if not (result["fac_ok"] and result["fac"] == result["band"].fac):
         failures.append("FAC not recovered")

@@ -250,6 +250,10 @@ module drm_scanner_tb;
       fail($sformatf("SCAN_DONE word 1 0x%08h, service 0x%06h expected", taken[2].word1, service));
     if (snr < expect_value(name, "snr_min") || snr > expect_value(name, "snr_max"))
       fail($sformatf("SNR %0d dB outside %0d to %0d", snr, expect_value(name, "snr_min"), expect_value(name, "snr_max")));
+
+    // Allow one step for sums that fall near a rounding boundary
+    if (snr < expect_value(name, "snr_db") - 1 || snr > expect_value(name, "snr_db") + 1)
+      fail($sformatf("SNR %0d dB, rounded reference value %0d dB", snr, expect_value(name, "snr_db")));
     $display("[%0.0f ns] scan %s: entry %0d, SNR %0d dB (model %0d dB), FAC %0d forward cycles, SDC %0d", $realtime, name,
              entry, snr, expect_value(name, "snr_db"), taken[0].word1[31:16], taken[1].word1[31:16]);
 
@@ -260,6 +264,7 @@ module drm_scanner_tb;
     read(REG_TIMING, value);
     if (value[10:0] != fe.strobe_timing || value[15:11] != 0) fail($sformatf("TIMING 0x%08h, strobe timing %0d", value, fe.strobe_timing));
     angle = $signed(value[31:16]);
+    $display("[%0.0f ns] scan %s: symbol start %0d, fractional angle %0d", $realtime, name, value[10:0], angle);
     tolerance = 2 * USEFUL_LENGTH[mode] / 256 + 1;
     if (angle < expect_value(name, $sformatf("angle_low_%0d", value[10:0])) - tolerance ||
         angle > expect_value(name, $sformatf("angle_high_%0d", value[10:0])) + tolerance)
@@ -427,6 +432,13 @@ module drm_scanner_tb;
     ring.idle(300);
     if (events.events.size() != 0) fail("ABORT sent an event");
     scan("nosignal");
+
+    // Take weak noise, a few LSB at the correlator's 12 bits, as no signal too
+    scan("quiet");
+  endtask
+
+  task automatic test_low_snr();
+    scan("low_snr");
   endtask
 
   task automatic test_ring_regs();
@@ -813,6 +825,7 @@ module drm_scanner_tb;
       "reset_sample": test_reset_sample();
       "reset_ring":   test_reset_ring();
       "reset_min":    test_reset_min();
+      "low_snr":      test_low_snr();
       default:        fail({"unknown run ", test_name});
     endcase
 

@@ -29,7 +29,7 @@ module front_end
 
   logic [31:0] raw_words [RAW_SAMPLES];
   logic [31:0] coarse_words [2 * SYMBOL_SAMPLES];
-  logic [31:0] fine_words [10 * SYMBOL_SAMPLES];
+  logic [31:0] fine_words [11 * SYMBOL_SAMPLES];
   beat_t       pending [$];
 
   string   case_name;
