@@ -1,0 +1,84 @@
+# drm_scanner
+
+`drm_scanner` is the DRM background ensemble scanner of a digital radio receiver SoC. While the main tuner plays one DRM service, a second narrow path captures other channels in the tuner's idle gaps. The block finds the DRM signal in each capture, sends frequency and timing corrections back to the front end, decodes the FAC and SDC through an FFT, channel estimate, soft demapper and Viterbi decoder, and keeps a SEC-DED protected table of receivable services that the SoC reads over a register ring. It is built flat in IHP SG13G2 at 106 MHz with eight SRAM macros.
+
+![Placed layout](runs/drm_scanner_placed.png)
+
+The picture shows the placed block: the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, the PLL keep-out in the north-east corner (red) and the TopMetal1 straps.
+
+## Targets and results
+
+The block is **not signed off**. This revision reaches placement, and the figures below come from the runs named beside them. Open items are listed in `signoff/pending` and `tb/pending`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, WNS >= 0 | +0.771 ns after placement, before the clock tree | `make place report`, commit 98db8aa |
+| Hold at slow and fast | >= 0 | -0.675 ns (slow) and -0.280 ns (fast) after placement, all at SRAM inputs before the early SRAM clock | same run |
+| Sample and ring clocks | 12.288 and 25 MHz | met in both modes after placement | same run |
+| Scan shift mode | 25 MHz on every clock | +18.5 ns setup after placement | same run |
+| Port budgets, uncertainty, derates, drivers and loads | `signoff/drm_scanner.limits.toml` | `sdc`, `constrained` and `exceptions` pass | `signoff run --early` on the placed database, commit f59effa |
+| Full scan and clock gating | every flop, gates open in shift | 6,958 scan flops in 10 chains, 146 inferred gates plus 6 unit gates, every chain shifts | `tests/scan/run.sh` on the placement at commit 98db8aa |
+| Outline | 1.6:1, long edges north and south, 46% | 2,560 x 1,600 um, 46.5% at global placement | `make check-floorplan`, commit 98db8aa |
+| PLL keep-out, pin edges, macro orientation, supply layers | specification | all pass | same run |
+| Signal layers | Metal1 to Metal5 | set in the flow; routing not yet checked | |
+| Static IR drop | 3% per rail | not run | |
+| Size | about 32,000 cells | 44,344 logic cells at `ACS_UNITS` = 32, planned size corrected (`runs/first_synthesis.rst`) | `make synth` |
+| Trellis throughput | >= 495 steps per 1,000 cycles | 504 | testbench `workload` run, commit 98db8aa |
+| Testbench | every run passes | 12 of 12 runs | `signoff run --only design,bench`, commit 8f9ca9d |
+| Coverage | 90% of lines and branches | 98.0% lines, 96.3% branches | `bash .ci/run`, commit 8f9ca9d |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% and 75% | `bash .ci/run`, commit 8f9ca9d |
+| DRC, LVS, antennas, routing | clean | not run | |
+| ECO A and ECO B | signed off | not started | |
+
+## Status
+
+This revision has the full RTL at its planned function, the reference model and testbench, constraints for both modes, and the project's flow through placement on the designed floorplan. The following are closed:
+
+- every unit at full size, with unit testbenches under `tb/units/`,
+- complete scans in all four robustness modes, decoded to table entries and events,
+- the independent testbench with 12 runs, including every reset alone and at its minimum length,
+- placement with setup met at the slow corner and every floorplan and scan target met.
+
+The following are open:
+
+- the clock trees, routing, GDS and a whole sign-off run (hold at the SRAM inputs closes with the early SRAM clock of the tree stage),
+- the mutant bar over all modules, one mutant short (`runs/mutants.rst`),
+- the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4),
+- both ECOs.
+
+The planned size of 32,000 logic cells was corrected to about 44,000 at the first synthesis, because neither setting of `ACS_UNITS` came within 15% of it. The outline follows from the measured area.
+
+## Building and testing
+
+You need Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 PDK under `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off and is not part of this repository. `.ci/run` installs the Debian packages it needs.
+
+The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the design description and the testbench, the flow through global placement, the floorplan and scan target check, and the early sign-off checks of the constraints on the placed database, and ends with a line of passed and failed steps.
+
+| Command | Result |
+|---|---|
+| `make synth` | `build/drm_scanner/synth.v` and its cell report |
+| `make place report` | placed database and timing reports for both modes and corners |
+| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, supply layers and scan chains against their targets |
+| `make early` | `signoff run --early` on the placed database |
+| `make ci-flow` | synthesis through global placement with the flow's own checks |
+| `signoff run signoff/drm_scanner.toml --only design,bench --out build/so` | the testbench on the RTL |
+| `python3 model/drm_model.py --check` | the reference model's self-check |
+| `python3 model/drm_model.py --write` | regenerates `tests/cases/` |
+| `sh tb/units/run_*.sh` | unit testbenches |
+| `sh tests/fourstate/run.sh` | four-state simulation of the control outputs after reset |
+
+Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. Thread counts are fixed in `flow/config.tcl`, so a run repeats exactly.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | top-level testbench, unit testbenches under `tb/units/` |
+| `model/` | reference model and test case generator |
+| `tests/cases/` | test cases written by the model |
+| `constraints/` | SDC for the functional and shift modes |
+| `flow/` | synthesis, floorplan, scan, power grid and placement scripts |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table, run records and the layout picture |
