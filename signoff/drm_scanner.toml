@@ -1,4 +1,4 @@
-include = "signoff/drm_scanner.limits.toml"
+include = ["signoff/drm_scanner.limits.toml", "signoff/drm_scanner_power.toml"]
 design = "design.json"
 
 [vars]
