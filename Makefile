@@ -33,7 +33,7 @@ define stage
 	  echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan scan pdn global_place place report check-floorplan ci-flow early clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place report cts route finish gds check-floorplan ci-flow early clean FORCE
 
 all: place report
 
@@ -44,6 +44,10 @@ pdn: $(BUILD_DIR)/pdn.odb
 global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/placed.odb
 report: $(BUILD_DIR)/report.done
+cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/reports/cts.done
+route: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/reports/global_route.done
+finish: $(BUILD_DIR)/$(REVISION)/final.odb $(BUILD_DIR)/reports/final.done
+gds: $(BUILD_DIR)/$(REVISION)/final.gds
 
 # Synthesis
 $(STAMPS)/synth.sum: FORCE
@@ -95,6 +99,59 @@ $(BUILD_DIR)/report.done: $(STAMPS)/report.sum
 	    | { grep --line-buffered -E '^(report:|\[ERROR|Error)' || true; }; \
 	done; done
 	@touch $@
+
+# Clock trees, routing and the final database
+REVISION ?= base
+FINAL_DIR := $(BUILD_DIR)/$(REVISION)
+export REVISION
+
+# Report slack and clocks of a stage in one session for each mode and corner
+define clock_reports
+	@echo "== clock_report $(1)"
+	@for mode in func shift; do for corner in slow fast; do \
+	  STAGE=$(1) MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/clock_report_$(1)_$${mode}_$$corner.log \
+	    $(STAGE_DIR)/clock_report.tcl | { grep --line-buffered -E '^(clock_report:|\[ERROR|Error)' || true; }; \
+	done; done
+	@touch $@
+endef
+
+$(STAMPS)/cts.sum: $(BUILD_DIR)/placed.odb FORCE
+	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/cts.tcl)
+
+$(STAMPS)/route.sum: $(BUILD_DIR)/cts.odb FORCE
+	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/route.tcl)
+
+$(STAMPS)/finish.sum: $(BUILD_DIR)/global_route.odb FORCE
+	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/finish.tcl)
+
+$(STAMPS)/gds.sum: $(FINAL_DIR)/final.odb FORCE
+	$(call digest,$(FINAL_DIR)/final.def flow/lib/stream_gds.py)
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sum
+	$(call stage,cts)
+
+$(BUILD_DIR)/global_route.odb: $(STAMPS)/route.sum
+	$(call stage,route)
+
+$(FINAL_DIR)/final.odb: $(STAMPS)/finish.sum
+	@mkdir -p $(FINAL_DIR)
+	$(call stage,finish)
+
+$(BUILD_DIR)/reports/cts.done: $(BUILD_DIR)/cts.odb $(STAGE_DIR)/clock_report.tcl
+	$(call clock_reports,cts)
+
+$(BUILD_DIR)/reports/global_route.done: $(BUILD_DIR)/global_route.odb $(STAGE_DIR)/clock_report.tcl
+	$(call clock_reports,global_route)
+
+$(BUILD_DIR)/reports/final.done: $(FINAL_DIR)/final.odb $(STAGE_DIR)/clock_report.tcl
+	$(call clock_reports,final)
+
+# Stream the GDS from the final DEF with the kit's cell and SRAM layouts
+$(FINAL_DIR)/final.gds: $(STAMPS)/gds.sum
+	@echo "== gds"
+	@start=$$(date +%s); klayout -zz -r flow/lib/stream_gds.py -rd def_file=$(FINAL_DIR)/final.def -rd gds_file=$@ \
+	  -rd design=$(DESIGN) > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }; \
+	  grep -E '^stream_gds:' $(FINAL_DIR)/gds.log; echo "gds: $$(( $$(date +%s) - start )) s"
 
 # Checks
 check-floorplan: $(BUILD_DIR)/global_place.odb

@@ -74,6 +74,39 @@ set top_strap_offset 13.6
 
 # Placement
 set place_density 0.60
+set port_buffer sg13g2_buf_4
+set case_analysis_ports {scan_en test_mode}
 set routing_layers Metal2-Metal5
 set slew_margin 20
 set cap_margin 20
+
+# Clock trees
+# Leaves carry at most 6 sinks, so that flops added by a later ECO fit under the kit's fanout limit of 8.
+set cts_leaf_fanout 6
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_max_wire_length 300
+set clock_fanout_limit 8
+set cts_split_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set sram_clock_lead 1.0
+set sram_clock_buffer sg13g2_buf_4
+set sram_tap_radius 800
+set hold_margin 0.1
+set setup_margin 0.0
+
+# Routing
+set routing_adjustment(Metal2) 0.65
+set routing_adjustment(Metal3) 0.5
+set routing_adjustment(Metal4) 0.15
+set routing_adjustment(Metal5) 0.15
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set route_threads 8
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform/rcx_patterns.rules
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]

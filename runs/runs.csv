@@ -1,0 +1,9 @@
+run,script,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,decision
+tap_radius_400,make cts,cts,0.047,0.000,0.034,,,,SRAM clock leads of 0.04 to 1.02 ns at slow; SRAM taps searched within 800 um and moved up the tree until the lead is met
+tap_climb,make cts,cts,0.040,0.000,0.039,,,,"SRAM leads 0.69 to 1.05 ns, but one 1.1 mm leaf gave 0.43 ns of clock slew at slow; long leaf wires buffered"
+tap_climb,make route,global_route,-0.700,-10.519,-0.153,0,,,recovery paths through weak reset buffers missed by 0.7 ns at global route; setup and hold repair added to the global-route stage
+repair_at_route,make cts,cts,0.019,0.000,0.038,,,964820,
+repair_at_route,make route,global_route,-0.088,-0.129,0.028,0,,967257,within 0.3 ns at slow and no overflow; detailed routing started
+repair_at_route,make finish,final,0.459,0.000,-0.023,0,0,967300,routed clean; fast-corner hold misses on five flop-to-flop paths remain
+repair_at_route,signoff --only timing,final,0.210,0.000,0.004,0,,967300,slack and clocks pass; electrical fails on four 16-way clock branches and 107 unbuffered ports
+split_branches,make cts,cts,0.019,0.000,0.038,,,,largest clock-net fanout 8 after splitting the 16-way branches; not routed
