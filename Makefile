@@ -8,6 +8,9 @@ DESIGN := drm_scanner
 BUILD_DIR ?= build/$(DESIGN)
 STAMPS := $(BUILD_DIR)/stamps
 THREADS ?= 6
+REVISION ?= base
+FINAL_DIR := $(BUILD_DIR)/$(REVISION)
+export REVISION
 export BUILD_DIR THREADS
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -33,7 +36,7 @@ define stage
 	  echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan scan pdn global_place place report cts route finish gds check-floorplan ci-flow early clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place report cts route finish gds check-floorplan ci-flow early power-sources scan-sim signoff clean FORCE
 
 all: place report
 
@@ -101,9 +104,6 @@ $(BUILD_DIR)/report.done: $(STAMPS)/report.sum
 	@touch $@
 
 # Clock trees, routing and the final database
-REVISION ?= base
-FINAL_DIR := $(BUILD_DIR)/$(REVISION)
-export REVISION
 
 # Report slack and clocks of a stage in one session for each mode and corner
 define clock_reports
@@ -168,6 +168,21 @@ ci-flow: $(BUILD_DIR)/global_place.odb
 
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.odb --out build/signoff_early
+
+# Feed points of the drop analysis, from the power grid
+power-sources: $(BUILD_DIR)/pdn.odb
+	$(OPENROAD) flow/drm_scanner/power_sources.tcl
+
+# Scan shift through every chain of the final netlist
+scan-sim: $(FINAL_DIR)/final.odb
+	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
+
+# Whole sign-off of the final layout and the project's own checks
+signoff: gds finish
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	sh tests/fourstate/run.sh
+	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
+	STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final.log flow/check/floorplan_targets.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
