@@ -112,8 +112,8 @@ Second review
      - ``table_ram`` powers up with random words. About 38% of random words decode as correct or correctable, so about 98 of 256 entries look like data and most of the rest report double errors. Zero-filled simulation memory hides it.
      - high
      - After every core reset the scorer writes an empty, encoded word to all 256 entries (about 260 cycles) and holds scans and table latches until it is done. ``STATUS.TABLE_READY`` shows it.
-     - Testbench reads of table entries after reset, on memories that gate simulation fills at random
-     - open
+     - Run ``ring_regs`` reads an entry that no scan wrote and expects it empty with no error flag, under gate simulation, which fills the memories at random
+     - passes on the synthesized netlist from three random starts and from all ones, commit 75853a4
    * - S2
      - A reset of one domain cleared, asynchronously, flops that the other domain samples. A core reset during a pending ring read could corrupt the ring node's state, and ``tready`` could fall anywhere in the ``sample_clk`` cycle and break its 37 ns budget.
      - high

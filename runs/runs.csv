@@ -1,4 +1,7 @@
 run,script,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,decision
+planned_outline,make place report,placed,-0.422,-2.154,-0.648,,,,"2,330 x 1,456 um at 55.8% failed the utilization target; outline sized from the measured area"
+measured_outline,make place report,placed,-0.224,-0.847,-0.692,,,,"2,560 x 1,600 um at 46.1%; setup misses in u_acquisition from decision to have_peak, about 40 gates deep"
+acquisition_split,make place report,placed,0.771,0.000,-0.675,,,868833,"commit 98db8aa, 45,292 logic cells at 32 ACS units; setup met, hold misses only at SRAM inputs before the tree"
 tap_radius_400,make cts,cts,0.047,0.000,0.034,,,,SRAM clock leads of 0.04 to 1.02 ns at slow; SRAM taps searched within 800 um and moved up the tree until the lead is met
 tap_climb,make cts,cts,0.040,0.000,0.039,,,,"SRAM leads 0.69 to 1.05 ns, but one 1.1 mm leaf gave 0.43 ns of clock slew at slow; long leaf wires buffered"
 tap_climb,make route,global_route,-0.700,-10.519,-0.153,0,,,recovery paths through weak reset buffers missed by 0.7 ns at global route; setup and hold repair added to the global-route stage
