@@ -10,3 +10,6 @@ repair_at_route,make route,global_route,-0.088,-0.129,0.028,0,,967257,within 0.3
 repair_at_route,make finish,final,0.459,0.000,-0.023,0,0,967300,routed clean; fast-corner hold misses on five flop-to-flop paths remain
 repair_at_route,signoff --only timing,final,0.210,0.000,0.004,0,,967300,slack and clocks pass; electrical fails on four 16-way clock branches and 107 unbuffered ports
 split_branches,make cts,cts,0.019,0.000,0.038,,,,largest clock-net fanout 8 after splitting the 16-way branches; not routed
+base_75853a4,make cts,cts,0.318,0.000,0.091,,,,"port buffers and 0.1 ns hold margin; SRAM leads 0.68 to 1.19 ns"
+base_75853a4,make route,global_route,-0.053,-0.062,0.060,0,,,"no overflow; detailed routing started"
+base_75853a4,make finish,final,0.549,0.000,-0.017,0,0,,"routed clean; two fast-corner hold misses from the FFT read register into the equalizer"
