@@ -49,6 +49,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Outputs that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["fe_rate[0]", "fe_rate[1]", "fe_rate[2]", "fe_rate[3]", "fe_rate[4]", "fe_rate[5]", "fe_rate[6]", "fe_rate[7]", "fe_rate[8]", "fe_rate[9]", "fe_rate[15]"]
+reason = "the resampler ratio Tu/1024 in Q2.14 is 0x4800, 0x4000, 0x2C00 or 0x1C00, so bits 0 to 9 and 15 are always 0"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
