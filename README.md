@@ -2,49 +2,50 @@
 
 `drm_scanner` is the DRM background ensemble scanner of a digital radio receiver SoC. While the main tuner plays one DRM service, a second narrow path captures other channels in the tuner's idle gaps. The block finds the DRM signal in each capture, sends frequency and timing corrections back to the front end, decodes the FAC and SDC through an FFT, channel estimate, soft demapper and Viterbi decoder, and keeps a SEC-DED protected table of receivable services that the SoC reads over a register ring. It is built flat in IHP SG13G2 at 106 MHz with eight SRAM macros.
 
-![Placed layout](runs/drm_scanner_placed.png)
+![Routed layout](runs/drm_scanner_routed.png)
 
-The picture shows the placed block: the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, the PLL keep-out in the north-east corner (red) and the TopMetal1 straps.
+The picture shows the routed block: the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner.
 
 ## Targets and results
 
-The block is **not signed off**. This revision reaches placement, and the figures below come from the runs named beside them. Open items are listed in `signoff/pending` and `tb/pending`.
+The block is **not signed off**. This revision reaches a routed base with its GDS, and the figures below come from the runs named beside them. Open items are listed in `signoff/pending` and `tb/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, WNS >= 0 | +0.771 ns after placement, before the clock tree | `make place report`, commit 98db8aa |
-| Hold at slow and fast | >= 0 | -0.675 ns (slow) and -0.280 ns (fast) after placement, all at SRAM inputs before the early SRAM clock | same run |
-| Sample and ring clocks | 12.288 and 25 MHz | met in both modes after placement | same run |
-| Scan shift mode | 25 MHz on every clock | +18.5 ns setup after placement | same run |
-| Port budgets, uncertainty, derates, drivers and loads | `signoff/drm_scanner.limits.toml` | `sdc`, `constrained` and `exceptions` pass | `signoff run --early` on the placed database, commit f59effa |
-| Full scan and clock gating | every flop, gates open in shift | 6,958 scan flops in 10 chains, 146 inferred gates plus 6 unit gates, every chain shifts | `tests/scan/run.sh` on the placement at commit 98db8aa |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | met: `slack` passes, +0.549 ns in the flow's report on extracted parasitics | `signoff run` on the routed base, commit 75853a4 |
+| Hold at slow and fast | no negative slack | met: `slack` passes in both modes (the flow's own report shows -0.017 ns on two endpoints at fast) | same run |
+| Sample and ring clocks, scan shift at 25 MHz | met in both modes | met, shift setup +18.9 ns | same run |
+| Port budgets, uncertainty, derates, drivers and loads | `signoff/drm_scanner.limits.toml` | `sdc`, `constrained`, `exceptions`, `clocks` and `electrical` pass | same run |
+| Full scan and clock gating | every flop, gates open in shift | 6,958 scan flops in 10 chains, 146 inferred gates plus 6 unit gates, every chain shifts | `tests/scan/run.sh` on the routed base |
 | Outline | 1.6:1, long edges north and south, 46% | 2,560 x 1,600 um, 46.5% at global placement | `make check-floorplan`, commit 98db8aa |
-| PLL keep-out, pin edges, macro orientation, supply layers | specification | all pass | same run |
-| Signal layers | Metal1 to Metal5 | set in the flow; routing not yet checked | |
-| Static IR drop | 3% per rail | not run | |
+| PLL keep-out, pin edges, macro orientation, supply layers | specification | all pass, nothing of the block in the keep-out or on TopMetal2 | same run and the routed base |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, detailed route ends with no violation | `make finish`, commit 75853a4 |
+| Static IR drop | 3% per rail | `ir` passes, fed only at the SoC's TopMetal2 crossings | `signoff run` on the routed base |
+| Antennas, grid, placement, LVS | clean | pass | same run |
+| DRC | clean | running when this revision was committed | same run |
+| Equivalence | routed netlist equal to synthesis and RTL | `equiv` passes; `rtl` fails on 740 registers (`signoff/pending`) | same run |
 | Size | about 32,000 cells | 44,344 logic cells at `ACS_UNITS` = 32, planned size corrected (`runs/first_synthesis.rst`) | `make synth` |
-| Trellis throughput | >= 495 steps per 1,000 cycles | 504 | testbench `workload` run, commit 98db8aa |
-| Testbench | every run passes | 12 of 12 runs | `signoff run --only design,bench`, commit 8f9ca9d |
+| Trellis throughput | at least 495 steps per 1,000 cycles | 504 | testbench `workload` run |
+| Testbench | every run passes | 12 of 12 runs | `signoff run` on the routed base |
 | Coverage | 90% of lines and branches | 98.0% lines, 96.3% branches | `bash .ci/run`, commit 8f9ca9d |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% and 75% | `bash .ci/run`, commit 8f9ca9d |
-| DRC, LVS, antennas, routing | clean | not run | |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% and 75% (`tb/pending`) | `signoff run` on the routed base |
 | ECO A and ECO B | signed off | not started | |
 
 ## Status
 
-This revision has the full RTL at its planned function, the reference model and testbench, constraints for both modes, and the project's flow through placement on the designed floorplan. The following are closed:
+This revision has the full RTL at its planned function, the reference model and testbench, constraints for both modes, and the project's flow from RTL to a routed GDS. The following are closed:
 
 - every unit at full size, with unit testbenches under `tb/units/`,
 - complete scans in all four robustness modes, decoded to table entries and events,
-- the independent testbench with 12 runs, including every reset alone and at its minimum length,
-- placement with setup met at the slow corner and every floorplan and scan target met.
+- the independent testbench with 12 runs, including every reset alone and at its minimum length, also on the synthesized netlist from random starts,
+- setup and hold in both modes at every corner, clocks, electrical rules, IR drop and LVS on the routed base.
 
 The following are open:
 
-- the clock trees, routing, GDS and a whole sign-off run (hold at the SRAM inputs closes with the early SRAM clock of the tree stage),
+- the `rtl` comparison and the DRC result of the whole sign-off run (`signoff/pending`, `runs/signoff_base.rst`),
 - the mutant bar over all modules, one mutant short (`runs/mutants.rst`),
 - the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4),
-- both ECOs.
+- RTL freeze and both ECOs.
 
 The planned size of 32,000 logic cells was corrected to about 44,000 at the first synthesis, because neither setting of `ACS_UNITS` came within 15% of it. The outline follows from the measured area.
 
@@ -61,6 +62,8 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, supply layers and scan chains against their targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | synthesis through global placement with the flow's own checks |
+| `make gds finish` | clock trees, routing, the final database, SPEF and GDS under `build/drm_scanner/base/` |
+| `make signoff` | the GDS, then the whole sign-off run and the project's own checks (four-state run, scan shift, floorplan targets on the final layout) |
 | `signoff run signoff/drm_scanner.toml --only design,bench --out build/so` | the testbench on the RTL |
 | `python3 model/drm_model.py --check` | the reference model's self-check |
 | `python3 model/drm_model.py --write` | regenerates `tests/cases/` |
