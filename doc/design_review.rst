@@ -39,7 +39,7 @@ Plan review
      - high
      - Every inferred gate is ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
      - Scan shift simulation (``tests/scan/run.sh``) through every chain
-     - passes on the placement at commit 98db8aa, 146 inferred gates
+     - passes on the routed base, 146 inferred gates
    * - R5
      - A reset of one domain can pass a false transfer across a toggle handshake. With req = ack = 1, a core reset clears req, and the sample side sees a toggle and delivers zero words.
      - high
@@ -51,13 +51,13 @@ Plan review
      - medium
      - The sequencer gates only ``core_clk`` units. ``ring_node`` and the sample side are never gated from the core.
      - Run ``reset_core`` with ring packets passing the node, and the ``crossings`` check
-     - run passes, commit 98db8aa; ``crossings`` not yet run on a routed database
+     - both pass on the routed base, flow of commit 75853a4
    * - R7
      - New flops of a later revision had no room on the frozen clock leaves, because IHP limits fanout to 8 on clocks too.
      - medium
      - Leaf buffers drive at most 6 sinks in the base.
      - Clock report (largest leaf fanout)
-     - open
+     - 6 on every tree of the routed base
    * - R8
      - Comparing the second ECO with the base adds up both ECOs' moved cells against the 1% bound.
      - medium
@@ -81,7 +81,7 @@ Plan review
      - high
      - The south row starts about 160 um from the west corner, and that window holds the ring, event and scan ports. ``core_clk`` and ``core_rst_n`` use the gap between ``gain_ram`` and ``deint_ram``.
      - Floorplan target check of pin sides and windows, and global route with no overflow
-     - pin check passes; global route open
+     - both pass, global route of commit 75853a4
    * - R12
      - The stated outline gave 43% utilization, not 46%.
      - medium
@@ -93,7 +93,7 @@ Plan review
      - medium
      - SRAM clock branches arrive about 1.0 ns early at slow, and hold buffers cover the rest.
      - Hold slack at slow and fast in sign-off, and the clock report of each SRAM branch's offset
-     - open
+     - ``slack`` passes; leads of 0.99 to 1.19 ns at slow, ``deint_ram`` 0.68 ns behind its clock gate
 
 Second review
 -------------
@@ -119,7 +119,7 @@ Second review
      - high
      - The core's reset state enters the sample and ring domains through a two-stage synchronizer, which closes ``tready`` and clears the FIFO write pointer synchronously, or drops a pending ring request. Handshakes are four-phase, held words have no reset, and a request register is the only flop of a crossing that a reset clears.
      - Runs ``reset_core`` and ``reset_min``, and the ``crossings`` check
-     - runs pass, commit 98db8aa; ``crossings`` open
+     - both pass on the routed base
    * - S3
      - ``tuser`` could not show which correction a symbol was made with, so a symbol made with an older mixer word was processed as corrected and spoiled the channel estimate.
      - high
