@@ -57,4 +57,4 @@ What survives, with the reason no port check reaches it:
      - carrier 8 is taken as the unused carrier in one branch of the equalizer
      - Not yet reached. A mode D case at low SNR would be the test, and the model shows no change of the decoded bits in the channels tried.
 
-The all-modules bar is missed by one mutant and stands in ``tb/pending``.
+The all-modules bar is missed by one mutant and stands in ``signoff/pending``.

@@ -25,7 +25,7 @@ Whole sign-off run of the routed base
    * - structure
      - failed on 11 constant outputs, the always-zero bits of ``fe_rate``; they are now listed under ``[[allow]]`` with their reason, and ``--only structure`` passes on the same database
    * - mutants
-     - open, 25 of 30 over all modules (``tb/pending``)
+     - open, 25 of 30 over all modules (``signoff/pending``)
    * - rtl
      - fail, 740 of 6,982 registers differ in the random runs (``signoff/pending``)
 

@@ -8,7 +8,7 @@ The picture shows the routed block: the three 1,024-word SRAMs along the north e
 
 ## Targets and results
 
-The block is **not signed off**. This revision reaches a routed base with its GDS, and the figures below come from the runs named beside them. Open items are listed in `signoff/pending` and `tb/pending`.
+The block is **not signed off**. This revision reaches a routed base with its GDS, and the figures below come from the runs named beside them. Open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The block is **not signed off**. This revision reaches a routed base with its GD
 | Trellis throughput | at least 495 steps per 1,000 cycles | 504 | testbench `workload` run |
 | Testbench | every run passes | 12 of 12 runs | `signoff run` on the routed base |
 | Coverage | 90% of lines and branches | 98.0% lines, 96.3% branches | `bash .ci/run`, commit 8f9ca9d |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% and 75% (`tb/pending`) | `signoff run` on the routed base |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% and 75% (`signoff/pending`) | `signoff run` on the routed base |
 | ECO A and ECO B | signed off | not started | |
 
 ## Status
