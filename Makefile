@@ -36,7 +36,7 @@ define stage
 	  echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan scan pdn global_place place report cts route finish gds check-floorplan ci-flow early power-sources scan-sim signoff clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place report cts route finish gds views check-views check-floorplan ci-flow early power-sources scan-sim signoff clean FORCE
 
 all: place report
 
@@ -153,6 +153,39 @@ $(FINAL_DIR)/final.gds: $(STAMPS)/gds.sum
 	  -rd design=$(DESIGN) > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }; \
 	  grep -E '^stream_gds:' $(FINAL_DIR)/gds.log; echo "gds: $$(( $$(date +%s) - start )) s"
 
+# Hand-off views
+VIEWS_DIR := $(FINAL_DIR)/views
+VIEWS_THREADS := 4
+VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+
+views: $(VIEWS_DIR)/views.done
+
+$(STAMPS)/views.sum: $(FINAL_DIR)/final.odb FORCE
+	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/views.tcl)
+
+# Write the abstract and netlists, each mode's constraints, then each corner's parasitics and timing model in a session
+# that loads only that corner
+$(VIEWS_DIR)/views.done: $(STAMPS)/views.sum
+	@echo "== views"
+	@mkdir -p $(VIEWS_DIR)
+	@start=$$(date +%s); export VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS); \
+	$(VIEWS_OPENROAD) -log $(BUILD_DIR)/views_layout.log $(STAGE_DIR)/views.tcl \
+	  | { grep --line-buffered -E '^(views:|\[ERROR|Error)' || true; }; \
+	for mode in func shift; do \
+	  MODE=$$mode $(VIEWS_OPENROAD) -log $(BUILD_DIR)/views_$$mode.log $(STAGE_DIR)/views.tcl \
+	    | { grep --line-buffered -E '^(views:|\[ERROR|Error)' || true; }; \
+	done; \
+	for corner in slow typ fast; do \
+	  CORNER=$$corner $(VIEWS_OPENROAD) -log $(BUILD_DIR)/views_$$corner.log $(STAGE_DIR)/views.tcl \
+	    | { grep --line-buffered -E '^(views:|\[ERROR|Error)' || true; }; \
+	done; \
+	echo "views: $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+check-views: $(VIEWS_DIR)/views.done
+	@echo "== check-views"
+	@sh tests/views/run.sh $(VIEWS_DIR)
+
 # Checks
 check-floorplan: $(BUILD_DIR)/global_place.odb
 	@echo "== check-floorplan"
@@ -178,10 +211,11 @@ scan-sim: $(FINAL_DIR)/final.odb
 	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
 
 # Whole sign-off of the final layout and the project's own checks
-signoff: gds finish
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+signoff: gds finish views
+	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) --out build/signoff/$(DESIGN)
 	sh tests/fourstate/run.sh
 	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
+	sh tests/views/run.sh $(VIEWS_DIR)
 	STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final.log flow/check/floorplan_targets.tcl
 
 clean:

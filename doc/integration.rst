@@ -44,3 +44,64 @@ Test
 ----
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1 and the tester drives every clock port at 25 MHz. Chains 0 to 7 run on ``core_clk``, chain 8 on ``sample_clk`` and chain 9 on ``ring_clk``. In test mode every reset synchronizer passes its port reset straight through, so the tester controls all resets directly.
+
+Views
+-----
+
+The views are written from the final database into ``build/drm_scanner/<revision>/views``. The GDS is ``final.gds`` beside the database and is built by ``make gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Content
+     - Corner
+   * - ``drm_scanner.lef``
+     - Abstract
+     - Any
+   * - ``drm_scanner_slow.lib``, ``drm_scanner_slow.spef``
+     - Timing model of the functional mode, parasitics
+     - Slow, 1.08 V, 125 °C, maximum RC
+   * - ``drm_scanner_typ.lib``, ``drm_scanner_typ.spef``
+     - Timing model of the functional mode, parasitics
+     - Typical, 1.20 V, 25 °C, nominal RC
+   * - ``drm_scanner_fast.lib``, ``drm_scanner_fast.spef``
+     - Timing model of the functional mode, parasitics
+     - Fast, 1.32 V, -40 °C (SRAM macros -55 °C), minimum RC
+   * - ``drm_scanner.v``
+     - Netlist without supplies and fill cells
+     - Any
+   * - ``drm_scanner_pg.v``
+     - Netlist with ``VDD``, ``VSS`` and all cells, for LVS
+     - Any
+   * - ``drm_scanner_func.sdc``, ``drm_scanner_shift.sdc``
+     - Constraints of the functional and shift modes
+     - Any
+
+Run ``make views`` to rebuild them for the revision in ``REVISION`` and ``make check-views`` to read them back. Each corner is written by a separate OpenROAD session that loads only the cell and SRAM libraries and the extraction of that corner. A session with several corners gives the fast model the clock-to-output of the slow corner.
+
+The abstract's supply pins are the ``VDD`` and ``VSS`` straps on TopMetal1. Metal1 to Metal5 are obstructed over the whole block except the keep-out corner, and TopMetal1 over the area that its straps span. The keep-out corner is free on all layers, and the abstract has nothing on TopMetal2.
+
+The timing models hold ``scan_en`` and ``test_mode`` at 0. They leave out the input drivers of the constraints, and your timer adds its drivers against the pin capacitance of the model. Port delays, loads and on-chip derates are not in the models either, and you apply yours at the SoC. The clock-to-output arcs contain the block's clock insertion delay, so time the models with propagated clocks. With an ideal clock OpenSTA takes the model's clock tree path off each arc. The shift mode has no model. You time it flat with the netlist, the SPEF and ``drm_scanner_shift.sdc``.
+
+The kit's only calibrated OpenRCX rules are nominal. The slow and fast SPEF scale the nominal extraction by the spread of the kit's other maximum and minimum rule sets about their nominal set. That spread was measured on the routed base (``base/final.odb``, commit f604424) by extracting it with each of those three rule sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Resistance
+     - Coupling capacitance
+     - Ground capacitance
+   * - Slow
+     - x 1.02
+     - x 1.11
+     - x 1.14
+   * - Fast
+     - x 0.98
+     - x 0.88
+     - x 0.87
+
+The SDC files are written by OpenSTA from the constraints as read on the final database with propagated clocks. Each port budget names its reference register (the one nearest the mean clock arrival), and the files need no helper script. They keep the block's driver and load assumptions (``sg13g2_buf_4`` and 20 fF) and are meant for timing the block flat with its netlist and SPEF.
+
+The read-back check (``tests/views/run.sh``) fails unless all views are present, the abstract has nothing on TopMetal2, OpenSTA reads each Liberty file with the same signal ports as the abstract, and the clock-to-output of ``m_axis_event_tvalid`` at 20 fF falls from slow to typical to fast. On the views of the routed base (``base/final.odb``, commit f604424) it gives 5.264, 3.314 and 2.268 ns.

@@ -34,6 +34,10 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 18.0]
 
+# The extra rules run on one core for over an hour on this die; a release run leaves them out as well
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 

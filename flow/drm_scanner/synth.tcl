@@ -15,7 +15,29 @@ read_slang --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # Elaborate flat, leaving cell mapping to the steps below
-synth -flatten -top $design -noabc
+# These are the steps of Yosys's synth command without fsm, and with -keepdc on every optimization. State machines then
+# keep their RTL encoding, and registers without a reset or initial value are neither merged nor removed, so that
+# every RTL register keeps a partner of its own name in the netlist for the register-by-register comparison.
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 opt_clean -purge
 
 # Gate enabled register banks
@@ -35,7 +57,7 @@ yosys rename -wire t:*DFF*
 
 # Map registers and logic
 dfflibmap -liberty $cell_lib(slow) {*}[concat {*}[lmap cell $synth_dont_use {list -dont_use $cell}]]
-opt
+opt -keepdc
 
 set constraints $build_dir/abc.constr
 set handle [open $constraints w]
