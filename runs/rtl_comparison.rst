@@ -32,4 +32,4 @@ Synthesis now runs the steps of ``synth`` without ``fsm`` and with ``-keepdc`` o
 
 The runs were ``signoff run signoff/drm_scanner.toml --only rtl`` on a copy of each revision's ``placed.odb``. Two earlier attempts compared ``scan.odb`` and failed on almost every register, because the scan enable of the replaced flip-flops is left unconnected until the chains are stitched at global placement. They say nothing about the netlists.
 
-The ``-keepdc`` netlist keeps 74 more flip-flops than the ``-nofsm`` one. Every one of them is a register of the RTL.
+The ``-keepdc`` netlist has 100 more flip-flops than the ``-nofsm`` one, and the check found a partner in the RTL for every register of it.
