@@ -374,9 +374,9 @@ The die is a 1.6:1 rectangle with its long edges north and south, and the core l
      -
      - 813,093
 
-The plan estimated 32,000 logic cells and 517,000 um2 of standard cells, which gave a die of 2,330 x 1,456 um. The first synthesis of the full RTL gave 44,344 logic cells (``runs/first_synthesis.rst``), and at placement start the standard cells, with scan flops and the buffers that placement adds, come to about 798,000 um2. With the 813,093 um2 of macros, 46% needs a core less the keep-out of (813,093 + 798,000) / 0.46 = 3,502,000 um2.
+The plan estimated 32,000 logic cells and 517,000 um2 of standard cells, which gave a die of 2,330 x 1,456 um. The first synthesis of the full RTL gave 44,344 logic cells (``runs/first_synthesis.rst``), and the outline was sized from the area that it gave at placement start.
 
-A die of 2,560 x 1,600 um gives a core of 2,510 x 1,550 um (3,890,500 um2). The keep-out takes 0.35 of the die's width by 0.29 of its height in the north-east corner (896 x 464 um), of which 871 x 439 um (382,369 um2) lies in the core, so the core less the keep-out is 3,508,131 um2 and utilization is 46%. The outline is fixed at RTL freeze from the measured area. Utilization over the whole core, as signoff reports it, is then 41.4%.
+At RTL freeze the standard cells measure 821,297 um2 at placement start, with scan flops and port buffers, and the macros 813,093 um2 (``runs/rtl_freeze.rst``). A die of 2,560 x 1,600 um gives a core of 2,509.92 x 1,546.02 um on the row grid (3,880,378 um2). The keep-out takes 0.35 of the die's width by 0.29 of its height in the north-east corner (896 x 464 um), of which 870.88 x 436.48 um (380,122 um2) lies in the core, so the core less the keep-out is 3,500,256 um2 and utilization is 46.7%. Exactly 46% would need a die of about 2,580 x 1,612 um. The outline is fixed at 2,560 x 1,600 um, which is 0.8% shorter on each edge. Utilization over the whole core, as signoff reports it, is 42.1%.
 
 The keep-out holds the second tuner's PLL. It has no cell and no wire of the block, signal or supply, and the power grid stops at its edges.
 

@@ -92,3 +92,19 @@ scheme = "other"
 from = ["core_rst_n", "sample_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the port reset straight through, and the tester holds it released during shift"
+
+# Throughput of the trellis over the bench's workload run
+[[goal]]
+figure = "bench_min_trellis_steps_per_kcycle"
+min = 495
+
+# Faults special to this design
+[[fault]]
+patch = "tests/faults/ecc_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+name = "event_last_unreset"
+patch = "tests/faults/event_last_unreset.patch"
+command = "sh tests/fourstate/run.sh"
+says = "FAIL m_axis_event_tlast"
