@@ -215,7 +215,7 @@ SNR in dB is 10 log10(2 x signal sum / error sum) over the symbols of the scan, 
 Decoder
 ~~~~~~~
 
-Each soft value goes into the deinterleaver word of its trellis step, which holds the four outputs of one step as a 3-bit value and a valid bit each. Punctured outputs stay invalid and add nothing to a branch metric. A valid output adds q where the branch expects 0 and 7 − q where it expects 1, so a branch metric is at most 28. Path metrics are 10 bits and compared modulo 1,024, and every state starts at 0. The state is the last six input bits with the newest in bit 5, and the decision of a state is bit 0 of its chosen predecessor. Traceback starts from the state with the best final metric, found by a sequential search over the 64 metrics. The decoded data and CRC bits of the block are checked against the CRC.
+Each soft value goes into the deinterleaver word of its trellis step, which holds the four outputs of one step as a 3-bit value and a valid bit each. Punctured outputs stay invalid and add nothing to a branch metric. A valid output adds q where the branch expects 0 and 7 − q where it expects 1, so a branch metric is at most 28. Path metrics are 10 bits and compared modulo 1,024, and every state starts at 0. The state is the last six input bits with the newest in bit 5, and the decision of a state is bit 0 of its chosen predecessor. Traceback starts from the state with the best final metric, found by a sequential search over the 64 metrics. Where several states share the best final metric, the search keeps the lowest-numbered one. The decoded data and CRC bits of the block are checked against the CRC.
 
 Scoring and table
 ~~~~~~~~~~~~~~~~~

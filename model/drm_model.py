@@ -50,7 +50,8 @@ SQRT2 = np.sqrt(2.0)
 MODE_NAMES = "ABCD"
 
 # Cases: mode, occupancy, offset in carriers, symbol start, SNR in dB, channel paths. Optional keys:
-# level (raw RMS), symbol_level (RMS of the corrected symbols), fine_snr, first_position (of the first fine symbol)
+# level (raw RMS), symbol_level (RMS of the corrected symbols), fine_snr, first_position (of the first fine symbol),
+# data_gain (amplitude of the data cells against the pilots), tail (the six tail bits sent)
 CASES = {
     "mode_a": dict(mode=0, occupancy=5, offset=7.23, start=517, snr=25.0, channel=0x21,
                    service=0x5A1234, paths=[(0.0, 1.0), (2.5, 0.12 * np.exp(5.6j)), (6.0, 0.05 * np.exp(1.4j))],
@@ -71,6 +72,13 @@ CASES = {
     "low_snr": dict(mode=0, occupancy=1, offset=-5.4, start=733, snr=25.0, fine_snr=4.5, level=500.0,
                     symbol_level=4243.0, first_position=4, channel=0x3A, service=0x7E5A01,
                     paths=[(0.0, 1.0), (2.0, 0.2 * np.exp(2.1j)), (5.0, 0.1 * np.exp(4.0j))], seed=26),
+
+    # Data cells 18 dB below the pilots give soft values of 3 or 4, so every path metric passes 256. The first
+    # tail bit is sent as 1, so the traceback starts from state 1, and the cells of each block's last trellis
+    # step stay at full level, so that start decides the last CRC bit.
+    "weak_cells": dict(mode=3, occupancy=3, offset=2.3, start=655, snr=25.0, fine_snr=30.0, data_gain=0.125,
+                       tail=(1, 0, 0, 0, 0, 0), channel=0x6D, service=0x3B9D17,
+                       paths=[(0.0, 1.0), (3.0, 0.1 * np.exp(1.1j)), (11.0, 0.05 * np.exp(5.0j))], seed=31),
 }
 
 TARGET_RMS = 6000.0
@@ -149,12 +157,12 @@ def coded_positions(steps, puncture):
     return [(step, b) for step in range(steps) for b in puncture[step % len(puncture)]]
 
 
-def block_bits(data, width, poly):
-    return data + crc(data, width, poly) + [0] * TAIL_BITS
+def block_bits(data, width, poly, tail=(0,) * TAIL_BITS):
+    return data + crc(data, width, poly) + list(tail)
 
 
-def block_cells(data, width, poly, puncture):
-    coded = encode(block_bits(data, width, poly), puncture)
+def block_cells(data, width, poly, puncture, tail=(0,) * TAIL_BITS):
+    coded = encode(block_bits(data, width, poly, tail), puncture)
     order = interleaver(len(coded))
     stream = [coded[order[i]] for i in range(len(coded))]
     return [complex(1 - 2 * stream[2 * j], 1 - 2 * stream[2 * j + 1]) / SQRT2 for j in range(len(stream) // 2)]
@@ -181,6 +189,12 @@ def bits_value(bits):
     return sum(b << i for i, b in enumerate(bits))
 
 
+def last_step_cells(coded_bits, outputs):
+    # Find the cells of a block that carry the coded bits of its last trellis step
+    order = interleaver(coded_bits)
+    return {i // 2 for i in range(coded_bits) if order[i] >= coded_bits - outputs}
+
+
 # Signal of the band
 
 class Band:
@@ -197,14 +211,18 @@ class Band:
         self.period = PERIOD[mode]
         self.fac = fac_bits(case, self.random)
         self.sdc = [int(b) for b in self.random.integers(0, 2, SDC_DATA_BITS)]
-        self.control_cells = (block_cells(self.fac, 8, CRC8_POLY, FAC_PUNCTURE)
-                              + block_cells(self.sdc, 16, CRC16_POLY, SDC_PUNCTURE))
+        self.tail = case.get("tail", (0,) * TAIL_BITS)
+        self.control_cells = (block_cells(self.fac, 8, CRC8_POLY, FAC_PUNCTURE, self.tail)
+                              + block_cells(self.sdc, 16, CRC16_POLY, SDC_PUNCTURE, self.tail))
         self.carriers = np.arange(CARRIER_RANGES[mode][case["occupancy"]][0],
                                   CARRIER_RANGES[mode][case["occupancy"]][1] + 1)
         self.coarse_first = int(np.ceil((RAW_SAMPLES + CORRECTED_LATENCY_SYMBOLS * self.symbol
                                          - case["start"]) / self.symbol))
         self.fine_first = self.coarse_first + 2 + CORRECTED_LATENCY_SYMBOLS
         self.index_offset = (case.get("first_position", 0) - self.fine_first) % self.period
+        self.data_gain = case.get("data_gain", 1.0)
+        self.full_cells = (last_step_cells(2 * FAC_CELLS, len(FAC_PUNCTURE[-1]))
+                           | {FAC_CELLS + c for c in last_step_cells(2 * SDC_CELLS, len(SDC_PUNCTURE[-1]))})
         self.cells = {}
 
     def symbol_cells(self, index):
@@ -224,6 +242,8 @@ class Band:
             else:
                 bits = self.random_cell_bits(index, k)
                 values[lookup[k]] = complex(1 - 2 * bits[0], 1 - 2 * bits[1]) / SQRT2
+            if cell not in self.full_cells:
+                values[lookup[k]] *= self.data_gain
         self.cells[index] = values
         return values
 
@@ -453,23 +473,33 @@ def viterbi(words):
         lowest = min(metrics, key=lambda m: (m - metrics[0] + 512) % 1024)
         highest = max(metrics, key=lambda m: (m - metrics[0] + 512) % 1024)
         spread = max(spread, (highest - lowest) % 1024)
-    state = 0
+    start = 0
     for candidate in range(1, 64):
-        if better(metrics[candidate], metrics[state]):
-            state = candidate
+        if better(metrics[candidate], metrics[start]):
+            start = candidate
+    trace = dict(spread=spread, floor=lowest, start=start)
+    bits = traceback(decisions, start)
+
+    # the state that differs from the start in its newest bit shares its predecessors
+    trace["neighbour_bits"] = traceback(decisions, start ^ 32)
+    return bits, trace
+
+
+def traceback(decisions, state):
     bits = []
     for choice in reversed(decisions):
         bits.append(state >> 5)
         state = ((state << 1) & 63) | choice[state]
-    return bits[::-1], spread
+    return bits[::-1]
 
 
 def decode(soft, data_bits, width, poly, puncture):
     steps = data_bits + width + TAIL_BITS
-    bits, spread = viterbi(deinterleave(soft, steps, puncture))
+    bits, trace = viterbi(deinterleave(soft, steps, puncture))
     data = bits[:data_bits]
     crc_ok = crc(data, width, poly) == bits[data_bits:data_bits + width]
-    return data, crc_ok, spread
+    trace["start_decides"] = trace.pop("neighbour_bits")[:data_bits + width] != bits[:data_bits + width]
+    return data, crc_ok, trace
 
 
 def snr_db(signal_sum, error_sum):
@@ -508,11 +538,12 @@ def build(name):
     symbols = [fine[i * FFT_SIZE:(i + 1) * FFT_SIZE] for i in range(fine_count)]
     equalized = equalize(mode, occupancy, symbols)
     soft = equalized["soft"]
-    fac, fac_ok, fac_spread = decode(soft[:2 * FAC_CELLS], FAC_DATA_BITS, 8, CRC8_POLY, FAC_PUNCTURE)
-    sdc, sdc_ok, sdc_spread = decode(soft[2 * FAC_CELLS:], SDC_DATA_BITS, 16, CRC16_POLY, SDC_PUNCTURE)
+    fac, fac_ok, fac_trace = decode(soft[:2 * FAC_CELLS], FAC_DATA_BITS, 8, CRC8_POLY, FAC_PUNCTURE)
+    sdc, sdc_ok, sdc_trace = decode(soft[2 * FAC_CELLS:], SDC_DATA_BITS, 16, CRC16_POLY, SDC_PUNCTURE)
     result.update(coarse=coarse, fine=fine, search=search, coarse_mixer=coarse_mixer, fine_mixer=fine_mixer,
                   equalized=equalized, fac=fac, fac_ok=fac_ok, sdc=sdc, sdc_ok=sdc_ok,
-                  spread=max(fac_spread, sdc_spread), fine_count=fine_count, data_symbols=data_symbols,
+                  spread=max(fac_trace["spread"], sdc_trace["spread"]), traces=(fac_trace, sdc_trace),
+                  fine_count=fine_count, data_symbols=data_symbols,
                   snr=snr_db(equalized["signal_sum"], equalized["error_sum"]))
     return result
 
@@ -548,6 +579,9 @@ def check(result):
     print(f"{name}: first position {equalized['first_position']} data symbols {equalized['data_symbols']} "
           f"SNR {result['snr']} dB, FAC CRC {int(result['fac_ok'])}, SDC CRC {int(result['sdc_ok'])}, "
           f"metric spread {result['spread']}")
+    for block, trace in zip(("FAC", "SDC"), result["traces"]):
+        print(f"{name}: {block} traceback from state {trace['start']}, lowest final metric {trace['floor']}, "
+              f"start {'decides' if trace['start_decides'] else 'does not decide'} a data or CRC bit")
     if abs(timing_error) > 8:
         failures.append(f"timing error {timing_error}")
     if abs(fraction - true_fraction) > 0.02:
@@ -566,6 +600,16 @@ def check(result):
         failures.append(f"metric spread {result['spread']}")
     if bits_value(result["fac"][20:44][::-1]) != case["service"]:
         failures.append("service identifier")
+
+    # weak data must carry every metric past 256 and leave the last CRC bit to the traceback start, which
+    # must be the state other than 0 that the tail sent leaves
+    if "data_gain" in case:
+        end_state = bits_value(list(result["band"].tail))
+        for block, trace in zip(("FAC", "SDC"), result["traces"]):
+            if (trace["floor"] < 256 or not trace["start_decides"] or trace["start"] != end_state
+                    or end_state == 0):
+                failures.append(f"{block} metrics end at {trace['floor']}, traceback from state {trace['start']} "
+                                f"(tail ends in {end_state}), start decides {trace['start_decides']}")
     return failures
 
 

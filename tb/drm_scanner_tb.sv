@@ -200,6 +200,7 @@ module drm_scanner_tb;
     int          snr;
     int          mode;
     int          angle;
+    int          offset;
     int          tolerance;
     logic [31:0] value;
     logic [31:0] word;
@@ -269,9 +270,13 @@ module drm_scanner_tb;
     if (angle < expect_value(name, $sformatf("angle_low_%0d", value[10:0])) - tolerance ||
         angle > expect_value(name, $sformatf("angle_high_%0d", value[10:0])) + tolerance)
       fail($sformatf("fractional angle %0d outside the span at timing %0d", angle, value[10:0]));
-    if (fe.strobe_mixer[0] * USEFUL_LENGTH[mode] + angle * 256 > 2 * USEFUL_LENGTH[mode] ||
-        fe.strobe_mixer[0] * USEFUL_LENGTH[mode] + angle * 256 < -2 * USEFUL_LENGTH[mode])
-      fail($sformatf("coarse mixer %0d does not follow the fractional angle %0d", fe.strobe_mixer[0], angle));
+    if (fe.strobe_mixer[0] != mixer_word(angle, 0, USEFUL_LENGTH[mode]))
+      fail($sformatf("coarse mixer %0d, %0d from the fractional angle %0d", fe.strobe_mixer[0],
+                     mixer_word(angle, 0, USEFUL_LENGTH[mode]), angle));
+    offset = int'(expect_value(name, "int_offset"));
+    if (fe.strobe_mixer[1] != mixer_word(angle, offset, USEFUL_LENGTH[mode]))
+      fail($sformatf("fine mixer %0d, %0d from the fractional angle %0d and offset %0d", fe.strobe_mixer[1],
+                     mixer_word(angle, offset, USEFUL_LENGTH[mode]), angle, offset));
     expect_register(REG_SERVICE, 32'hFFFF_FFFF, 32'(service), "service");
     expect_register(REG_DEC_STEPS, 32'hFFFF, 32'(expect_value(name, "sdc_steps")), "decoder steps");
     expect_register(REG_DEC_CYCLES, 32'hFFFF, {16'd0, taken[1].word1[31:16]}, "decoder cycles");
@@ -439,6 +444,9 @@ module drm_scanner_tb;
 
   task automatic test_low_snr();
     scan("low_snr");
+
+    // Weak data cells take every path metric past 256 and leave the last CRC bit to the traceback start
+    scan("weak_cells");
   endtask
 
   task automatic test_ring_regs();
@@ -800,6 +808,7 @@ module drm_scanner_tb;
       "ecc":          watchdog_us = 6000.0;
       "reset_core":   watchdog_us = 4500.0;
       "reset_min":    watchdog_us = 13000.0;
+      "low_snr":      watchdog_us = 6500.0;
       default:        watchdog_us = 3500.0;
     endcase
     $display("[%0.0f ns] run %s, core clock %0.3f ns", $realtime, test_name, core_period);

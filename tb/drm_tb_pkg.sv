@@ -77,6 +77,16 @@ package drm_tb_pkg;
     return expected[{name, ".", key}];
   endfunction
 
+  // Mixer word -round((angle / 2^16 + offset) 2^24 / Tu), halves rounded up
+  function automatic int mixer_word(int angle, int offset, int useful);
+    longint numerator;
+    longint quotient;
+    numerator = 512 * (65536 * longint'(offset) + angle) + useful;
+    quotient = numerator / (2 * useful);
+    if (quotient * 2 * useful > numerator) quotient--;
+    return -int'(quotient);
+  endfunction
+
   function automatic int circular_difference(int value, int reference, int modulus);
     int difference;
     difference = (value - reference) % modulus;
