@@ -36,7 +36,7 @@ define stage
 	  echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan scan pdn global_place place report cts route finish gds views check-views check-floorplan ci-flow early power-sources scan-sim signoff clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan ci-flow early power-sources scan-sim signoff clean FORCE
 
 all: place report
 
@@ -49,6 +49,7 @@ place: $(BUILD_DIR)/placed.odb
 report: $(BUILD_DIR)/report.done
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/reports/cts.done
 route: $(BUILD_DIR)/global_route.odb $(BUILD_DIR)/reports/global_route.done
+routed: $(BUILD_DIR)/routed.odb
 finish: $(BUILD_DIR)/$(REVISION)/final.odb $(BUILD_DIR)/reports/final.done
 gds: $(BUILD_DIR)/$(REVISION)/final.gds
 
@@ -133,9 +134,18 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sum
 $(BUILD_DIR)/global_route.odb: $(STAMPS)/route.sum
 	$(call stage,route)
 
-$(FINAL_DIR)/final.odb: $(STAMPS)/finish.sum
-	@mkdir -p $(FINAL_DIR)
+$(BUILD_DIR)/routed.odb: $(STAMPS)/finish.sum
 	$(call stage,finish)
+
+# Mend the last timing misses and port-register skew on the routed database
+$(STAMPS)/eco_timing.sum: $(BUILD_DIR)/routed.odb FORCE
+	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/eco_timing.tcl)
+
+$(FINAL_DIR)/final.odb: export ECO_INPUT := $(BUILD_DIR)/routed.odb
+$(FINAL_DIR)/final.odb: export ECO_OUTPUT := $(FINAL_DIR)
+$(FINAL_DIR)/final.odb: $(STAMPS)/eco_timing.sum
+	@mkdir -p $(FINAL_DIR)
+	$(call stage,eco_timing)
 
 $(BUILD_DIR)/reports/cts.done: $(BUILD_DIR)/cts.odb $(STAGE_DIR)/clock_report.tcl
 	$(call clock_reports,cts)

@@ -84,23 +84,7 @@ The abstract's supply pins are the ``VDD`` and ``VSS`` straps on TopMetal1. Meta
 
 The timing models hold ``scan_en`` and ``test_mode`` at 0. They leave out the input drivers of the constraints, and your timer adds its drivers against the pin capacitance of the model. Port delays, loads and on-chip derates are not in the models either, and you apply yours at the SoC. The clock-to-output arcs contain the block's clock insertion delay, so time the models with propagated clocks. With an ideal clock OpenSTA takes the model's clock tree path off each arc. The shift mode has no model. You time it flat with the netlist, the SPEF and ``drm_scanner_shift.sdc``.
 
-The kit's only calibrated OpenRCX rules are nominal. The slow and fast SPEF scale the nominal extraction by the spread of the kit's other maximum and minimum rule sets about their nominal set. That spread was measured on the routed base (``base/final.odb``, commit f604424) by extracting it with each of those three rule sets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Resistance
-     - Coupling capacitance
-     - Ground capacitance
-   * - Slow
-     - x 1.02
-     - x 1.11
-     - x 1.14
-   * - Fast
-     - x 0.98
-     - x 0.88
-     - x 0.87
+The kit's only calibrated OpenRCX rules are nominal. The slow and fast SPEF take that extraction with the capacitance multiplied by 1.12 and 0.88 and the resistance unchanged, which are the corners at which the block was closed and signed off.
 
 The SDC files are written by OpenSTA from the constraints as read on the final database with propagated clocks. Each port budget names its reference register (the one nearest the mean clock arrival), and the files need no helper script. They keep the block's driver and load assumptions (``sg13g2_buf_4`` and 20 fF) and are meant for timing the block flat with its netlist and SPEF.
 

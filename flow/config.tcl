@@ -110,3 +110,17 @@ set route_threads 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/rcx_patterns.rules
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+
+# Timing ECO
+# The ECO times with the platform's copy of the cell Liberty, which is the one sign-off reads. The kit's newer
+# revision has larger pin capacitances and reads hold at fast about 40 ps short of sign-off on this block.
+set eco_cell_lib(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set eco_cell_lib(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set eco_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set eco_via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+# Sign-off extracts once and scales only the capacitance for each corner, by the factors below.
+set eco_capacitance_scale(slow) 1.12
+set eco_capacitance_scale(fast) 0.88
+# The ECO times as sign-off does, so it takes half the hold margin of the earlier repairs.
+set eco_hold_margin 0.05
+set eco_setup_margin 0.0

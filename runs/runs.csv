@@ -13,3 +13,10 @@ split_branches,make cts,cts,0.019,0.000,0.038,,,,largest clock-net fanout 8 afte
 base_75853a4,make cts,cts,0.318,0.000,0.091,,,,"port buffers and 0.1 ns hold margin; SRAM leads 0.68 to 1.19 ns"
 base_75853a4,make route,global_route,-0.053,-0.062,0.060,0,,,"no overflow; detailed routing started"
 base_75853a4,make finish,final,0.549,0.000,-0.017,0,0,,"routed clean; two fast-corner hold misses from the FFT read register into the equalizer"
+base_75853a4,signoff --only drc,final,,,,,0,,"the kit's DRC deck without its extra rules finds nothing in the routed base's GDS (1,519 s)"
+rtl_nofsm,signoff --only rtl,placed,,,,,,,"synth -nofsm: 785 of 7,002 registers still differ; merged registers without reset have no partner"
+rtl_keepdc,signoff --only rtl,placed,,,,,,,"own synthesis steps with -keepdc and no fsm: every point proved (79 s)"
+freeze_fc53756,make place,placed,1.057,0.000,-0.668,,,,"45,637 logic cells, 7,032 flops; 46.7% over the core less the keep-out"
+freeze_fc53756,make cts,cts,0.123,0.000,0.075,,,,"-0.835 ns setup and -0.921 ns hold before repair"
+freeze_fc53756,make route,global_route,0.047,0.000,0.076,0,,,"no overflow; detailed routing started"
+freeze_fc53756,make finish,final,0.977,0.000,0.004,0,0,,"routed clean in five passes (11,686 to 0 violations); hold +0.004 ns at fast on nominal RC"

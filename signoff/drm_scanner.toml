@@ -53,12 +53,6 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Outputs that the specification fixes
-[[allow]]
-what = "constant_output"
-names = ["fe_rate[0]", "fe_rate[1]", "fe_rate[2]", "fe_rate[3]", "fe_rate[4]", "fe_rate[5]", "fe_rate[6]", "fe_rate[7]", "fe_rate[8]", "fe_rate[9]", "fe_rate[15]"]
-reason = "the resampler ratio Tu/1024 in Q2.14 is 0x4800, 0x4000, 0x2C00 or 0x1C00, so bits 0 to 9 and 15 are always 0"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -68,8 +62,8 @@ reason = "scan flops and chains are added in the flow after synthesis; the RTL t
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.read_binary[4]", "u_capture.read_gray", "u_capture.u_write_pointer_sync.async_in", "u_corrections.acknowledge", "u_corrections.request", "u_ring_node.acknowledge", "u_ring_node.request"]
-reason = "Gray pointers of the sample FIFO (synthesis shares the top bit with the binary count) and the four-phase request and acknowledge of the corrections and register handshakes"
+from = ["u_capture.read_gray", "u_capture.u_write_pointer_sync.async_in", "u_corrections.acknowledge", "u_corrections.request", "u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "Gray pointers of the sample FIFO and the four-phase request and acknowledge of the corrections and register handshakes"
 
 [[crossing]]
 scheme = "qualified"

@@ -6,8 +6,7 @@ open_stage global_route
 set ::clock_tree_built 1
 read_mode func 1
 set reports $build_dir/reports
-set final_dir $build_dir/$revision
-file mkdir $reports $final_dir
+file mkdir $reports
 
 # Route in detail
 set_thread_count $route_threads
@@ -31,20 +30,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Save the database and the DEF
-# Both are written before extraction, which drops the router's patches.
-write_db $final_dir/final.odb
-write_def $final_dir/final.def
-puts "finish: wrote $final_dir/final.odb and final.def"
-
-# Draw the routed layout
-set lefs [list $tech_lef $cell_lef {*}[lmap kind $sram_kinds {string cat $kit/sg13g2_sram/lef/$kind.lef}]]
-exec klayout -zz -r flow/lib/route_image.py -rd def_file=$final_dir/final.def -rd lef_files=[join $lefs ,] \
-  -rd png_file=$final_dir/final.png
-puts "finish: wrote $final_dir/final.png"
-
-# Extract parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final_dir/final.spef
-puts "finish: wrote $final_dir/final.spef"
+# Save the routed database and its DEF
+# The timing ECO stage reads them and writes the final database, its SPEF and picture.
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def
+puts "finish: wrote $build_dir/routed.odb and routed.def"

@@ -11,16 +11,15 @@ file mkdir $views_dir
 set cell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_suffix(typ) typ_1p20V_25C
 
-# Set each corner's factors for resistance, coupling and ground capacitance
-# The kit's only calibrated OpenRCX rules are the nominal set that the block was closed with. Its min and max sets come
-# from other tools and give 2.3 and 2.9 times that capacitance on this layout, so the nominal extraction is scaled by
-# their spread about their own nominal set instead, as measured on the routed base.
-set rc_factors(slow) {1.02 1.11 1.14}
-set rc_factors(typ) {1.00 1.00 1.00}
-set rc_factors(fast) {0.98 0.88 0.87}
+# Scale the capacitance for each corner as the block was closed
+# The kit's only calibrated OpenRCX rules are nominal, so the slow and fast views take its extraction with the
+# capacitance scaled by the factors that the timing ECO and sign-off use, and the resistance unchanged.
+set capacitance_scale(typ) 1.0
+set capacitance_scale(slow) $eco_capacitance_scale(slow)
+set capacitance_scale(fast) $eco_capacitance_scale(fast)
 
 if {$corner ne ""} {
-  if {![info exists rc_factors($corner)]} {
+  if {![info exists capacitance_scale($corner)]} {
     error "views: unknown corner $corner"
   }
   open_stage $revision/final $corner
@@ -29,10 +28,9 @@ if {$corner ne ""} {
   # Extract the corner's parasitics
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  lassign $rc_factors($corner) resistance coupling ground
-  adjust_rc -res_factor $resistance -cc_factor $coupling -gndc_factor $ground
+  adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale($corner) -gndc_factor $capacitance_scale($corner)
   write_spef $views_dir/${design}_$corner.spef
-  puts "views: wrote ${design}_$corner.spef, RC factors $rc_factors($corner)"
+  puts "views: wrote ${design}_$corner.spef, capacitance times $capacitance_scale($corner)"
 
   # Read the functional constraints without their input drivers
   # The SoC times its own drivers against the pin capacitance of the model. write_timing_model would count the

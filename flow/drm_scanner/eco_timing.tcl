@@ -1,0 +1,474 @@
+# drm_scanner timing ECO
+
+source flow/config.tcl
+source flow/lib/setup.tcl
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/drm_scanner/base/final.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_dir/$revision"}]
+set reports $build_dir/reports
+set spef_dir $build_dir/eco_parasitics
+file mkdir $output $reports $spef_dir
+puts "eco_timing: $input to $output"
+
+# Run OpenROAD sessions side by side, each with its own log, and pass on their progress lines
+proc run_sessions {thread_count sessions} {
+  global build_dir
+  set channels {}
+  dict for {name commands} $sessions {
+    set script "if {\[catch {$commands} message\]} {\n  puts \"Error: \$message\"\n  exit 1\n}\nexit 0\n"
+    set channel [open |[list openroad -no_init -no_splash -threads $thread_count > $build_dir/$name.log 2>@1] w]
+    puts $channel $script
+    flush $channel
+    dict set channels $name $channel
+  }
+  set lines {}
+  dict for {name channel} $channels {
+    if {[catch {close $channel}]} {
+      error "eco_timing: $name failed, see $build_dir/$name.log"
+    }
+    set handle [open $build_dir/$name.log]
+    foreach line [split [read $handle] \n] {
+      if {[string match "eco_timing:*" $line]} {
+        puts $line
+        lappend lines $line
+      }
+    }
+    close $handle
+  }
+  return $lines
+}
+
+# Extract a database as sign-off does, then scale the capacitance for each corner
+# Extraction runs in a session of its own, because it drops the router's patches from the database in memory.
+proc extract_corners {label odb} {
+  global threads spef_dir corners eco_capacitance_scale
+  set commands [string map [list @odb@ $odb @spef@ $spef_dir/$label.spef] {
+    source flow/config.tcl
+    read_db @odb@
+    foreach {layer ohms} $eco_via_resistance {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $eco_rcx_rules
+    write_spef @spef@
+    puts "eco_timing: extracted @odb@"
+  }]
+  run_sessions $threads [dict create eco_timing_extract_$label $commands]
+  foreach corner $corners {
+    set raw [open $spef_dir/$label.spef]
+    set scaled [open $spef_dir/${label}_$corner.spef w]
+    set unit ""
+    while {[gets $raw line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set unit $line
+        puts $scaled "*C_UNIT $eco_capacitance_scale($corner) PF"
+        break
+      }
+      puts $scaled $line
+    }
+    fcopy $raw $scaled
+    close $raw
+    close $scaled
+    if {$unit ne "*C_UNIT 1 PF"} {
+      error "eco_timing: $spef_dir/$label.spef has no capacitance unit of 1 PF to scale"
+    }
+  }
+}
+
+# Report slack of each mode in a session of its own, with both corners, returning the worst setup and hold slack
+proc report_modes {label odb} {
+  global threads spef_dir reports corners
+  set sessions {}
+  foreach mode {func shift} {
+    dict set sessions eco_timing_${label}_$mode [string map [list @odb@ $odb @spef@ $spef_dir/$label @mode@ $mode \
+      @label@ $label @reports@ $reports] {
+      source flow/config.tcl
+      source flow/lib/setup.tcl
+      array set cell_lib [array get eco_cell_lib]
+      read_libraries
+      read_db @odb@
+      set ::clock_tree_built 1
+      foreach corner $corners {
+        read_spef -corner $corner @spef@_$corner.spef
+      }
+      read_mode @mode@
+      foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        puts [format "eco_timing: %-6s %-5s %-4s setup WNS %7.3f ns TNS %9.3f ns, hold WNS %7.3f ns TNS %9.3f ns" \
+          @label@ @mode@ $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+          [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+          [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+          [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+      }
+      report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
+        > @reports@/eco_timing_@label@_@mode@_setup.rpt
+      report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
+        > @reports@/eco_timing_@label@_@mode@_hold.rpt
+    }]
+  }
+  set lines [run_sessions [expr {max(1, $threads / 2)}] $sessions]
+  if {[llength $lines] != 2 * [llength $corners]} {
+    error "eco_timing: $label gave [llength $lines] slack lines for two modes at [llength $corners] corners"
+  }
+  set setup 1e9
+  set hold 1e9
+  foreach line $lines {
+    regexp {setup WNS\s+(\S+) ns .* hold WNS\s+(\S+) ns} $line - line_setup line_hold
+    set setup [expr {min($setup, $line_setup)}]
+    set hold [expr {min($hold, $line_hold)}]
+  }
+  return [list $setup $hold]
+}
+
+# Master, location and orientation of each instance
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Pins of each signal net, with the state of their instances
+proc net_pins {states} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set signature [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      lappend signature [list $name [[$iterm getMTerm] getName] [dict get $states $name]]
+    }
+    dict set pins [$net getName] [lsort $signature]
+  }
+  return $pins
+}
+
+# Registers that drive a group of output ports through buffers, or take a group of input ports at their data pins
+# through logic, by their instance names
+proc port_registers {patterns} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach port [get_ports $patterns] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*df* $master]} {
+          dict set registers [$driver getName] 1
+          break
+        }
+        if {![string match sg13g2_buf* $master]} break
+        set net [[$driver findITerm A] getNet]
+      }
+      continue
+    }
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*df* $master]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] 1
+          }
+          continue
+        }
+        if {[$inst isBlock] || [string match *lgcp* $master]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Instance or port that drives a clock net through buffers only
+proc clock_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Mean clock arrival of the registers on a net, its sink count and its driver's position in microns
+proc leaf_state {net} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  set sinks 0
+  set x ""
+  set y ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      continue
+    }
+    incr sinks
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  if {$x eq "" || [llength $pins] == 0} {
+    return ""
+  }
+  return [list [mean_arrival $pins] $sinks [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+}
+
+# Measure the routed database
+extract_corners before $input
+lassign [report_modes before $input] setup_before hold_before
+puts [format "eco_timing: before, worst setup %.3f ns and hold %.3f ns over modes and corners" $setup_before $hold_before]
+
+# Open the database with sign-off's views at both corners
+# The SPEF is read ahead of the constraints, because the port budgets take the registers' clock arrival from it.
+set_thread_count $threads
+array set cell_lib [array get eco_cell_lib]
+read_libraries
+read_db $input
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+foreach corner $corners {
+  read_spef -corner $corner $spef_dir/before_$corner.spef
+}
+set ::clock_tree_built 1
+read_mode func 1
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $routing_layers
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer $routing_adjustment($layer)
+}
+
+# Record cells and net pins
+remove_fillers
+set cells_before [cell_states]
+set pins_before [net_pins $cells_before]
+
+# Track the edits for incremental global routing
+global_route -start_incremental
+
+# Bring every port register near its clock's mean arrival
+# The port budgets count from the mean clock arrival at a clock's port registers, and sign-off allows each of them
+# 0.5 ns from it on core_clk. A register outside the window moves to a nearby leaf with room for one more sink, behind
+# the same clock gate or port, whose registers arrive closer to the mean. An early register with no such leaf gets a
+# clock buffer of its own, which delays it by about 0.1 ns at slow.
+source flow/lib/clock_tree.tcl
+set port_groups {core_clk {m_axis_event_*} sample_clk {s_axis_sample_* fe_*} ring_clk {ring_in_* ring_out_*}}
+set port_window 0.3
+set port_tap_radius 200.0
+set port_leaf_sinks 6
+set port_clock_buffer sg13g2_buf_1
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set state [leaf_state $net]
+  if {$state ne ""} {
+    dict set leaves [$net getName] $state
+  }
+}
+set retapped 0
+dict for {clock patterns} $port_groups {
+  set registers [port_registers $patterns]
+  set mean [mean_arrival [lmap name $registers {string cat $name /CLK}]]
+  set worst 0.0
+  foreach name $registers {
+    set worst [expr {max($worst, abs([pin_arrival $name CLK] - $mean))}]
+  }
+  puts [format "eco_timing: %s has %d port registers, mean clock arrival %.3f ns, farthest %.3f ns from it" $clock \
+    [llength $registers] $mean $worst]
+  foreach name $registers {
+    set arrival [pin_arrival $name CLK]
+    if {abs($arrival - $mean) <= $port_window} continue
+    set iterm [[$block findInst $name] findITerm CLK]
+    set home [$iterm getNet]
+    set source [clock_source $home]
+    lassign [$iterm getAvgXY] - x y
+    set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+    set y [expr {$y / double([$block getDbUnitsPerMicron])}]
+    set best ""
+    set best_error [expr {abs($arrival - $mean)}]
+    dict for {net_name state} $leaves {
+      lassign $state leaf_arrival sinks leaf_x leaf_y
+      if {$net_name eq [$home getName] || $sinks >= $port_leaf_sinks} continue
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $port_tap_radius} continue
+      set error [expr {abs($leaf_arrival - $mean)}]
+      if {$error >= $best_error} continue
+      if {[clock_source [$block findNet $net_name]] ne $source} continue
+      set best $net_name
+      set best_error $error
+    }
+    if {$best eq "" && $arrival < $mean} {
+      insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $name/CLK] \
+        -buffer_name port_clock_buffer_$retapped -net_name port_clock_$retapped
+      [$iterm getNet] setSigType CLOCK
+      puts [format "eco_timing: %s/CLK at %.3f ns, %.3f ns from the mean, has no leaf nearer it within %.0f um and gets a clock buffer of its own" \
+        $name $arrival [expr {$arrival - $mean}] $port_tap_radius]
+      incr retapped
+      continue
+    }
+    if {$best eq ""} {
+      puts [format "eco_timing: %s/CLK at %.3f ns has no leaf nearer the mean within %.0f um" $name $arrival $port_tap_radius]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    dict set leaves $best [lreplace [dict get $leaves $best] 1 1 [expr {[lindex [dict get $leaves $best] 1] + 1}]]
+    puts [format "eco_timing: %s/CLK moved from %s to %s, %.3f ns from the mean before, about %.3f ns after" $name \
+      [$home getName] $best [expr {$arrival - $mean}] $best_error]
+    incr retapped
+  }
+}
+
+# Pass the database on unchanged when it already meets the margins and no register moved
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $retapped == 0} {
+  file copy -force $input $output/final.odb
+  file copy -force $spef_dir/before.spef $output/final.spef
+  set def [file rootname $input].def
+  if {[file exists $def]} {
+    file copy -force $def $output/final.def
+  } else {
+    read_db $input
+    write_def $output/final.def
+  }
+  set lefs [list $tech_lef $cell_lef {*}[lmap kind $sram_kinds {string cat $kit/sg13g2_sram/lef/$kind.lef}]]
+  exec klayout -zz -r flow/lib/route_image.py -rd def_file=$output/final.def -rd lef_files=[join $lefs ,] \
+    -rd png_file=$output/final.png
+  puts "eco_timing: nothing to repair, copied $input to $output"
+  exit
+}
+
+# Repair setup if it fails, then hold with margin
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Mend endpoints that repair_timing left under the margin
+# repair_timing swaps the extracted parasitics of every net that it tries for placement estimates, which can hide a
+# miss, so the extraction is read again and each endpoint still short gets a delay cell of its own.
+foreach corner $corners {
+  read_spef -corner $corner $spef_dir/before_$corner.spef
+}
+set eco_hold_cell sg13g2_dlygate4sd3_1
+set mended 0
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000] {
+  set pin [get_property $path endpoint]
+  puts [format "eco_timing: delay cell ahead of %s, hold slack %.3f ns" [get_full_name $pin] [get_property $path slack]]
+  insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+  incr mended
+}
+global_connect
+puts [format "eco_timing: repaired, setup WNS %.3f ns, hold WNS %.3f ns over both corners, new nets unextracted" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Count new, resized and removed cells
+set cells_after [cell_states]
+set added 0
+set resized 0
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex $state 0] ne [lindex [dict get $cells_before $name] 0]} {
+    incr resized
+  }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+puts "eco_timing: $added cells added, $resized resized, $removed removed"
+
+# Legalize only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wires of nets whose pins changed or moved
+set changed 0
+dict for {name signature} [net_pins [cell_states]] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $signature} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco_timing: $changed nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $reports/eco_timing_congestion.rpt
+set_thread_count $route_threads
+detailed_route -output_drc $reports/eco_timing_route_drc.rpt -verbose 1
+puts "eco_timing: detailed routing done"
+
+# Repair antennas on the new wires
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
+  detailed_route -output_drc $reports/eco_timing_route_drc.rpt -verbose 1
+  incr rounds
+}
+check_antennas -report_file $reports/eco_timing_antennas.rpt
+set_thread_count $threads
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Save the database and the DEF
+write_db $output/final.odb
+write_def $output/final.def
+puts "eco_timing: wrote $output/final.odb and final.def"
+
+# Measure the result
+extract_corners after $output/final.odb
+file copy -force $spef_dir/after.spef $output/final.spef
+puts "eco_timing: wrote $output/final.spef"
+lassign [report_modes after $output/final.odb] setup_after hold_after
+puts [format "eco_timing: after, worst setup %.3f ns and hold %.3f ns over modes and corners" $setup_after $hold_after]
+
+# Draw the final layout
+set lefs [list $tech_lef $cell_lef {*}[lmap kind $sram_kinds {string cat $kit/sg13g2_sram/lef/$kind.lef}]]
+exec klayout -zz -r flow/lib/route_image.py -rd def_file=$output/final.def -rd lef_files=[join $lefs ,] \
+  -rd png_file=$output/final.png
+puts "eco_timing: wrote $output/final.png"

@@ -1,0 +1,47 @@
+Timing ECO on the frozen base
+=============================
+
+The routed frozen base missed one sign-off bar (``runs/signoff_freeze.rst``): two port registers of ``core_clk`` sat more than 0.5 ns ahead of the port registers' mean clock arrival. Hold at fast was met by only 28 ps. Both are mended on the routed database by the stage ``eco_timing`` (``flow/drm_scanner/eco_timing.tcl``), which ``make finish`` now runs after detailed routing. It times with the Liberty and the extraction that sign-off uses, scaled to 1.12 and 0.88 of the nominal capacitance, and copies the database unchanged when nothing needs mending.
+
+The stage's lines for the port registers::
+
+   eco_timing: core_clk has 19 port registers, mean clock arrival 4.262 ns, farthest 0.395 ns from it
+   eco_timing: m_axis_event_tvalid$_DFFE_PN0P_/CLK at 3.867 ns, -0.395 ns from the mean, has no leaf nearer it within
+               200 um and gets a clock buffer of its own
+   eco_timing: u_event_out.fill\[1\]$_DFF_PN0_/CLK moved from clknet_5_6_0_core_clk_regs to clknet_leaf_7_core_clk_regs,
+               -0.389 ns from the mean before, about 0.237 ns after
+
+Both registers hang on an upper branch of the tree. A register may only move to a leaf with fewer than six sinks that is driven through buffers from the same clock gate or port, so the function does not change. ``tvalid`` had no such leaf within 200 um and got an ``sg13g2_buf_1`` ahead of its clock pin. The stage counts fewer port registers than sign-off (19 against 54 on ``core_clk``), because it follows input ports only to registers' data pins. Both miss the 0.5 ns bar in sign-off's count as well.
+
+Hold was then repaired to a margin of 50 ps, and every endpoint still under it got a delay cell of its own. Three cells were added and eight nets rerouted, with no router or antenna violation left. The run took 13 minutes at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before (ns)
+     - Hold before (ns)
+     - Setup after (ns)
+     - Hold after (ns)
+   * - func, slow
+     - +0.870
+     - +0.231
+     - +0.870
+     - +0.294
+   * - func, fast
+     - +3.656
+     - +0.028
+     - +3.650
+     - +0.059
+   * - shift, slow
+     - +19.147
+     - +0.231
+     - +19.147
+     - +0.294
+   * - shift, fast
+     - +20.170
+     - +0.028
+     - +20.167
+     - +0.059
+
+The figures are the stage's own reports. The stage loads both corners in one session, and during development its slack came within 6 ps of sign-off's.

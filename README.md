@@ -8,44 +8,44 @@ The picture shows the routed block: the three 1,024-word SRAMs along the north e
 
 ## Targets and results
 
-The block is **not signed off**. This revision reaches a routed base with its GDS, and the figures below come from the runs named beside them. Open items are listed in `signoff/pending`.
+The block is **not signed off** yet. The RTL is frozen at commit 98db8aa (`runs/rtl_freeze.rst`). The figures below come from the whole sign-off run of the frozen base (`runs/signoff_freeze.rst`) unless another run is named, and `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | met: `slack` passes, +0.549 ns in the flow's report on extracted parasitics | `signoff run` on the routed base, commit 75853a4 |
-| Hold at slow and fast | no negative slack | met: `slack` passes in both modes (the flow's own report shows -0.017 ns on two endpoints at fast) | same run |
-| Sample and ring clocks, scan shift at 25 MHz | met in both modes | met, shift setup +18.9 ns | same run |
-| Port budgets, uncertainty, derates, drivers and loads | `signoff/drm_scanner.limits.toml` | `sdc`, `constrained`, `exceptions`, `clocks` and `electrical` pass | same run |
-| Full scan and clock gating | every flop, gates open in shift | 6,958 scan flops in 10 chains, 146 inferred gates plus 6 unit gates, every chain shifts | `tests/scan/run.sh` on the routed base |
-| Outline | 1.6:1, long edges north and south, 46% | 2,560 x 1,600 um, 46.5% at global placement | `make check-floorplan`, commit 98db8aa |
-| PLL keep-out, pin edges, macro orientation, supply layers | specification | all pass, nothing of the block in the keep-out or on TopMetal2 | same run and the routed base |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, detailed route ends with no violation | `make finish`, commit 75853a4 |
-| Static IR drop | 3% per rail | `ir` passes, fed only at the SoC's TopMetal2 crossings | `signoff run` on the routed base |
-| Antennas, grid, placement, LVS | clean | pass | same run |
-| DRC | clean | running when this revision was committed | same run |
-| Equivalence | routed netlist equal to synthesis and RTL | `equiv` passes; `rtl` fails on 740 registers (`signoff/pending`) | same run |
-| Size | about 32,000 cells | 44,344 logic cells at `ACS_UNITS` = 32, planned size corrected (`runs/first_synthesis.rst`) | `make synth` |
-| Trellis throughput | at least 495 steps per 1,000 cycles | 504 | testbench `workload` run |
-| Testbench | every run passes | 12 of 12 runs | `signoff run` on the routed base |
-| Coverage | 90% of lines and branches | 98.0% lines, 96.3% branches | `bash .ci/run`, commit 8f9ca9d |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% and 75% (`signoff/pending`) | `signoff run` on the routed base |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | met, +0.870 ns | `signoff run`, frozen base |
+| Hold at slow and fast | no negative slack | met, +0.028 ns at fast | same run |
+| Sample and ring clocks, scan shift at 25 MHz | met in both modes | met in both modes at every corner | same run |
+| Port budgets, uncertainty, derates, drivers and loads | `signoff/drm_scanner.limits.toml` | `sdc`, `constrained`, `exceptions` and `electrical` pass | same run |
+| Port registers near their clock's mean arrival | 0.5 ns on `core_clk` | 0.541 ns on `m_axis_event_tvalid` before the timing ECO | same run, `runs/eco_timing.rst` |
+| Full scan and clock gating | every flop, gates open in shift | 7,032 scan flops in 10 chains, 147 inferred gates plus the unit gates | `tests/scan/run.sh` |
+| Outline | 1.6:1, long edges north and south, 46% | 2,560 x 1,600 um, 46.7% at global placement | `runs/rtl_freeze.rst` |
+| PLL keep-out, pin edges, macro orientation, supply layers | specification | all pass, nothing of the block in the keep-out or on TopMetal2 | `flow/check/floorplan_targets.tcl`, frozen base |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, detailed route ends with no violation | `make finish` |
+| Static IR drop | 3% per rail | `ir` passes, fed only at the SoC's TopMetal2 crossings | `signoff run`, frozen base |
+| DRC and LVS | clean | pass (the kit's main rules; the extra rules run only at a release) | same run |
+| Equivalence | routed netlist equal to synthesis and RTL | `equiv` and `rtl` pass, every point proved | same run |
+| Size | about 32,000 cells | 45,637 logic cells at `ACS_UNITS` = 32, planned size corrected (`runs/first_synthesis.rst`) | `make synth` |
+| Trellis throughput | at least 495 steps per 1,000 cycles | 504 | testbench `workload` run, `goals` |
+| Testbench | every run passes | 12 of 12 runs, also on both netlists from random starts | `signoff run`, frozen base |
+| Coverage | 90% of lines and branches | 97.96% lines, 96.33% branches | same run |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80% (`runs/mutants.rst`) | same run |
+| Power | | 20.7 mW on the workload run | same run |
 | ECO A and ECO B | signed off | not started | |
 
 ## Status
 
-This revision has the full RTL at its planned function, the reference model and testbench, constraints for both modes, and the project's flow from RTL to a routed GDS. The following are closed:
+This revision has the full RTL at its planned function, frozen, with the reference model and testbench, constraints for both modes, the project's flow from RTL to a routed GDS with a timing ECO stage, and the hand-off views. The following are closed:
 
 - every unit at full size, with unit testbenches under `tb/units/`,
 - complete scans in all four robustness modes, decoded to table entries and events,
-- the independent testbench with 12 runs, including every reset alone and at its minimum length, also on the synthesized netlist from random starts,
-- setup and hold in both modes at every corner, clocks, electrical rules, IR drop and LVS on the routed base.
+- the independent testbench with 12 runs, including every reset alone and at its minimum length, also on the synthesized and final netlists from random starts,
+- setup and hold in both modes at every corner, electrical rules, IR drop, DRC, LVS and both equivalence checks on the frozen base.
 
 The following are open:
 
-- the `rtl` comparison and the DRC result of the whole sign-off run (`signoff/pending`, `runs/signoff_base.rst`),
-- the mutant bar over all modules, one mutant short (`runs/mutants.rst`),
+- port-register skew on `core_clk`, mended by the timing ECO stage and not yet signed off on its output (`runs/eco_timing.rst`),
 - the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4),
-- RTL freeze and both ECOs.
+- both ECOs.
 
 The planned size of 32,000 logic cells was corrected to about 44,000 at the first synthesis, because neither setting of `ACS_UNITS` came within 15% of it. The outline follows from the measured area.
 
@@ -62,8 +62,9 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, supply layers and scan chains against their targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci-flow` | synthesis through global placement with the flow's own checks |
-| `make gds finish` | clock trees, routing, the final database, SPEF and GDS under `build/drm_scanner/base/` |
-| `make signoff` | the GDS, then the whole sign-off run and the project's own checks (four-state run, scan shift, floorplan targets on the final layout) |
+| `make gds finish` | clock trees, routing, the timing ECO stage, the final database, SPEF and GDS under `build/drm_scanner/base/` |
+| `make views check-views` | LEF, Liberty and SPEF of each corner, netlists and SDC under `build/drm_scanner/base/views/`, read back |
+| `make signoff` | the GDS and views, then the whole sign-off run and the project's own checks (four-state run, scan shift, view read-back, floorplan targets on the final layout) |
 | `signoff run signoff/drm_scanner.toml --only design,bench --out build/so` | the testbench on the RTL |
 | `python3 model/drm_model.py --check` | the reference model's self-check |
 | `python3 model/drm_model.py --write` | regenerates `tests/cases/` |
@@ -80,8 +81,9 @@ Every stage saves a database under `build/drm_scanner/` and reruns only when the
 | `tb/` | top-level testbench, unit testbenches under `tb/units/` |
 | `model/` | reference model and test case generator |
 | `tests/cases/` | test cases written by the model |
+| `tests/` | four-state run, scan shift simulation, view read-back and planted faults |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | synthesis, floorplan, scan, power grid and placement scripts |
+| `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, timing ECO and view scripts |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and the layout picture |
