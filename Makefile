@@ -226,6 +226,7 @@ signoff: gds finish views
 	sh tests/fourstate/run.sh
 	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
 	sh tests/views/run.sh $(VIEWS_DIR)
+	STAGE=global_place $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check/floorplan_targets.tcl
 	STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final.log flow/check/floorplan_targets.tcl
 
 clean:

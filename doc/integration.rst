@@ -88,4 +88,4 @@ The kit's only calibrated OpenRCX rules are nominal. The slow and fast SPEF take
 
 The SDC files are written by OpenSTA from the constraints as read on the final database with propagated clocks. Each port budget names its reference register (the one nearest the mean clock arrival), and the files need no helper script. They keep the block's driver and load assumptions (``sg13g2_buf_4`` and 20 fF) and are meant for timing the block flat with its netlist and SPEF.
 
-The read-back check (``tests/views/run.sh``) fails unless all views are present, the abstract has nothing on TopMetal2, OpenSTA reads each Liberty file with the same signal ports as the abstract, and the clock-to-output of ``m_axis_event_tvalid`` at 20 fF falls from slow to typical to fast. On the views of the routed base (``base/final.odb``, commit f604424) it gives 5.264, 3.314 and 2.268 ns.
+The read-back check (``tests/views/run.sh``) fails unless all views are present, the abstract has nothing on TopMetal2, OpenSTA reads each Liberty file with the same signal ports as the abstract, and the clock-to-output of ``m_axis_event_tvalid`` at 20 fF falls from slow to typical to fast. On the views of the signed-off base (``runs/eco_timing.rst``) it gives 5.472, 3.452 and 2.370 ns.

@@ -45,3 +45,32 @@ Hold was then repaired to a margin of 50 ps, and every endpoint still under it g
      - +0.059
 
 The figures are the stage's own reports. The stage loads both corners in one session, and during development its slack came within 6 ps of sign-off's.
+
+Sign-off of the result
+----------------------
+
+``make gds finish views`` then installed the stage's output as the base, and ``signoff run signoff/drm_scanner.toml -j 10 --record`` gave SIGNOFF PASS in 1,507 s: 30 checks passed, and ``frozen``, ``rebuilt``, ``levels`` and ``record`` had nothing to judge. ``runs/signoff.csv`` holds its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen base
+     - After the stage
+   * - Port skew, ``core_clk``, slow
+     - 0.541 ns (``m_axis_event_tvalid``), fail
+     - 0.463 ns (``u_scorer.mem_rdata[46]``), pass
+   * - Setup, functional, slow
+     - +0.870 ns
+     - +0.870 ns
+   * - Hold, fast, both modes
+     - +0.028 ns
+     - +0.059 ns
+   * - Cell area
+     - 1,008,830 um2
+     - 1,008,874 um2
+   * - Power on the workload run
+     - 20.66 mW
+     - 20.66 mW
+
+The port skew passes with 37 ps to spare. The farthest register is now the SRAM read register of the table, which the stage does not count as a port register. Its own checks passed on the same database: scan shift through all 10 chains (7,032 registers), the view read-back, the four-state run and the floorplan targets on the final layout.

@@ -20,3 +20,6 @@ freeze_fc53756,make place,placed,1.057,0.000,-0.668,,,,"45,637 logic cells, 7,03
 freeze_fc53756,make cts,cts,0.123,0.000,0.075,,,,"-0.835 ns setup and -0.921 ns hold before repair"
 freeze_fc53756,make route,global_route,0.047,0.000,0.076,0,,,"no overflow; detailed routing started"
 freeze_fc53756,make finish,final,0.977,0.000,0.004,0,0,,"routed clean in five passes (11,686 to 0 violations); hold +0.004 ns at fast on nominal RC"
+freeze_fc53756,signoff run --record,final,0.870,0.000,0.028,0,0,1008830,"whole run: all checks report; structure and crossings entries out of date, port skew 0.541 ns on core_clk"
+eco_timing,make finish (eco_timing),final,0.870,0.000,0.059,0,0,1008874,"one port register retapped, one clock buffer, two hold cells; stage's own figures"
+eco_timing,signoff run --record,final,0.870,0.000,0.059,0,0,1008874,"SIGNOFF PASS, 30 checks; port skew 0.463 ns"

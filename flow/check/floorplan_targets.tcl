@@ -42,9 +42,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keep_in_core)}]
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, target %d%% within %d)" $utilization $cell_area $macro_area \
-    $utilization_target $utilization_tolerance]
+# The target holds at placement start, so later stages only report the figure
+set utilization_text [format "%.1f%% (cells %.0f um2, macros %.0f um2, target %d%% within %d)" $utilization $cell_area \
+  $macro_area $utilization_target $utilization_tolerance]
+if {$stage eq "global_place"} {
+  verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] $utilization_text
+} else {
+  puts [format "check: %-4s %-18s %s, judged on global_place.odb" INFO utilization $utilization_text]
+}
 
 # Check the keep-out for cells, rows, wires and blockages
 set dbu_keep [lmap value [keepout_box] {expr {round($value * $unit)}}]
@@ -180,6 +185,7 @@ set supply_layers [lsort -unique $supply_layers]
 verdict supply_layers [expr {$supply_layers eq "TopMetal1"}] "supply pins and straps on {$supply_layers}"
 
 # Trace each scan chain from scan_in to scan_out
+# Hold repair may put buffers and delay cells between two scan registers, so the trace passes through both.
 proc next_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -187,7 +193,8 @@ proc next_registers {net} {
     set master [[$inst getMaster] getName]
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
       lappend found $inst
-    } elseif {[string match sg13g2_buf* $master] && [[$iterm getMTerm] getName] eq "A"} {
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+      if {[[$iterm getMTerm] getName] ne "A"} continue
       lappend found {*}[next_registers [[$inst findITerm X] getNet]]
     }
   }
@@ -199,7 +206,9 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    set master [[$inst getMaster] getName]
+    if {([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])
+        && [[$iterm getMTerm] getName] eq "A"} {
       if {[reaches_port [[$inst findITerm X] getNet] $port]} {
         return 1
       }

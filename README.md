@@ -8,25 +8,25 @@ The picture shows the routed block: the three 1,024-word SRAMs along the north e
 
 ## Targets and results
 
-The block is **not signed off** yet. The RTL is frozen at commit 98db8aa (`runs/rtl_freeze.rst`). The figures below come from the whole sign-off run of the frozen base (`runs/signoff_freeze.rst`) unless another run is named, and `signoff/pending` is empty.
+The base revision gives **SIGNOFF PASS** in a whole `signoff run` of its routed database after the timing ECO stage (`runs/eco_timing.rst`), with `signoff/pending` empty and the project's own checks passing. The RTL is frozen at commit 98db8aa (`runs/rtl_freeze.rst`). ECO A and ECO B are not started, so the block as a whole is not yet signed off. The figures below come from that run unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | met, +0.870 ns | `signoff run`, frozen base |
-| Hold at slow and fast | no negative slack | met, +0.028 ns at fast | same run |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | met, +0.870 ns | `signoff run` after the timing ECO stage |
+| Hold at slow and fast | no negative slack | met, +0.059 ns at fast, +0.294 ns at slow | same run |
 | Sample and ring clocks, scan shift at 25 MHz | met in both modes | met in both modes at every corner | same run |
 | Port budgets, uncertainty, derates, drivers and loads | `signoff/drm_scanner.limits.toml` | `sdc`, `constrained`, `exceptions` and `electrical` pass | same run |
-| Port registers near their clock's mean arrival | 0.5 ns on `core_clk` | 0.541 ns on `m_axis_event_tvalid` before the timing ECO | same run, `runs/eco_timing.rst` |
-| Full scan and clock gating | every flop, gates open in shift | 7,032 scan flops in 10 chains, 147 inferred gates plus the unit gates | `tests/scan/run.sh` |
+| Port registers near their clock's mean arrival | 0.5 ns on `core_clk` | 0.463 ns (0.541 ns before the timing ECO stage) | same run, `runs/eco_timing.rst` |
+| Full scan and clock gating | every flop, gates open in shift | 7,032 scan flops in 10 chains, 147 inferred gates plus the unit gates, every chain shifts | `tests/scan/run.sh` on the final layout |
 | Outline | 1.6:1, long edges north and south, 46% | 2,560 x 1,600 um, 46.7% at global placement | `runs/rtl_freeze.rst` |
-| PLL keep-out, pin edges, macro orientation, supply layers | specification | all pass, nothing of the block in the keep-out or on TopMetal2 | `flow/check/floorplan_targets.tcl`, frozen base |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, detailed route ends with no violation | `make finish` |
-| Static IR drop | 3% per rail | `ir` passes, fed only at the SoC's TopMetal2 crossings | `signoff run`, frozen base |
+| PLL keep-out, pin edges, macro orientation, supply layers | specification | all pass, nothing of the block in the keep-out or on TopMetal2 | `flow/check/floorplan_targets.tcl` on the final layout |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, `routing` passes with Metal5 as the top signal layer | same run |
+| Static IR drop | 3% per rail | 0.05% on both rails, fed only at the SoC's TopMetal2 crossings | `signoff run` after the timing ECO stage |
 | DRC and LVS | clean | pass (the kit's main rules; the extra rules run only at a release) | same run |
 | Equivalence | routed netlist equal to synthesis and RTL | `equiv` and `rtl` pass, every point proved | same run |
 | Size | about 32,000 cells | 45,637 logic cells at `ACS_UNITS` = 32, planned size corrected (`runs/first_synthesis.rst`) | `make synth` |
 | Trellis throughput | at least 495 steps per 1,000 cycles | 504 | testbench `workload` run, `goals` |
-| Testbench | every run passes | 12 of 12 runs, also on both netlists from random starts | `signoff run`, frozen base |
+| Testbench | every run passes | 12 of 12 runs, also on both netlists from random starts | same run |
 | Coverage | 90% of lines and branches | 97.96% lines, 96.33% branches | same run |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80% (`runs/mutants.rst`) | same run |
 | Power | | 20.7 mW on the workload run | same run |
@@ -39,13 +39,16 @@ This revision has the full RTL at its planned function, frozen, with the referen
 - every unit at full size, with unit testbenches under `tb/units/`,
 - complete scans in all four robustness modes, decoded to table entries and events,
 - the independent testbench with 12 runs, including every reset alone and at its minimum length, also on the synthesized and final netlists from random starts,
-- setup and hold in both modes at every corner, electrical rules, IR drop, DRC, LVS and both equivalence checks on the frozen base.
+- the whole sign-off of the base, with every check passing or not applicable, and the hand-off views.
 
 The following are open:
 
-- port-register skew on `core_clk`, mended by the timing ECO stage and not yet signed off on its output (`runs/eco_timing.rst`),
+- both ECOs,
 - the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4),
-- both ECOs.
+- the port skew on `core_clk` passes by only 37 ps, and the timing ECO stage finds port registers in a narrower way than sign-off does (`runs/eco_timing.rst`),
+- the kit's extra DRC rules and its density rules, which the sign-off run leaves out outside a release.
+
+The SDC sets no slew limit on clock paths, so no own clock-slew measurement is needed. Signal layers, TopMetal2 and the supply layers are held by sign-off's `routing` and `grid` checks and by `flow/check/floorplan_targets.tcl`, since nothing of the block lies on TopMetal2.
 
 The planned size of 32,000 logic cells was corrected to about 44,000 at the first synthesis, because neither setting of `ACS_UNITS` came within 15% of it. The outline follows from the measured area.
 
