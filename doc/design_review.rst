@@ -39,7 +39,7 @@ Plan review
      - high
      - Every inferred gate is ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
      - Scan shift simulation (``tests/scan/run.sh``) through every chain
-     - passes on the routed base, 146 inferred gates
+     - passes on the signed-off base, 147 inferred gates (``runs/eco_timing.rst``)
    * - R5
      - A reset of one domain can pass a false transfer across a toggle handshake. With req = ack = 1, a core reset clears req, and the sample side sees a toggle and delivers zero words.
      - high
@@ -57,7 +57,7 @@ Plan review
      - medium
      - Leaf buffers drive at most 6 sinks in the base.
      - Clock report (largest leaf fanout)
-     - 6 on every tree of the routed base
+     - 6 on every tree of the signed-off base
    * - R8
      - Comparing the second ECO with the base adds up both ECOs' moved cells against the 1% bound.
      - medium
@@ -87,13 +87,13 @@ Plan review
      - medium
      - One outline with a 25 um core inset and a keep-out of 0.35 by 0.29 of the die, derived in the specification from the measured area (2,560 x 1,600 um at the first synthesis).
      - Floorplan target check of utilization against 46%
-     - 46.5% at global placement on 2,560 x 1,600 um, commit 98db8aa
+     - 46.7% at global placement on 2,560 x 1,600 um at RTL freeze (``runs/rtl_freeze.rst``)
    * - R13
      - A 0.5 ns early SRAM clock does not close SRAM hold (0.87 to 1.04 ns at slow against a 0.32 ns clock-to-output).
      - medium
      - SRAM clock branches arrive about 1.0 ns early at slow, and hold buffers cover the rest.
      - Hold slack at slow and fast in sign-off, and the clock report of each SRAM branch's offset
-     - ``slack`` passes; leads of 0.99 to 1.19 ns at slow, ``deint_ram`` 0.68 ns behind its clock gate
+     - ``slack`` passes on the signed-off base; leads of 0.91 to 1.14 ns at slow, ``deint_ram`` 0.75 ns behind its clock gate
 
 Second review
 -------------
