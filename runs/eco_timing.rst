@@ -74,3 +74,5 @@ Sign-off of the result
      - 20.66 mW
 
 The port skew passes with 37 ps to spare. The farthest register is now the SRAM read register of the table, which the stage does not count as a port register. Its own checks passed on the same database: scan shift through all 10 chains (7,032 registers), the view read-back, the four-state run and the floorplan targets on the final layout.
+
+``make signoff THREADS=8`` at commit 9f6b538 then rebuilt nothing and ran the command without ``--record``: SIGNOFF PASS with 31 checks, ``record`` among them (17 of 17 figures within 2% of ``runs/signoff.csv``). It then ran the four-state run, the scan shift simulation, the view read-back and the floorplan targets on ``global_place.odb`` and on the final layout, and all of them passed.

@@ -23,3 +23,4 @@ freeze_fc53756,make finish,final,0.977,0.000,0.004,0,0,,"routed clean in five pa
 freeze_fc53756,signoff run --record,final,0.870,0.000,0.028,0,0,1008830,"whole run: all checks report; structure and crossings entries out of date, port skew 0.541 ns on core_clk"
 eco_timing,make finish (eco_timing),final,0.870,0.000,0.059,0,0,1008874,"one port register retapped, one clock buffer, two hold cells; stage's own figures"
 eco_timing,signoff run --record,final,0.870,0.000,0.059,0,0,1008874,"SIGNOFF PASS, 30 checks; port skew 0.463 ns"
+eco_timing,make signoff,final,0.870,0.000,0.059,0,0,1008874,"SIGNOFF PASS, 31 checks with record; own checks pass; commit 9f6b538"

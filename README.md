@@ -8,7 +8,7 @@ The picture shows the routed block: the three 1,024-word SRAMs along the north e
 
 ## Targets and results
 
-The base revision gives **SIGNOFF PASS** in a whole `signoff run` of its routed database after the timing ECO stage (`runs/eco_timing.rst`), with `signoff/pending` empty and the project's own checks passing. The RTL is frozen at commit 98db8aa (`runs/rtl_freeze.rst`). ECO A and ECO B are not started, so the block as a whole is not yet signed off. The figures below come from that run unless another run is named.
+The base revision gives **SIGNOFF PASS** in `make signoff` (31 checks, the record among them) on its routed database after the timing ECO stage (`runs/eco_timing.rst`), with `signoff/pending` empty and the project's own checks passing. The RTL is frozen at commit 98db8aa (`runs/rtl_freeze.rst`). ECO A and ECO B are not started, so the block as a whole is not yet signed off. The figures below come from that run unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
