@@ -19,8 +19,12 @@ set sram_kinds {
   RM_IHPSG13_1P_256x48_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
 }
-set cell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# One revision of the cell Liberty serves synthesis, placement, the tree, repair, the timing ECO stage and the
+# hand-off views: the platform's copy (revision 0.1.3), which is the one sign-off times with. The kit's newer
+# revision (0.1.4) has the same cells and areas but larger pin capacitances.
+set cell_lib(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_suffix(slow) slow_1p08V_125C
 set sram_suffix(fast) fast_1p32V_m55C
 set corners {slow fast}
@@ -37,9 +41,10 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
-# The outline gives 46% over the core less the keep-out for the measured cell and macro area at placement start.
-set die_width 2560
-set die_height 1600
+# The outline gives 46% over the core less the keep-out for the cell and macro area of the frozen netlist at
+# placement start (1,634,390 um2): 2,580 x 1,612 um, a 1.6:1 die of 4,158,960 um2.
+set die_width 2580
+set die_height 1612
 set core_margin 25
 set keepout_width_share 0.35
 set keepout_height_share 0.29
@@ -47,7 +52,7 @@ set macro_spacing 40
 set macro_halo 20
 set south_row_start 160
 set utilization_target 46
-set utilization_tolerance 4
+set utilization_tolerance 0.2
 
 # Pins
 set pins_west {s_axis_sample_* fe_* sample_clk sample_rst_n}
@@ -68,9 +73,11 @@ set scan_first_chain(ring_clk) 9
 set rail_width 0.44
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
-set top_strap_width 4.0
-set top_strap_pitch 75.6
-set top_strap_offset 13.6
+# TopMetal1 straps: the narrowest width that takes a two-cut TopVia1 array with its enclosure, at the widest pitch
+# that still crosses the narrowest SRAM (236.8 um) twice; the derivation is in the specification's Power section.
+set top_strap_width 2.2
+set top_strap_pitch 113.4
+set top_strap_offset 56.7
 
 # Placement
 set place_density 0.60
@@ -112,10 +119,8 @@ set rcx_rules $platform/rcx_patterns.rules
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 
 # Timing ECO
-# The ECO times with the platform's copy of the cell Liberty, which is the one sign-off reads. The kit's newer
-# revision has larger pin capacitances and reads hold at fast about 40 ps short of sign-off on this block.
-set eco_cell_lib(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set eco_cell_lib(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The ECO times with the same cell Liberty as the flow, the one sign-off reads.
+array set eco_cell_lib [array get cell_lib]
 set eco_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set eco_via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 # Sign-off extracts once and scales only the capacitance for each corner, by the factors below.

@@ -104,7 +104,8 @@ module viterbi
     end
   end
 
-  // Count cycles from the first to the last forward step
+  // Count cycles from the first cycle of the first forward step to the last cycle of
+  // the last, both counted: 64 / ACS_UNITS cycles for each step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counting <= 1'b0;
@@ -112,7 +113,7 @@ module viterbi
     end else if (start) begin
       counting <= 1'b0;
       cycle_count <= '0;
-    end else if (counting || step_done) begin
+    end else if (counting || acs_step) begin
       counting <= !(step_done && forward_step == last_step);
       cycle_count <= cycle_count + 16'd1;
     end

@@ -88,3 +88,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_trellis_steps_per_kcycle"
 min = 495
+
+# Outline fixed at RTL freeze: a 1.6:1 die whose core less the keep-out holds the frozen netlist's
+# cell and macro area (1,634,390 um2 at placement start) at 46% (45.8 to 46.2%), about 2,580 x 1,612 um
+[[goal]]
+figure = "die_area_um2"
+min = 4138000
+max = 4174000

@@ -56,6 +56,10 @@ module event_monitor
           fail($sformatf("event tlast %0b on word %0d of type %0d", tlast, words.size(), words[0][31:28]));
           if (tlast) words.delete();
         end else if (tlast) begin
+          // A decoded block's forward steps follow back to back, each 64 / ACS_UNITS cycles long
+          if (words[0][31:28] == EVENT_BLOCK_DONE && words[1][31:16] != words[1][15:0] * (64 / drm_scanner_pkg::ACS_UNITS))
+            fail($sformatf("BLOCK_DONE: %0d forward cycles for %0d trellis steps, %0d expected", words[1][31:16],
+                           words[1][15:0], words[1][15:0] * (64 / drm_scanner_pkg::ACS_UNITS)));
           events.push_back('{words[0], words.size() > 1 ? words[1] : 32'h0, int'(words[0][31:28]), $realtime});
           $display("[%0.0f ns] event: type %0d words 0x%08h 0x%08h", $realtime, words[0][31:28], words[0],
                    words.size() > 1 ? words[1] : 32'h0);

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keep_in_core)}]
 # The target holds at placement start, so later stages only report the figure
-set utilization_text [format "%.1f%% (cells %.0f um2, macros %.0f um2, target %d%% within %d)" $utilization $cell_area \
+set utilization_text [format "%.2f%% (cells %.0f um2, macros %.0f um2, target %g%% within %g points)" $utilization $cell_area \
   $macro_area $utilization_target $utilization_tolerance]
 if {$stage eq "global_place"} {
   verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] $utilization_text

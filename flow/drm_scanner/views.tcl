@@ -8,7 +8,6 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
 file mkdir $views_dir
 
 # Name the kit's typical views
-set cell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_suffix(typ) typ_1p20V_25C
 
 # Scale the capacitance for each corner as the block was closed
