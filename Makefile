@@ -36,7 +36,7 @@ define stage
 	  echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan ci-flow early power-sources scan-sim signoff clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan check-current ci-flow early power-sources scan-sim signoff clean FORCE
 
 all: place report
 
@@ -220,12 +220,21 @@ power-sources: $(BUILD_DIR)/pdn.odb
 scan-sim: $(FINAL_DIR)/final.odb
 	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
 
+# Current density of every power-grid segment in sign-off's drop analysis against the kit's limits
+IR_DIR ?= build/signoff/$(DESIGN)/ir
+check-current: $(FINAL_DIR)/final.odb
+	@echo "== check-current"
+	@openroad -python -no_splash -threads 1 -exit flow/check/current_density.py $(FINAL_DIR)/final.odb \
+	  VDD=$(IR_DIR)/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv | tee $(BUILD_DIR)/check_current.log
+
 # Whole sign-off of the final layout and the project's own checks
 signoff: gds finish views
 	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) --out build/signoff/$(DESIGN)
 	sh tests/fourstate/run.sh
 	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
 	sh tests/views/run.sh $(VIEWS_DIR)
+	openroad -python -no_splash -threads 1 -exit flow/check/current_density.py $(FINAL_DIR)/final.odb \
+	  VDD=build/signoff/$(DESIGN)/ir/VDD.current.csv VSS=build/signoff/$(DESIGN)/ir/VSS.current.csv
 	STAGE=global_place $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check/floorplan_targets.tcl
 	STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final.log flow/check/floorplan_targets.tcl
 
@@ -233,3 +242,5 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+include flow/eco.mk

@@ -127,10 +127,10 @@ Second review
      - Run ``stale_tag``
      - passes, commit 98db8aa
    * - S4
-     - The pilot search sees one symbol. In modes B and D two frequency pilots are a whole number of gain-reference spacings apart, so a wrong shift that puts two pilots on gain references scores 5 against 6 for the true one. The reference model picks the wrong shift in 2 of 8 flat channels at 20 dB in mode B.
+     - The pilot search sees one symbol. In modes B and D two frequency pilots are a whole number of gain-reference spacings apart, so a wrong shift that puts two pilots on gain references scores 5 against 6 for the true one. The reference model picks the wrong shift in 2 of 8 flat channels at 20 dB in mode B. Over 100 random flat channels per step, at least 90 acquire from 15, 21, 17 and 21 dB in modes A to D.
      - medium
      - Not fixed in this revision. Averaging the pilot power over one pilot pattern, with ``gain_ram`` as the store, removes the ambiguity. Until then the specification states the margin and the test cases use 25 dB and mild echoes.
-     - Reference model self-check (``python3 model/drm_model.py --check``)
+     - Reference model self-check (``python3 model/drm_model.py --check``) and the margin sweep (``python3 model/pilot_margin.py``)
      - open
    * - S5
      - A sample reset that arrives in the cycle after ``fe_valid`` rises cut the strobe short, while the acknowledge had already gone back, so the correction was lost and the next one came with the following tag.

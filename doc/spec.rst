@@ -197,6 +197,51 @@ Pilot search
 
 The search takes the FFT power P[k] of the first symbol with the coarse tag. The integer offset d, from −32 to 32, maximizes the sum of P over the mode's three frequency pilots shifted by d. Occupancy o is present if the mean power over its outer carriers (those of its range that lie in no narrower range of the mode) is at least a quarter of the mean power over the mode's narrowest range, both shifted by d. The block takes the widest occupancy present, and the narrowest if none is. If the mean power of the three pilots at the best offset does not exceed 4/3 of the mean power over the narrowest range, no signal is found. Pilots carry twice the power of a data cell, so a reduced-frame signal gives a ratio of 1.45 (mode D, occupancy 3) to 1.9 (mode A, occupancy 5). The search sees one symbol only, and in modes B and D two of the three frequency pilots are a whole number of gain-reference spacings apart, so some wrong shift puts two pilots on gain references and scores 5 against 6 for the true one. Over random channels the reference model finds the wrong shift in 2 of 8 flat channels at 20 dB in mode B, and more often with echoes, so this revision needs about 25 dB and mild echoes. Averaging the power over a whole pilot pattern would remove the ambiguity and is left for a later revision. The found test is a consistency check and cannot reject noise on its own, because the largest of 65 candidate offsets of noise often passes it. Noise is rejected by the acquisition's correlation ratio. The range means count every carrier from the lowest to the highest, unused ones included, and a narrower range is one of a lower occupancy number.
 
+Acquisition margin
+~~~~~~~~~~~~~~~~~~
+
+The margin is measured on the reference model over random flat channels. A scan acquires when the correlator finds a signal in the right mode, the pilot search gives the right integer offset and occupancy and passes its found test, and the FAC and SDC pass their CRCs with exactly the bits that were sent. The symbol start is not compared, because a start far enough from the true one shows up in the decoding. Each channel has one path of random phase, a random occupancy of the mode, an offset of −32 to 32 carriers plus a fraction of up to 0.45 either way, and a random symbol start. The SNR is that of a data cell against the noise in one carrier spacing, and it applies to the raw samples and to both sets of corrected symbols. Every SNR step uses the same 100 channels with new noise, and the seeds are fixed, so a run repeats exactly. You run the sweep with
+
+  python3 model/pilot_margin.py --output build/pilot/margin.csv
+
+which takes about 25 minutes on four processes and reports each mode and step as it completes.
+
+Scans that acquire, out of 100 channels:
+
+======  ===  ===  ===  ===
+SNR dB   A    B    C    D
+======  ===  ===  ===  ===
+     4    0    2    1    2
+     5    8    7    5    8
+     6   14   11   11    6
+     7   18   13   22   17
+     8   34   14   23   10
+     9   44   21   34   21
+    10   52   30   37   23
+    11   66   37   36   20
+    12   78   33   60   26
+    13   85   36   74   37
+    14   89   50   76   35
+    15   92   52   84   50
+    16   95   60   81   55
+    17   99   63   96   59
+    18   99   75   96   68
+    19  100   85  100   75
+    20   99   88   96   88
+    21  100   93   99   94
+    22   98   93   96   97
+    23   99   96   95   99
+    24   99   97   99   98
+    25   99   97   97  100
+    26  100   95   97  100
+    27   99   97   98  100
+    28  100   97   97  100
+    29   99   97   93   98
+    30  100   99   99  100
+======  ===  ===  ===  ===
+
+At least 90 of 100 channels acquire from 15 dB in mode A, 21 dB in mode B, 17 dB in mode C and 21 dB in mode D, and at every higher step up to 30 dB. A count near 90 of 100 has a standard deviation of 3, so each figure holds to about 1 dB. The correlator misses no channel from 12 dB on in mode A, 11 dB in mode B, 7 dB in mode C and 6 dB in mode D, and above those steps almost every miss is a wrong pilot search result. Decoding failed in at most 4 of 100 channels at any step. From 23 dB on, 48 of the 50 misses in modes B and C came with a symbol start reported after the true one, so the FFT window took in samples of the next symbol.
+
 FFT
 ~~~
 
@@ -217,10 +262,20 @@ Decoder
 
 Each soft value goes into the deinterleaver word of its trellis step, which holds the four outputs of one step as a 3-bit value and a valid bit each. Punctured outputs stay invalid and add nothing to a branch metric. A valid output adds q where the branch expects 0 and 7 − q where it expects 1, so a branch metric is at most 28. Path metrics are 10 bits and compared modulo 1,024, and every state starts at 0. The state is the last six input bits with the newest in bit 5, and the decision of a state is bit 0 of its chosen predecessor. Traceback starts from the state with the best final metric, found by a sequential search over the 64 metrics. Where several states share the best final metric, the search keeps the lowest-numbered one. The decoded data and CRC bits of the block are checked against the CRC.
 
+ECO A
+^^^^^
+
+Revision ``eco_a`` changes the decoder in two places. At the start of each FAC and SDC block, state 0 loads 768 (−256 modulo 1,024) and every other state loads 0, so state 0 starts a quarter of the metric range ahead. At the end of the block, traceback starts from state 0, because the six tail bits return the encoder there, and the best final metric is no longer searched. The 64 cycles of the search are kept as a wait, so the block timing is that of the base revision. Note that a block whose tail does not end in state 0 is traced from the wrong state in ``eco_a``, so its CRC can fail where the base revision passes it.
+
 Scoring and table
 ~~~~~~~~~~~~~~~~~
 
 See the table rules in ``interface.rst``. The SNR is the one above, and the channel is ``CHANNEL`` at the scan's start.
+
+ECO B
+^^^^^
+
+Revision ``eco_ab`` adds the table error status (``ECC_DOUBLE`` and ``ECC_CORRECTED`` in ``interface.rst``) to ``eco_a``. The SEC-DED decoder's registered single and double pulses of each table read drive a sticky flag and an 8-bit saturating count in the scorer, next to the pulses on ``core_clk``. The register file reads both through its existing read path, so the status needs no new crossing. The nine new flops take the scorer's core reset, and scan replaces them like the others. They join existing ``core_clk`` leaves and chains.
 
 Units
 -----
@@ -330,7 +385,9 @@ A 1,024-word macro reads in 7.25 ns at the slow corner and a 256-word macro in 5
 Path metric width
 ~~~~~~~~~~~~~~~~~
 
-A branch metric is at most 4 x 7 = 28. The spread of path metrics of a code with six memory bits stays below 6 x 28 = 168. A later revision gives state 0 a start advantage of 256, a quarter of the 1,024 range, so the spread stays below 256 + 168 = 424. Modulo comparison needs a spread under 512, so 10 bits serve both revisions.
+A branch metric is at most 4 x 7 = 28, and no metric falls below the lowest metric of an earlier step. Every state can be reached from every other in six steps, so from the sixth step of a block on, each metric is at most the lowest metric six steps earlier plus 6 x 28 = 168, and the spread of the 64 path metrics is at most 168. In the base revision the spread also starts at 0 and grows by at most 28 a step, so it never exceeds 168.
+
+In ``eco_a`` the spread starts at 256. After step t of the first five, every state can still be reached from a state that started at 256, so its metric is at most 256 + 28 t, and the spread is at most 396 after the fifth step. From the sixth step on, every state can be reached from state 0, and the bound of 168 holds again. An ACS unit compares two sums of a metric and a branch metric, which differ by at most the spread plus 28, and modulo comparison needs them less than 512 apart. The largest difference is 168 + 28 = 196 in the base revision and 396 + 28 = 424 in ``eco_a``, in the sixth step, so 10 bits serve both revisions. The spread must stay below 512 − 28 = 484, and the testbench checks this at every step.
 
 Throughput
 ~~~~~~~~~~
@@ -376,7 +433,7 @@ The die is a 1.6:1 rectangle with its long edges north and south, and the core l
 
 The plan estimated 32,000 logic cells and 517,000 um2 of standard cells, which gave a die of 2,330 x 1,456 um. The first synthesis of the full RTL gave 44,344 logic cells (``runs/first_synthesis.rst``), and the outline was sized from the area that it gave at placement start.
 
-At RTL freeze the standard cells measure 821,297 um2 at placement start, with scan flops and port buffers, and the macros 813,093 um2 (``runs/rtl_freeze.rst``). A die of 2,560 x 1,600 um gives a core of 2,509.92 x 1,546.02 um on the row grid (3,880,378 um2). The keep-out takes 0.35 of the die's width by 0.29 of its height in the north-east corner (896 x 464 um), of which 870.88 x 436.48 um (380,122 um2) lies in the core, so the core less the keep-out is 3,500,256 um2 and utilization is 46.7%. Exactly 46% would need a die of about 2,580 x 1,612 um. The outline is fixed at 2,560 x 1,600 um, which is 0.8% shorter on each edge. Utilization over the whole core, as signoff reports it, is 42.1%.
+At RTL freeze the netlist measured 1,634,390 um2 at placement start, 821,297 um2 of standard cells with scan flops and port buffers and 813,093 um2 of macros (``runs/rtl_freeze.rst``). At 46% this needs 3,553,000 um2 of core less the keep-out. The core lies about 25 um inside the die on the row grid, and the keep-out takes 0.35 of the die's width by 0.29 of its height, so a 1.6:1 die of 2,580 x 1,612 um (4,158,960 um2) gives a core of 2,530.08 x 1,557.36 um (3,940,245 um2), of which the keep-out takes 878.04 x 439.30 um (385,723 um2). That leaves 3,554,522 um2, and utilization is 46.0%. The specification's limits hold the die area to 4,138,000 to 4,174,000 um2, which is 45.8 to 46.2% for that netlist. The netlist of the moved freeze, with the ``DEC_CYCLES`` fix, measures 824,053 um2 of standard cells at placement start, and utilization is 46.06%. ``flow/check/floorplan_targets.tcl`` holds utilization at global placement to 46% within 0.2 points.
 
 The keep-out holds the second tuner's PLL. It has no cell and no wire of the block, signal or supply, and the power grid stops at its edges.
 
@@ -387,11 +444,65 @@ The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses
 Power
 -----
 
-Rails are on Metal1. Straps run east-west on Metal5, across the SRAMs' vertical Metal4 supply pins, and north-south on TopMetal1, which carries the block's supply pins. TopMetal2 belongs to the SoC and carries nothing of the block. Static drop is held within 3% on each rail, with the supply fed only where the SoC's TopMetal2 straps cross the block's TopMetal1 pins (see ``integration.rst``).
+Rails are on Metal1. Straps run north-south on TopMetal1, which carries the block's supply pins, and east-west on Metal5 over the SRAMs only, where they cross the macros' vertical Metal4 supply pins. TopMetal2 belongs to the SoC and carries nothing of the block. Static drop is held within 3% (36 mV) on each rail, with the supply fed only where the SoC's TopMetal2 straps cross the block's TopMetal1 pins, every 150 um (see ``integration.rst``).
+
+The grid is sized for 50 mA, about three times the 17 mA that the workload run draws at typical (20.7 mW, sign-off of the 2,560 x 1,600 um base), to cover the fast corner and denser activity. Spread over the 3.55 mm2 of core less the keep-out, that is 14 mA/mm2. The kit's limits are the technology LEF's average current densities (1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Load at 50 mA
+     - Drop or current
+     - Limit
+   * - ``VDD`` rail on Metal1, 0.44 um at 0.135 ohm/sq, one every 7.56 um, fed from straps at pitch P on both sides
+     - 0.11 uA/um
+     - 4.1e-9 V x P^2, 52 uV at P = 113.4 um
+     - 36 mV, reached at P = 2,970 um
+   * - Same rail, current at a strap
+     - 0.11 uA/um x P / 2
+     - 6 uA
+     - 440 uA
+   * - Via stack from a rail to a strap
+     - 0.11 uA/um x P
+     - 12 uA
+     - 400 uA a Via1 cut
+   * - TopMetal1 strap, 2.2 um at 0.021 ohm/sq, fed every 150 um
+     - 1.6 uA/um
+     - 43 uV
+     - 36 mV and 33 mA
+
+No electrical limit comes near, so the geometry sets the grid. A strap is 2.2 um wide, the narrowest that holds two TopVia1 cuts with their enclosure (2 x 0.42 + 0.42 + 2 x 0.42 = 2.1 um), and the pitch is 113.4 um, 30 rows and the widest that still crosses the narrowest SRAM (``deint_ram``, 236.8 um) twice. The first strap lies half a pitch from the core's west edge. The via stacks at each rail crossing block Metal2 to Metal5 under the straps, 1.9% of the vertical tracks, against 5.3% for the 4 um straps at 75.6 um of the reference flow. The SRAMs need Metal5 straps (2 um every 20 um) to reach their Metal4 pins. Elsewhere the rails reach TopMetal1 through via stacks, so Metal5 stays free for signals, since it is the only east-west layer above Metal3. The measured drop and the current density of every grid segment are in ``README.md``, from sign-off's analysis and ``flow/check/current_density.py``.
 
 Clock tree and scan
 -------------------
 
 Each clock has its own tree with its root at its port. Leaf buffers drive at most 6 sinks, under the kit's fanout limit of 8, so that flops added later can join an existing leaf without a change to the tree. Every gated unit has a ``clock_gate`` (``sg13g2_slgcp_1``) enabled by the sequencer, and register banks with an enable get gates from synthesis of the same cell. The test pin of every gate is on ``scan_en``, so every gate is open during shift. ``ring_node`` and the ``sample_clk`` logic are not gated from the core, because a core reset alone must not stop the ring or the sample side.
+
+Before the tree is built, each clock gate is moved to the middle of the registers that it gates. Placement leaves a gate next to its enable logic, and its single-strength output then drove a long wire to its own tree, which cost up to 0.6 ns at slow. The tree builder balances every branch of a clock against its slowest one and does so with chains of delay buffers, so that gate delay came back as chains of up to 13 buffers on other branches. After the tree is built, registers on port paths that lie far from their clock's mean arrival are moved to a nearby leaf behind the same gate, moved up one buffer, or given a short chain of clock buffers of their own.
+
+The trees are built to the targets below, which ``flow/drm_scanner/clock_report.tcl`` measures in each mode and at each corner of every stage after the tree. Arrivals are the latest rising arrival at the register clock pins, and port registers are taken as sign-off takes them, at the middle of the early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Reason
+   * - ``core_clk`` insertion at slow, mean over the registers
+     - at most 4.3 ns
+     - The 5% early and late derates act on the part of the clock path that launch and capture do not share, and a tree whose first branch lies within 0.3 ns of the port loses at most 0.1 x 4.0 = 0.4 ns of setup to them.
+   * - ``core_clk`` skew at slow, latest less earliest register
+     - at most 1.0 ns
+     - The placed block has about 1 ns of setup slack, and skew between branches is taken from it on paths that cross them and is added as hold delay on short paths.
+   * - Registers on port paths, distance from the clock's mean arrival at every corner
+     - 0.4 ns on ``core_clk``, 1.1 ns on ``ring_clk``, 2.3 ns on ``sample_clk``
+     - The specification's limits less 0.1 ns, kept for routing and the ECOs.
+   * - SRAM clock lead over the registers that drive the macro, at slow
+     - at least 0.70 ns, aiming at 1.0 ns
+     - The macros' input hold of up to 1.04 ns less a register's clock-to-output of 0.34 ns, so that hold is met without delay cells. The aim of 1.0 ns leaves room for wire and variation.
+   * - Leaf fanout
+     - 6 sinks from the tree builder, 7 after port-register moves
+     - The kit's fanout limit is 8, and flops added by an ECO join existing leaves.
 
 Scan replaces every flop. Chains are stitched by placement within one clock domain, eight on ``core_clk`` and one each on ``sample_clk`` and ``ring_clk``, so no chain needs a lockup latch. In test mode the reset synchronizers pass the port reset straight through. No chain ends on a synchronizer's first stage.

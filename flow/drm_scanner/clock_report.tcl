@@ -36,6 +36,26 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/${name}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
 
+# Targets of the trees, derived in the specification
+set insertion_limit(core_clk) 4.3
+set skew_limit(core_clk) 1.0
+set port_limit(core_clk) 0.4
+set port_limit(sample_clk) 2.3
+set port_limit(ring_clk) 1.1
+set sram_lead_least 0.70
+set misses 0
+
+# Report one target against its limit
+proc target {label value limit {least 0}} {
+  global stage mode corner misses
+  set met [expr {$least ? $value >= $limit : $value <= $limit}]
+  if {!$met} {
+    incr misses
+  }
+  puts [format "clock_report: %s %s %s target %-32s %7.3f ns, %s %.3f ns: %s" $stage $mode $corner $label $value \
+    [expr {$least ? "at least" : "at most"}] $limit [expr {$met ? "met" : "MISSED"}]]
+}
+
 # Measure each tree at its register clock pins, the SRAMs aside
 set handle [open $reports/${name}_clocks.rpt w]
 puts $handle [format "%-11s %8s %9s %9s %9s %9s %10s %9s" clock sinks "min (ns)" "mean (ns)" "max (ns)" "skew (ns)" \
@@ -74,6 +94,34 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $slew $leaf_max]
   puts $handle $line
   puts "clock_report: $stage $mode $corner $line"
+
+  # Judge insertion and skew at slow, and port registers as sign-off does, against the middle of early and late
+  if {$corner eq "slow" && [info exists insertion_limit($clock)]} {
+    target "$clock insertion" $mean $insertion_limit($clock)
+    target "$clock skew" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $skew_limit($clock)
+  }
+  if {[info exists port_limit($clock)]} {
+    set middles {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      lappend middles [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+    set middle_mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+    set farthest 0.0
+    set farthest_name ""
+    set registers [port_path_registers $clock]
+    foreach register $registers {
+      set pin [get_pins $register/CLK]
+      set offset [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 - $middle_mean}]
+      if {abs($offset) > $farthest} {
+        set farthest [expr {abs($offset)}]
+        set farthest_name $register
+      }
+    }
+    puts $handle [format "%-11s %d port registers, farthest %s at %.3f ns from the mean" $clock [llength $registers] \
+      $farthest_name $farthest]
+    target "$clock port registers" $farthest $port_limit($clock)
+  }
 }
 
 # Find the largest load count on any clock net, buffers included
@@ -102,5 +150,9 @@ foreach pin [sram_clock_pins] {
     [get_property [get_pins $inst_name/$clock_pin] slew_max]]
   puts $handle $line
   puts "clock_report: $stage $mode $corner $line"
+  if {$corner eq "slow"} {
+    target "$inst_name/$clock_pin lead" [expr {$launch - $arrival}] $sram_lead_least 1
+  }
 }
 close $handle
+puts "clock_report: $stage $mode $corner $misses targets missed"

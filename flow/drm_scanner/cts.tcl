@@ -27,6 +27,42 @@ foreach pin $sram_pins {
   $iterm disconnect
 }
 
+# Move each clock gate to the middle of the registers that it gates
+# Placement leaves a gate next to its enable logic, and its output then drives a long wire to the root of its own
+# tree. At slow that gave 0.6 ns of gate delay and slew, which the tree builder did not expect and balanced other
+# branches against with chains of delay buffers. A second pass lets a gate that drives other gates see them at
+# their new places.
+set gate_moves {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend gate_moves $inst
+  }
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  set total 0.0
+  foreach gate $gate_moves {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} continue
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count == 0} continue
+    lassign [$gate getLocation] old_x old_y
+    set new_x [expr {round($sum_x / $count)}]
+    set new_y [expr {round($sum_y / $count)}]
+    set total [expr {$total + (abs($new_x - $old_x) + abs($new_y - $old_y)) / double($unit)}]
+    $gate setLocation $new_x $new_y
+  }
+  puts [format "cts: pass %d moved %d clock gates by %.0f um in all" $pass [llength $gate_moves] $total]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Build the trees
 # The tree builder takes its leaf size from the design's fanout limit, so the limit is lowered to the leaf size
 # until the constraints are read again. Clock nets get no non-default rule, because timing repair after the tree
@@ -189,6 +225,21 @@ foreach pin $sram_pins {
   lassign $pin inst_name clock_pin
   puts [format "cts: %s/%s arrives %.3f ns ahead of its launch registers" $inst_name $clock_pin \
     [expr {[mean_arrival $launch($pin)] - [pin_arrival $inst_name $clock_pin]}]]
+}
+
+# Bring port registers near their clock's mean arrival
+# Port budgets count from the mean clock arrival over all registers of a clock, and sign-off holds every register on a
+# port path to 0.5 ns from it on core_clk, 1.2 ns on ring_clk and 2.44 ns on sample_clk. Registers that the tree
+# leaves more than about a third of that away are moved nearer the mean, so that routing and the timing ECO have room. A leaf takes at most 7 sinks this way, one under the
+# kit's fanout limit.
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  foreach {clock_name window} {core_clk 0.15 sample_clk 0.5 ring_clk 0.3} {
+    incr moved [balance_port_registers $clock_name cts $window 250.0 7 sg13g2_buf_1 0.12]
+  }
+  puts "cts: round $round moved $moved port registers"
+  if {$moved == 0} break
+  estimate_parasitics -placement
 }
 
 # Read the constraints again with the tree built

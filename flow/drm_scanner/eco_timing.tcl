@@ -143,104 +143,6 @@ proc net_pins {states} {
   return $pins
 }
 
-# Registers that drive a group of output ports through buffers, or take a group of input ports at their data pins
-# through logic, by their instance names
-proc port_registers {patterns} {
-  set block [ord::get_db_block]
-  set registers {}
-  foreach port [get_ports $patterns] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set net [$bterm getNet]
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        if {$driver eq ""} break
-        set master [[$driver getMaster] getName]
-        if {[string match sg13g2_*df* $master]} {
-          dict set registers [$driver getName] 1
-          break
-        }
-        if {![string match sg13g2_buf* $master]} break
-        set net [[$driver findITerm A] getNet]
-      }
-      continue
-    }
-    set pending [list $net]
-    set seen {}
-    while {[llength $pending] > 0} {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      if {[dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_*df* $master]} {
-          if {[[$iterm getMTerm] getName] eq "D"} {
-            dict set registers [$inst getName] 1
-          }
-          continue
-        }
-        if {[$inst isBlock] || [string match *lgcp* $master]} continue
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $registers]
-}
-
-# Instance or port that drives a clock net through buffers only
-proc clock_source {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return [$net getName]
-    }
-    if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# Mean clock arrival of the registers on a net, its sink count and its driver's position in microns
-proc leaf_state {net} {
-  set unit [[ord::get_db_block] getDbUnitsPerMicron]
-  set pins {}
-  set sinks 0
-  set x ""
-  set y ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] - x y
-      continue
-    }
-    incr sinks
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-      lappend pins "[[$iterm getInst] getName]/CLK"
-    }
-  }
-  if {$x eq "" || [llength $pins] == 0} {
-    return ""
-  }
-  return [list [mean_arrival $pins] $sinks [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
-}
-
 # Measure the routed database
 extract_corners before $input
 lassign [report_modes before $input] setup_before hold_before
@@ -274,75 +176,13 @@ set pins_before [net_pins $cells_before]
 global_route -start_incremental
 
 # Bring every port register near its clock's mean arrival
-# The port budgets count from the mean clock arrival at a clock's port registers, and sign-off allows each of them
-# 0.5 ns from it on core_clk. A register outside the window moves to a nearby leaf with room for one more sink, behind
-# the same clock gate or port, whose registers arrive closer to the mean. An early register with no such leaf gets a
-# clock buffer of its own, which delays it by about 0.1 ns at slow.
+# The port budgets count from the mean clock arrival over all registers of a clock, and sign-off allows each port
+# register 0.5 ns from it on core_clk. The tree stage leaves them within 0.15 ns, and this stage mends the drift of
+# routing with a window of 0.3 ns, and of 0.7 and 1.5 ns on the slower clocks.
 source flow/lib/clock_tree.tcl
-set port_groups {core_clk {m_axis_event_*} sample_clk {s_axis_sample_* fe_*} ring_clk {ring_in_* ring_out_*}}
-set port_window 0.3
-set port_tap_radius 200.0
-set port_leaf_sinks 6
-set port_clock_buffer sg13g2_buf_1
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set state [leaf_state $net]
-  if {$state ne ""} {
-    dict set leaves [$net getName] $state
-  }
-}
 set retapped 0
-dict for {clock patterns} $port_groups {
-  set registers [port_registers $patterns]
-  set mean [mean_arrival [lmap name $registers {string cat $name /CLK}]]
-  set worst 0.0
-  foreach name $registers {
-    set worst [expr {max($worst, abs([pin_arrival $name CLK] - $mean))}]
-  }
-  puts [format "eco_timing: %s has %d port registers, mean clock arrival %.3f ns, farthest %.3f ns from it" $clock \
-    [llength $registers] $mean $worst]
-  foreach name $registers {
-    set arrival [pin_arrival $name CLK]
-    if {abs($arrival - $mean) <= $port_window} continue
-    set iterm [[$block findInst $name] findITerm CLK]
-    set home [$iterm getNet]
-    set source [clock_source $home]
-    lassign [$iterm getAvgXY] - x y
-    set x [expr {$x / double([$block getDbUnitsPerMicron])}]
-    set y [expr {$y / double([$block getDbUnitsPerMicron])}]
-    set best ""
-    set best_error [expr {abs($arrival - $mean)}]
-    dict for {net_name state} $leaves {
-      lassign $state leaf_arrival sinks leaf_x leaf_y
-      if {$net_name eq [$home getName] || $sinks >= $port_leaf_sinks} continue
-      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $port_tap_radius} continue
-      set error [expr {abs($leaf_arrival - $mean)}]
-      if {$error >= $best_error} continue
-      if {[clock_source [$block findNet $net_name]] ne $source} continue
-      set best $net_name
-      set best_error $error
-    }
-    if {$best eq "" && $arrival < $mean} {
-      insert_buffer -buffer_cell $port_clock_buffer -load_pins [get_pins $name/CLK] \
-        -buffer_name port_clock_buffer_$retapped -net_name port_clock_$retapped
-      [$iterm getNet] setSigType CLOCK
-      puts [format "eco_timing: %s/CLK at %.3f ns, %.3f ns from the mean, has no leaf nearer it within %.0f um and gets a clock buffer of its own" \
-        $name $arrival [expr {$arrival - $mean}] $port_tap_radius]
-      incr retapped
-      continue
-    }
-    if {$best eq ""} {
-      puts [format "eco_timing: %s/CLK at %.3f ns has no leaf nearer the mean within %.0f um" $name $arrival $port_tap_radius]
-      continue
-    }
-    $iterm disconnect
-    $iterm connect [$block findNet $best]
-    dict set leaves $best [lreplace [dict get $leaves $best] 1 1 [expr {[lindex [dict get $leaves $best] 1] + 1}]]
-    puts [format "eco_timing: %s/CLK moved from %s to %s, %.3f ns from the mean before, about %.3f ns after" $name \
-      [$home getName] $best [expr {$arrival - $mean}] $best_error]
-    incr retapped
-  }
+foreach {clock_name window} {core_clk 0.3 sample_clk 1.5 ring_clk 0.7} {
+  incr retapped [balance_port_registers $clock_name eco_timing $window 200.0 7 sg13g2_buf_1 0.12 0]
 }
 
 # Pass the database on unchanged when it already meets the margins and no register moved
