@@ -6,7 +6,7 @@ This page is for the SoC team that places ``drm_scanner``. The block is delivere
 Placement
 ---------
 
-The block is a 2,560 x 1,600 um rectangle with its long edges north and south. The north-east corner, 896 x 464 um, is a keep-out for the second tuner's PLL and its VCO. The block has no cell, signal wire or supply strap there, and you can place the PLL in it. The PLL's own routing must stay inside that corner or above TopMetal1.
+The block is a 2,580 x 1,612 um rectangle with its long edges north and south. The north-east corner, 903 x 467.48 um, is a keep-out for the second tuner's PLL and its VCO. The block has no cell, signal wire or supply strap there, and you can place the PLL in it. The PLL's own routing must stay inside that corner or above TopMetal1.
 
 Pins
 ----
@@ -83,6 +83,8 @@ Run ``make views`` to rebuild them for the revision in ``REVISION`` and ``make c
 The abstract's supply pins are the ``VDD`` and ``VSS`` straps on TopMetal1. Metal1 to Metal5 are obstructed over the whole block except the keep-out corner, and TopMetal1 over the area that its straps span. The keep-out corner is free on all layers, and the abstract has nothing on TopMetal2.
 
 The timing models hold ``scan_en`` and ``test_mode`` at 0. They leave out the input drivers of the constraints, and your timer adds its drivers against the pin capacitance of the model. Port delays, loads and on-chip derates are not in the models either, and you apply yours at the SoC. The clock-to-output arcs contain the block's clock insertion delay, so time the models with propagated clocks. With an ideal clock OpenSTA takes the model's clock tree path off each arc. The shift mode has no model. You time it flat with the netlist, the SPEF and ``drm_scanner_shift.sdc``.
+
+Every timing model was written with the cell Liberty that the block was implemented and signed off with, the flow platform's copy of the kit's cells (revision 0.1.3), and the kit's SRAM Liberty. Time the block with the same revision of the cell library, because the kit's revision 0.1.4 has larger pin capacitances.
 
 The kit's only calibrated OpenRCX rules are nominal. The slow and fast SPEF take that extraction with the capacitance multiplied by 1.12 and 0.88 and the resistance unchanged, which are the corners at which the block was closed and signed off.
 

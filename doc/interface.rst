@@ -315,11 +315,11 @@ Registers are 32 bits wide. A write to a read-only or unused address is done and
    * - 0x0B
      - ``ECC_DOUBLE``
      - RO
-     - Reserved for the sticky double-error flag, reads 0
+     - [0] ``DOUBLE``, a table read has found a double error (ECO B). Reserved in the base and ``eco_a`` revisions, reads 0.
    * - 0x0C
      - ``ECC_CORRECTED``
      - RO
-     - Reserved for the count of corrected single errors, reads 0
+     - [7:0] ``CORRECTED``, table reads that corrected a single error, held at 255 (ECO B). Reserved in the base and ``eco_a`` revisions, reads 0.
    * - 0x0D
      - ``ECC_INJECT``
      - RW
@@ -358,6 +358,21 @@ A scan whose FAC passes its CRC updates one entry. It takes the valid entry with
 
 A ``TABLE_INDEX`` write that arrives during a table clear or a table update is served after it, so the latch returns the entry as updated. The latch is never torn by an update. Ring accesses cannot write the table.
 
+Table error status (ECO B)
+--------------------------
+
+With ECO B (revision ``eco_ab``) the block records the errors that its table reads find, so that a safety monitor can poll them. In the base and ``eco_a`` revisions ``ECC_DOUBLE`` and ``ECC_CORRECTED`` read 0.
+
+Every read of an entry is checked. A table update reads each of the 256 entries once, and a table latch that is served reads its entry once. A ``TABLE_INDEX`` write that is replaced by a newer one while it waits for a table clear or update is not served and reads nothing. The table clear only writes.
+
+- A read that corrects a single error adds 1 to ``CORRECTED``, which holds at 255.
+- A read that finds a double error sets ``DOUBLE``, which then stays set across scans, latches and table updates, including an update that rewrites the entry.
+- A corrected entry is not written back, so every later read of it counts again until an update rewrites it.
+
+Only a core reset clears the two fields, and it also clears the table, so both always describe the table since its last clear. ``sample_rst_n`` and ``ring_rst_n`` leave them unchanged. A write to either address is done and changes nothing.
+
+A read is counted before its result shows anywhere else. Once ``LATCHED`` reads 1 after a latch, or the ``ECC_ERROR`` event of a read or the ``SCAN_DONE`` event of the scan whose update made it has left the block, the fields that you read include that read.
+
 Events
 ------
 
@@ -374,7 +389,7 @@ Events leave on the event stream as one or two words, with ``tlast`` on the last
      - Word 0: [0] CRC passed, [1] block (0 FAC, 1 SDC). Word 1: [15:0] trellis steps, [31:16] forward cycles.
    * - 0x2
      - ``SCAN_DONE``
-     - Word 0: [0] found, [1] FAC CRC passed, [2] SDC CRC passed, [3] table updated, [11:4] entry, [13:12] mode, [16:14] occupancy. Word 1: [23:0] service identifier, [28:24] SNR in dB.
+     - Word 0: [0] found, [1] FAC CRC passed, [2] SDC CRC passed, [3] table updated, [11:4] entry written (0 when [3] is 0), [13:12] mode, [16:14] occupancy. Word 1: [23:0] service identifier (0 when [1] is 0), [28:24] SNR in dB.
    * - 0x3
      - ``ECC_ERROR``
      - Word 0: [11:4] entry. Sent once for each table read that finds a double error.
@@ -399,3 +414,9 @@ Ordering where requests meet
      - The new event waits until it fits. Events leave in the order they were made.
    * - Two ring packets to the node closer than 8 idle cycles
      - The second is reported as an error and not performed.
+   * - Ring read of ``ECC_DOUBLE`` or ``ECC_CORRECTED`` and a table read that changes it (ECO B)
+     - The order is free. The ring read returns the value from before or after the change, and every later ring read includes the change, so no count is lost.
+   * - Ring read of ``ECC_DOUBLE`` or ``ECC_CORRECTED`` during a table clear (ECO B)
+     - The read returns 0, because the core reset that starts the clear has cleared both and the clear reads no entry.
+   * - Ring read of ``ECC_DOUBLE`` or ``ECC_CORRECTED`` and a core reset (ECO B)
+     - The read returns the value from before the reset with status done, or is reported as an error. Once the core has left reset, reads return 0 until a table read finds an error.

@@ -373,6 +373,8 @@ Clocks and timing
 
 Setup uncertainty is 3% of the period on every clock but ``core_clk`` in the functional mode (2.442 ns is 3% of 81.380 ns rounded up). Timing is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner (1.32 V, −40 C).
 
+Every stage from synthesis to the hand-off views times with one revision of the kit's cell Liberty, the copy in the flow platform (revision 0.1.3), because it is the one that sign-off reads. The kit's own copy (revision 0.1.4) has the same cells and areas but larger pin capacitances, and read setup at slow about 0.1 ns worse on this block. The SRAMs' Liberty comes from the kit, and the platform's copies of the two macros that it also holds differ only in how a number is written.
+
 Port budgets count from the mean clock arrival at the registers. They are given in ``interface.rst`` by port group and repeated here as delays outside the block: sample stream inputs 35 ns and ``tready`` 37 ns, correction outputs 37 ns, event stream outputs 4.7 ns and ``tready`` 4.2 ns, ring inputs 16 ns and outputs 18 ns, scan inputs 16 ns and outputs 18 ns in shift mode. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
 
 The event stream leaves 9.434 − 4.7 − 0.28 = 4.45 ns for the output register's clock-to-output and the wire to the pin, and 9.434 − 4.2 − 0.28 = 4.95 ns from ``tready`` to the output slice. Both are registered at the port.
@@ -387,7 +389,7 @@ Path metric width
 
 A branch metric is at most 4 x 7 = 28, and no metric falls below the lowest metric of an earlier step. Every state can be reached from every other in six steps, so from the sixth step of a block on, each metric is at most the lowest metric six steps earlier plus 6 x 28 = 168, and the spread of the 64 path metrics is at most 168. In the base revision the spread also starts at 0 and grows by at most 28 a step, so it never exceeds 168.
 
-In ``eco_a`` the spread starts at 256. After step t of the first five, every state can still be reached from a state that started at 256, so its metric is at most 256 + 28 t, and the spread is at most 396 after the fifth step. From the sixth step on, every state can be reached from state 0, and the bound of 168 holds again. An ACS unit compares two sums of a metric and a branch metric, which differ by at most the spread plus 28, and modulo comparison needs them less than 512 apart. The largest difference is 168 + 28 = 196 in the base revision and 396 + 28 = 424 in ``eco_a``, in the sixth step, so 10 bits serve both revisions. The spread must stay below 512 − 28 = 484, and the testbench checks this at every step.
+In ``eco_a`` the spread starts at 256. After step t of the first five, every state can still be reached from a state that started at 256, so its metric is at most 256 + 28 t, and the spread is at most 396 after the fifth step. From the sixth step on, the bound of 168 holds again, because it does not depend on the start values. An ACS unit compares two sums of a metric and a branch metric, which differ by at most the spread plus 28, and modulo comparison needs them less than 512 apart. The largest difference is 168 + 28 = 196 in the base revision and 396 + 28 = 424 in ``eco_a``, in the sixth step, so 10 bits serve both revisions. The spread must stay below 512 − 28 = 484. An assertion in the trellis checks this at every step, so every testbench run checks it.
 
 Throughput
 ~~~~~~~~~~

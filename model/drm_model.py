@@ -75,16 +75,33 @@ CASES = {
 
     # Data cells 18 dB below the pilots give soft values of 3 or 4, so every path metric passes 256. The first
     # tail bit is sent as 1, so the traceback starts from state 1, and the cells of each block's last trellis
-    # step stay at full level, so that start decides the last CRC bit.
+    # step stay at full level, so that start decides the last CRC bit. ECO A traces back from state 0 and loses
+    # both blocks.
     "weak_cells": dict(mode=3, occupancy=3, offset=2.3, start=655, snr=25.0, fine_snr=30.0, data_gain=0.125,
-                       tail=(1, 0, 0, 0, 0, 0), channel=0x6D, service=0x3B9D17,
+                       tail=(1, 0, 0, 0, 0, 0), lost={"eco_a": ("FAC", "SDC"), "eco_ab": ("FAC", "SDC")},
+                       channel=0x6D, service=0x3B9D17,
                        paths=[(0.0, 1.0), (3.0, 0.1 * np.exp(1.1j)), (11.0, 0.05 * np.exp(5.0j))], seed=31),
+
+    # Cases of ECO A, written with --write and with --revision eco_a --write. In zero_tail, noise moves the best
+    # final state of both blocks off state 0 and the traceback from it fails both CRCs, while the tails return to
+    # state 0. In start_advantage, noise at the start of the FAC leads a path from another start state past the
+    # path from state 0 unless state 0 starts ahead.
+    "zero_tail": dict(mode=3, occupancy=3, offset=-3.2, start=411, snr=25.0, fine_snr=3.5, channel=0x71,
+                      service=0x2468AC, best_off_zero=True, lost={"base": ("FAC", "SDC")},
+                      paths=[(0.0, 1.0), (4.0, 0.12 * np.exp(0.7j)), (20.0, 0.05 * np.exp(1.4j))], seed=330),
+    "start_advantage": dict(mode=3, occupancy=3, offset=-3.2, start=411, snr=25.0, fine_snr=4.0, channel=0x2E,
+                            service=0x2468AC, lost={"base": ("FAC",)},
+                            paths=[(0.0, 1.0), (4.0, 0.12 * np.exp(0.7j)), (20.0, 0.05 * np.exp(1.4j))], seed=219),
 }
 
 TARGET_RMS = 6000.0
 CORRECTED_LATENCY_SYMBOLS = 2
 SNR_MARGIN_DB = 4
 TIMING_TOLERANCE = 8
+
+# Revisions, each with the ECOs before it
+REVISIONS = ["base", "eco_a", "eco_ab"]
+START_ADVANTAGE = 256
 
 
 def carrier_range(mode, occupancy):
@@ -450,8 +467,12 @@ def better(a, b):
     return ((a - b) % 1024) >= 512
 
 
-def viterbi(words):
+def viterbi(words, revision):
     metrics = [0] * 64
+
+    # ECO A starts state 0 a quarter of the metric range ahead
+    if revision != "base":
+        metrics[0] = -START_ADVANTAGE % 1024
     decisions = []
     spread = 0
     for word in words:
@@ -473,11 +494,14 @@ def viterbi(words):
         lowest = min(metrics, key=lambda m: (m - metrics[0] + 512) % 1024)
         highest = max(metrics, key=lambda m: (m - metrics[0] + 512) % 1024)
         spread = max(spread, (highest - lowest) % 1024)
-    start = 0
+    best = 0
     for candidate in range(1, 64):
-        if better(metrics[candidate], metrics[start]):
-            start = candidate
-    trace = dict(spread=spread, floor=lowest, start=start)
+        if better(metrics[candidate], metrics[best]):
+            best = candidate
+
+    # ECO A traces back from state 0, where the tail bits end every block
+    start = best if revision == "base" else 0
+    trace = dict(spread=spread, floor=lowest, start=start, best=best)
     bits = traceback(decisions, start)
 
     # the state that differs from the start in its newest bit shares its predecessors
@@ -493,9 +517,9 @@ def traceback(decisions, state):
     return bits[::-1]
 
 
-def decode(soft, data_bits, width, poly, puncture):
+def decode(soft, data_bits, width, poly, puncture, revision):
     steps = data_bits + width + TAIL_BITS
-    bits, trace = viterbi(deinterleave(soft, steps, puncture))
+    bits, trace = viterbi(deinterleave(soft, steps, puncture), revision)
     data = bits[:data_bits]
     crc_ok = crc(data, width, poly) == bits[data_bits:data_bits + width]
     trace["start_decides"] = trace.pop("neighbour_bits")[:data_bits + width] != bits[:data_bits + width]
@@ -508,14 +532,83 @@ def snr_db(signal_sum, error_sum):
     return int(np.clip(np.floor(10 * np.log10(2 * signal_sum / error_sum) + 0.5), 0, 31))
 
 
+# Table error status of ECO B
+
+CODEWORD_BITS = 48
+TABLE_ENTRIES = 256
+CORRECTED_LIMIT = 255
+
+
+def injected_flips(inject):
+    # armed ECC_INJECT positions inside the codeword; one position armed twice flips once
+    flips = set()
+    for armed, position in ((inject >> 16 & 1, inject & 0x3F), (inject >> 17 & 1, inject >> 8 & 0x3F)):
+        if armed and position < CODEWORD_BITS:
+            flips.add(position)
+    return len(flips)
+
+
+class TableStatus:
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.errors = [0] * TABLE_ENTRIES
+        self.corrected = 0
+        self.double = 0
+
+    def write(self, entry, inject=0):
+        self.errors[entry] = injected_flips(inject)
+
+    def read(self, entry):
+        if self.errors[entry] == 1:
+            self.corrected = min(self.corrected + 1, CORRECTED_LIMIT)
+        elif self.errors[entry] == 2:
+            self.double = 1
+
+    # an update reads every entry before it writes one
+    def update(self, entry, inject=0):
+        for index in range(TABLE_ENTRIES):
+            self.read(index)
+        self.write(entry, inject)
+
+
+def ecc_status_steps():
+    # the table operations of the testbench's ecc run, with the register values after each group
+    table = TableStatus()
+    steps = [("after the first table clear", table.corrected, table.double)]
+    table.update(0, 0x10003)
+    table.read(0)
+    table.read(0)
+    table.update(0, 0x31403)
+    table.read(0)
+    table.read(0)
+    steps.append(("after mode_c twice, with a single and then a double error in entry 0", table.corrected,
+                  table.double))
+    table.update(0, 0x10005)
+    table.read(0)
+    steps.append(("after mode_d with a single error over entry 0 and its latch", table.corrected, table.double))
+    table.update(1)
+    table.read(1)
+    steps.append(("after mode_c into entry 1 and its latch", table.corrected, table.double))
+    for _ in range(252):
+        table.read(0)
+    table.read(1)
+    table.read(2)
+    steps.append(("after 252 latches of entry 0 and one each of entries 1 and 2", table.corrected, table.double))
+    table.core_reset()
+    steps.append(("after core reset", table.corrected, table.double))
+    return steps
+
+
 # Case generation and checking
 
-def build(name):
+def build(name, revision="base"):
     case = CASES[name]
     band = Band(case)
     raw = make_raw(band)
     acquisition = acquire(raw)
-    result = dict(name=name, raw=raw, acquisition=acquisition, band=band)
+    result = dict(name=name, raw=raw, acquisition=acquisition, band=band, revision=revision)
     if case["mode"] is None or not acquisition["found"]:
         return result
     mode = acquisition["mode"]
@@ -538,8 +631,8 @@ def build(name):
     symbols = [fine[i * FFT_SIZE:(i + 1) * FFT_SIZE] for i in range(fine_count)]
     equalized = equalize(mode, occupancy, symbols)
     soft = equalized["soft"]
-    fac, fac_ok, fac_trace = decode(soft[:2 * FAC_CELLS], FAC_DATA_BITS, 8, CRC8_POLY, FAC_PUNCTURE)
-    sdc, sdc_ok, sdc_trace = decode(soft[2 * FAC_CELLS:], SDC_DATA_BITS, 16, CRC16_POLY, SDC_PUNCTURE)
+    fac, fac_ok, fac_trace = decode(soft[:2 * FAC_CELLS], FAC_DATA_BITS, 8, CRC8_POLY, FAC_PUNCTURE, revision)
+    sdc, sdc_ok, sdc_trace = decode(soft[2 * FAC_CELLS:], SDC_DATA_BITS, 16, CRC16_POLY, SDC_PUNCTURE, revision)
     result.update(coarse=coarse, fine=fine, search=search, coarse_mixer=coarse_mixer, fine_mixer=fine_mixer,
                   equalized=equalized, fac=fac, fac_ok=fac_ok, sdc=sdc, sdc_ok=sdc_ok,
                   spread=max(fac_trace["spread"], sdc_trace["spread"]), traces=(fac_trace, sdc_trace),
@@ -580,7 +673,8 @@ def check(result):
           f"SNR {result['snr']} dB, FAC CRC {int(result['fac_ok'])}, SDC CRC {int(result['sdc_ok'])}, "
           f"metric spread {result['spread']}")
     for block, trace in zip(("FAC", "SDC"), result["traces"]):
-        print(f"{name}: {block} traceback from state {trace['start']}, lowest final metric {trace['floor']}, "
+        best = f", best final state {trace['best']}" if trace["best"] != trace["start"] else ""
+        print(f"{name}: {block} traceback from state {trace['start']}{best}, lowest final metric {trace['floor']}, "
               f"start {'decides' if trace['start_decides'] else 'does not decide'} a data or CRC bit")
     if abs(timing_error) > 8:
         failures.append(f"timing error {timing_error}")
@@ -592,18 +686,26 @@ def check(result):
         failures.append(f"occupancy {search['occupancy']}")
     if equalized["first_position"] != case.get("first_position", 0):
         failures.append(f"pattern position {equalized['first_position']}")
-    if not (result["fac_ok"] and result["fac"] == result["band"].fac):
-        failures.append("FAC not recovered")
-    if not (result["sdc_ok"] and result["sdc"] == result["band"].sdc):
-        failures.append("SDC not recovered")
+    # blocks that the case lists as lost in this revision must fail, and every other block must be recovered
+    lost = case.get("lost", {}).get(result["revision"], ())
+    for block, ok, decoded, sent in (("FAC", result["fac_ok"], result["fac"], result["band"].fac),
+                                     ("SDC", result["sdc_ok"], result["sdc"], result["band"].sdc)):
+        if block not in lost and not (ok and decoded == sent):
+            failures.append(f"{block} not recovered")
+        if block in lost and ok and decoded == sent:
+            failures.append(f"{block} recovered, although {result['revision']} must lose it")
     if result["spread"] >= 512:
         failures.append(f"metric spread {result['spread']}")
-    if bits_value(result["fac"][20:44][::-1]) != case["service"]:
+    if "FAC" not in lost and bits_value(result["fac"][20:44][::-1]) != case["service"]:
         failures.append("service identifier")
+    if case.get("best_off_zero"):
+        for block, trace in zip(("FAC", "SDC"), result["traces"]):
+            if trace["best"] == 0:
+                failures.append(f"{block} best final state is 0")
 
     # weak data must carry every metric past 256 and leave the last CRC bit to the traceback start, which
-    # must be the state other than 0 that the tail sent leaves
-    if "data_gain" in case:
+    # must be the state other than 0 that the tail sent leaves in the base revision
+    if "data_gain" in case and result["revision"] == "base":
         end_state = bits_value(list(result["band"].tail))
         for block, trace in zip(("FAC", "SDC"), result["traces"]):
             if (trace["floor"] < 256 or not trace["start_decides"] or trace["start"] != end_state
@@ -693,7 +795,8 @@ def write(result, root):
             f.write(hex_words(result["coarse"]))
         with open(os.path.join(folder, "fine.hex"), "w") as f:
             f.write(hex_words(result["fine"]))
-    with open(os.path.join(folder, "expect.txt"), "w") as f:
+    expect = "expect.txt" if result["revision"] == "base" else f"expect_{result['revision']}.txt"
+    with open(os.path.join(folder, expect), "w") as f:
         for key, value in expectations(result).items():
             f.write(f"{key} {value}\n")
 
@@ -703,11 +806,12 @@ def main():
     parser.add_argument("--check", action="store_true", help="run the reference receiver on every case")
     parser.add_argument("--write", action="store_true", help="write tests/cases")
     parser.add_argument("--case", action="append", help="limit to these cases")
+    parser.add_argument("--revision", choices=REVISIONS, default="base", help="decode as this revision does")
     arguments = parser.parse_args()
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     failed = False
     for name in arguments.case or CASES:
-        result = build(name)
+        result = build(name, arguments.revision)
         if arguments.check or not arguments.write:
             failures = check(result)
             for failure in failures:
@@ -717,6 +821,9 @@ def main():
         if arguments.write:
             write(result, root)
             print(f"{name}: written")
+    if arguments.revision == "eco_ab":
+        for label, corrected, double in ecc_status_steps():
+            print(f"ecc_status: {label}: ECC_CORRECTED {corrected}, ECC_DOUBLE {double}")
     if arguments.check:
         print("MODEL FAIL" if failed else "MODEL PASS")
     return 1 if failed else 0

@@ -284,7 +284,7 @@ module viterbi_tb;
       sent_word[i] = sent_data[i];
       reference_word[i] = ref_bit[i];
     end
-    expected_cycles = (ACS_UNITS == 64) ? step_count(sdc) : 2 * step_count(sdc) - 1;
+    expected_cycles = (ACS_UNITS == 64) ? step_count(sdc) : 2 * step_count(sdc);
 
     if (interrupt > 0) begin
       @(negedge clk);

@@ -3,7 +3,8 @@
 set -e
 
 ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
-OUT=${OUT:-$ROOT/build/fourstate}
+RTL_DIR=${RTL_DIR:-rtl}
+OUT=${OUT:-$ROOT/build/fourstate/$(echo "$RTL_DIR" | tr '/' '_')}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 MACROS="$SRAM/RM_IHPSG13_1P_1024x32_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
@@ -13,8 +14,8 @@ mkdir -p "$OUT"
 cd "$ROOT"
 
 # Elaborate the SystemVerilog with Yosys, because Icarus lacks some constructs the RTL uses
-echo "fourstate: elaborating RTL from $ROOT"
-RTL="rtl/drm_scanner_pkg.sv $(ls rtl/*.sv | grep -v drm_scanner_pkg | tr '\n' ' ')"
+echo "fourstate: elaborating RTL from $RTL_DIR"
+RTL="$RTL_DIR/drm_scanner_pkg.sv $(ls "$RTL_DIR"/*.sv | grep -v drm_scanner_pkg | tr '\n' ' ')"
 yosys -q -p "read_verilog -lib -DFUNCTIONAL $(echo $MACROS);
              read_liberty -lib $CELLS/lib/sg13g2_stdcell_typ_1p20V_25C.lib;
              read_slang $RTL --top drm_scanner;
