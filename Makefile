@@ -166,6 +166,8 @@ $(FINAL_DIR)/final.gds: $(STAMPS)/gds.sum
 # Hand-off views
 VIEWS_DIR := $(FINAL_DIR)/views
 VIEWS_THREADS := 4
+SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?=
 VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
 views: $(VIEWS_DIR)/views.done
@@ -229,7 +231,7 @@ check-current: $(FINAL_DIR)/final.odb
 
 # Whole sign-off of the final layout and the project's own checks
 signoff: gds finish views
-	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) --out build/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	sh tests/fourstate/run.sh
 	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
 	sh tests/views/run.sh $(VIEWS_DIR)

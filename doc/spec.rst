@@ -498,7 +498,7 @@ The trees are built to the targets below, which ``flow/drm_scanner/clock_report.
      - at most 1.0 ns
      - The placed block has about 1 ns of setup slack, and skew between branches is taken from it on paths that cross them and is added as hold delay on short paths.
    * - Registers on port paths, distance from the clock's mean arrival at every corner
-     - 0.4 ns on ``core_clk``, 1.1 ns on ``ring_clk``, 2.3 ns on ``sample_clk``
+     - In the functional mode 0.4 ns on ``core_clk``, 1.1 ns on ``ring_clk`` and 2.3 ns on ``sample_clk``, and 1.1 ns on every clock in the shift mode
      - The specification's limits less 0.1 ns, kept for routing and the ECOs.
    * - SRAM clock lead over the registers that drive the macro, at slow
      - at least 0.70 ns, aiming at 1.0 ns

@@ -39,9 +39,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Targets of the trees, derived in the specification
 set insertion_limit(core_clk) 4.3
 set skew_limit(core_clk) 1.0
-set port_limit(core_clk) 0.4
-set port_limit(sample_clk) 2.3
-set port_limit(ring_clk) 1.1
+# Port registers: the specification's limits less 0.1 ns, which in the shift mode are 1.2 ns on every clock
+if {$mode eq "func"} {
+  array set port_limit {core_clk 0.4 sample_clk 2.3 ring_clk 1.1}
+} else {
+  array set port_limit {core_clk 1.1 sample_clk 1.1 ring_clk 1.1}
+}
 set sram_lead_least 0.70
 set misses 0
 
