@@ -1,6 +1,6 @@
 diff -ruN a/rtl/viterbi.sv b/rtl/viterbi.sv
---- a/rtl/viterbi.sv	2026-12-25 10:28:17.526025377 +0000
-+++ b/rtl/viterbi.sv	2026-12-25 10:28:17.585319029 +0000
+--- a/rtl/viterbi.sv	2026-12-25 12:07:05.275083215 +0000
++++ b/rtl/viterbi.sv	2026-12-25 12:07:05.323422323 +0000
 @@ -180,7 +180,6 @@
      .clear       (start),
      .start       (forward_done),
@@ -10,8 +10,8 @@ diff -ruN a/rtl/viterbi.sv b/rtl/viterbi.sv
      .read_addr   (read_addr),
      .survivor_lo (survivor_lo),
 diff -ruN a/rtl/viterbi_traceback.sv b/rtl/viterbi_traceback.sv
---- a/rtl/viterbi_traceback.sv	2026-12-25 10:28:17.534915771 +0000
-+++ b/rtl/viterbi_traceback.sv	2026-12-25 10:28:17.586001249 +0000
+--- a/rtl/viterbi_traceback.sv	2026-12-25 12:07:05.277689423 +0000
++++ b/rtl/viterbi_traceback.sv	2026-12-25 12:07:05.323863130 +0000
 @@ -8,7 +8,6 @@
    input  logic                         clear,
    input  logic                         start,
@@ -78,8 +78,8 @@ diff -ruN a/rtl/viterbi_traceback.sv b/rtl/viterbi_traceback.sv
        path_state <= {path_state[4:0], survivor[path_state]};
      end
 diff -ruN a/rtl/viterbi_trellis.sv b/rtl/viterbi_trellis.sv
---- a/rtl/viterbi_trellis.sv	2026-12-25 10:28:17.537312205 +0000
-+++ b/rtl/viterbi_trellis.sv	2026-12-25 10:28:17.586330176 +0000
+--- a/rtl/viterbi_trellis.sv	2026-12-25 12:07:05.277737623 +0000
++++ b/rtl/viterbi_trellis.sv	2026-12-25 12:07:09.704033012 +0000
 @@ -14,7 +14,8 @@
  
    // Start value of each state at the first step of a block. Every state loads
@@ -90,10 +90,12 @@ diff -ruN a/rtl/viterbi_trellis.sv b/rtl/viterbi_trellis.sv
  
    // Encoder outputs b0 to b2, b3 repeats b0
    localparam logic [6:0] GENERATOR_0 = 7'o133;
-@@ -79,6 +80,33 @@
+@@ -79,6 +80,36 @@
  
    end
  
++  // The check below is for simulation only. Synthesis would build it into about 9,000 gates.
++`ifndef SYNTHESIS
 +  // Two compared sums differ by the spread of the metrics plus at most one branch metric of 28, and the modulo
 +  // comparison needs them less than half the range apart. The spread is read against state 0, which is exact
 +  // below half the range, and it grows by at most 28 a step, so the first step at the limit is always seen.
@@ -120,13 +122,14 @@ diff -ruN a/rtl/viterbi_trellis.sv b/rtl/viterbi_trellis.sv
 +        else $error("path metric spread %0d reaches the comparison limit %0d", metric_spread(metric), SPREAD_LIMIT);
 +    end
 +  end
++`endif
 +
    // Register the decisions for the survivor write
    always_ff @(posedge clk) begin
      if (step) begin
 diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
---- a/tb/drm_scanner_tb.sv	2026-12-25 10:28:17.539653606 +0000
-+++ b/tb/drm_scanner_tb.sv	2026-12-25 10:28:21.520853850 +0000
+--- a/tb/drm_scanner_tb.sv	2026-12-25 12:07:05.277965190 +0000
++++ b/tb/drm_scanner_tb.sv	2026-12-25 12:07:05.324409574 +0000
 @@ -135,6 +135,7 @@
    int     table_channel [$];
    int     last_snr;
@@ -192,8 +195,8 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
      endcase
      $display("[%0.0f ns] run %s, core clock %0.3f ns", $realtime, test_name, core_period);
 diff -ruN a/tb/drm_tb_pkg.sv b/tb/drm_tb_pkg.sv
---- a/tb/drm_tb_pkg.sv	2026-12-25 10:28:17.541674877 +0000
-+++ b/tb/drm_tb_pkg.sv	2026-12-25 10:28:17.587187333 +0000
+--- a/tb/drm_tb_pkg.sv	2026-12-25 12:07:05.278032677 +0000
++++ b/tb/drm_tb_pkg.sv	2026-12-25 12:07:05.325838925 +0000
 @@ -51,15 +51,15 @@
      $display("[%0.0f ns] FAIL %s", $realtime, message);
    endfunction
@@ -214,8 +217,8 @@ diff -ruN a/tb/drm_tb_pkg.sv b/tb/drm_tb_pkg.sv
      end
      while (!$feof(fd)) begin
 diff -ruN a/tb/units/viterbi_tb.sv b/tb/units/viterbi_tb.sv
---- a/tb/units/viterbi_tb.sv	2026-12-25 10:28:17.543340942 +0000
-+++ b/tb/units/viterbi_tb.sv	2026-12-25 10:28:17.587468340 +0000
+--- a/tb/units/viterbi_tb.sv	2026-12-25 12:07:05.278567650 +0000
++++ b/tb/units/viterbi_tb.sv	2026-12-25 12:07:05.326899163 +0000
 @@ -169,9 +169,9 @@
  
    // Encode, puncture, damage and store the block in the deinterleaver model.

@@ -185,6 +185,32 @@ foreach {clock_name window} {core_clk 0.3 sample_clk 1.5 ring_clk 0.7} {
   incr retapped [balance_port_registers $clock_name eco_timing $window 200.0 7 sg13g2_buf_1 0.12 0]
 }
 
+# Buffer the outputs that sign-off's extraction loads past their capacitance limit
+# The flow repairs with its own estimates, which read the load of an SRAM output a few percent under sign-off's.
+# Each such output gets a buffer 5 um from its pin that takes over every load.
+set corner_report [sta::redirect_string_begin; report_check_types -max_capacitance -violators; sta::redirect_string_end]
+set buffered 0
+foreach line [split $corner_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - pin_name]} continue
+  set driver [get_pins $pin_name]
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name capacitance_buffer_$buffered \
+    -net_name capacitance_net_$buffered
+  set iterm [sta::sta_to_db_pin $driver]
+  lassign [$iterm getAvgXY] - x y
+  set offset 0
+  set owner [$iterm getInst]
+  if {[[$owner getMaster] isBlock]} {
+    set offset [expr {$y >= [[$owner getBBox] yMax] - 1000 ? 5000 : -5000}]
+  }
+  set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+  $buffer setLocation $x [expr {$y + $offset}]
+  $buffer setPlacementStatus PLACED
+  puts "eco_timing: $pin_name over its capacitance limit, buffered"
+  incr buffered
+}
+incr retapped $buffered
+
 # Pass the database on unchanged when it already meets the margins and no register moved
 if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $retapped == 0} {
   file copy -force $input $output/final.odb
