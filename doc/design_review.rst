@@ -138,3 +138,68 @@ Second review
      - The sample side acknowledges only after the strobe has been out for a whole cycle, so a cut strobe leaves the request pending and the correction is delivered again after release.
      - Testbench run ``reset_min`` and the corrections unit bench
      - pass, commit 98db8aa
+
+Closure review
+--------------
+
+The signed-off base at 2,560 x 1,600 um was reviewed against the specification and the locked limits before the ECOs. The figures of the last column come from ``runs/base_closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The outline held the frozen netlist at 46.7% over the core less the keep-out, against 46%, and the floorplan check accepted anything from 42 to 50%.
+     - medium
+     - The die is 2,580 x 1,612 um (46.06% at global placement), and the check holds 46% within 0.2 points. It fails on the old outline at 46.69%.
+     - ``flow/check/floorplan_targets.tcl`` and the ``goals`` check on ``die_area_um2``
+     - pass on the rebuilt base
+   * - C2
+     - The flow timed with the kit's cell Liberty (0.1.4) and sign-off with the platform's (0.1.3), and slack at slow differed by about 0.1 ns between them.
+     - medium
+     - Every stage and view reads the platform's copy, the one that sign-off reads.
+     - Flow report against sign-off on the rebuilt base
+     - setup +0.876 ns in both
+   * - C3
+     - ``DEC_CYCLES`` missed the first cycle of each block, so the workload run reported 504 steps per 1,000 cycles, above the bound of 500 for 32 ACS units.
+     - medium
+     - The count starts with the first forward step's first cycle (RTL freeze moved to d40826b). The event monitor checks every ``BLOCK_DONE`` for 64 / ``ACS_UNITS`` cycles a step.
+     - Event monitor in every bench run; it fails on the old RTL
+     - 500, pass
+   * - C4
+     - ``core_clk`` port registers passed the 0.5 ns bar by 37 ps, and the timing ECO stage counted 19 port registers where sign-off counts 54.
+     - high
+     - The tree stage finds port registers as sign-off does (timing paths to and from the ports under functional case analysis) and brings them within 0.15 ns of the mean of all registers. Leaves, a buffer up, or a short buffer chain do it.
+     - ``clocks`` check, ``flow/drm_scanner/clock_report.tcl``
+     - 0.291 ns at slow
+   * - C5
+     - ``core_clk`` had 4.2 ns of insertion with 24-buffer balance chains, and the tree had no stated targets. ``deint_ram``'s clock led its launch registers by 0.75 ns against 1.0 ns.
+     - medium
+     - The specification states insertion, skew, port-register and SRAM-lead targets with their derivation. Clock gates move to the middle of their registers before the tree is built, which cut insertion at the tree stage from 4.48 to 4.23 ns. The chains come from the ``viterbi`` gate's 788-register branch, which sets the latency that every other branch is balanced to. Buffers every 200 um in place of 100 cut insertion by a further 0.33 ns but raised clock slew at slow to 0.27 ns and skew to 1.06 ns, so 100 um stays. The SRAM lead has a derived lower bound of 0.70 ns, which ``deint_ram`` meets at 0.72 ns. Its aim of 1.0 ns is not reached, because its earliest tap lies behind the demapper's gate.
+     - ``clock_report.tcl`` on every stage, each mode and corner
+     - targets met; the 24-buffer chain remains (see ``runs/base_closure.rst``)
+   * - C6
+     - The TopMetal1 straps used the reference flow's pitch and offset, and the specification read as if Metal5 carried block-wide straps.
+     - low
+     - Width and pitch are derived from a 50 mA design current, the 3% budget and the technology LEF's current limits (2.2 um at 113.4 um). The specification says that Metal5 straps lie over the SRAMs only, and why.
+     - ``ir`` and ``grid`` checks, ``flow/check/current_density.py``, which fails on a scaled or truncated file
+     - pass
+   * - C7
+     - Sign-off leaves out the kit's extra DRC rules on this block, and the density rules were never run. The block has no metal fill.
+     - medium
+     - Both decks run once on the final base GDS with their own output folders. The integration notes state which layers and windows the SoC's fill must bring to density.
+     - ``runs/decks.rst``
+     - see record
+   * - C8
+     - The sign-off run's drop analysis fed the grid at points of the old straps after the re-floorplan, and an SRAM output read 65.3 fF against its 64 fF limit with sign-off's extraction.
+     - high
+     - The feed points are written again from the power grid, and the timing ECO stage buffers any output over its capacitance limit in its own extraction.
+     - ``ir`` and ``electrical`` checks
+     - pass on the rebuilt base
+

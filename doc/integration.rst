@@ -30,6 +30,35 @@ Power
 
 The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, which run north-south. TopMetal2 belongs to the SoC, and the block draws nothing on it. Feed the block from TopMetal2 straps that run east-west across it, one ``VDD`` and one ``VSS`` strap in every 150 um, with vias to TopMetal1 wherever they cross a strap of the same net. The block's static drop of at most 3% on each rail is analyzed with current fed only at those crossings, so a coarser SoC grid needs a new analysis. The SoC's own drop adds to the block's.
 
+Fill and density
+----------------
+
+The block's GDS contains no metal or Activ fill, and the kit's density rules are judged on the whole chip, so your fill must bring the layers below to density. The figures are those of the block alone, from the kit's density deck on the base's GDS with the block's outline taken as the chip (``runs/decks.rst``). Local windows are 800 x 800 um at a step of 400 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rule and bound
+     - Block alone
+   * - Activ
+     - AFil.g, at least 35% over the chip, and AFil.g2, at least 25% in every window
+     - 28.2%, and 12.0 to 23.5% in the 6 windows that take in the keep-out corner
+   * - Metal1
+     - M1.j, at least 35% over the chip, and M1Fil.h, at least 25% in every window
+     - 21.8%, and 8.3 to 21.4% in the 12 windows east of 1,200 um
+   * - Metal2 to Metal5
+     - M2.j to M5.j, at least 35% over the chip, and M2Fil.h to M5Fil.h, at least 25% in every window
+     - 11.8, 14.5, 10.9 and 5.3%, and under 25% in all 24 windows (Metal5 1.9 to 9.5%)
+   * - TopMetal1
+     - TM1.c, at least 25% over the chip
+     - 3.3% (the block's straps only)
+   * - TopMetal2
+     - TM2.c, at least 25% over the chip
+     - 0%
+
+GatPoly and every maximum density pass with the block alone. The abstract obstructs Metal1 to Metal5 over the whole block and TopMetal1 over its straps, so a fill that reads the abstract adds nothing there. Fill the merged GDS instead, keeping TopMetal1 fill 1.64 um from the block's straps, or make up the density around the block. The keep-out corner is empty on every layer, and the windows over it reach their bounds only with the PLL's shapes and your fill there.
+
 Clocks and resets
 -----------------
 

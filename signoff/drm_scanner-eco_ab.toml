@@ -121,10 +121,10 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
 reason = "the functional ECO adds the patched logic and new registers in free sites and removes logic left without load; every other cell stays in place"
 
-# At most 1% of the base's 62,107 placed cells may move; cells added and nets rerouted are recorded
+# At most 1% of the base's 61,861 placed cells may move; cells added and nets rerouted are recorded
 [[goal]]
 figure = "cells_moved"
-max = 621
+max = 618
 
 [[goal]]
 figure = "cells_added"

@@ -1,0 +1,56 @@
+DRC decks beyond the sign-off run
+=================================
+
+The block's sign-off configuration runs the kit's main DRC rules only. A release of over 10,000 cells leaves out the kit's extra rules as well, and the density rules are not part of the run. Both were run once on the GDS of the rebuilt base at 2,580 x 1,612 um as the flow first wrote it, which differs from the signed-off base by one buffer on an SRAM output (``runs/base_closure.rst``). Each ran from a copy of ``signoff/drm_scanner.toml`` with its own output folder and one setting changed:
+
+.. code-block:: text
+
+   signoff run <copy with decks.density = true> --only drc --out build/decks2/density
+   signoff run <copy with decks.extra_rules = true> --only drc --out build/decks2/extra
+
+The GDS holds no fill shapes, so the density figures are those of the cells, the SRAMs, the routing and the grid alone.
+
+Density
+-------
+
+The run failed on 14 density rules with 122 markers. The main rules found no marker, and the GDS matched the database. The deck takes the block's outline as the chip, with local windows of 800 x 800 um at a step of 400 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Measured (bound)
+     - Cause
+   * - AFil.g, global Activ
+     - 1
+     - 28.15% (at least 35%)
+     - cells and SRAMs only, and no Activ fill can go over the rows
+   * - AFil.g2, Activ per window
+     - 6
+     - 12.00 to 23.47% (at least 25%)
+     - windows that take in the empty keep-out
+   * - M1.j to M5.j, global metal
+     - 5
+     - 21.76, 11.83, 14.55, 10.89 and 5.26% (at least 35%)
+     - no metal fill
+   * - M1Fil.h, Metal1 per window
+     - 12
+     - 8.31 to 21.40%
+     - no metal fill, every window east of 1,200 um
+   * - M2Fil.h to M5Fil.h, per window
+     - 24 each
+     - Metal2 5.39 to 19.24%, Metal3 6.10 to 22.85%, Metal4 2.42 to 20.02%, Metal5 1.85 to 9.47%
+     - no metal fill
+   * - TM1.c, global TopMetal1
+     - 1
+     - 3.28% (at least 25%)
+     - the 2.2 um straps at 113.4 um only
+   * - TM2.c, global TopMetal2
+     - 1
+     - 0%
+     - TopMetal2 belongs to the SoC
+
+GatPoly, every maximum and the slit rule pass. The lowest windows take in the north-east keep-out, which is empty on every layer. The block places filler cells and no metal fill, so the integration notes state each layer and window that the SoC's fill must bring to density (``doc/integration.rst``, Fill and density). A fill step in the block's flow could raise Metal1 to Metal5 and TopMetal1 over the core. It has not been run, so how close it would come is not known, and Activ, TopMetal2 and the keep-out windows would stay with the SoC in any case.
+
+The same run on the 2,560 x 1,600 um base gave 92 markers on the same 14 rules, with TopMetal1 at 9.09% from its 4 um straps at 75.6 um.
