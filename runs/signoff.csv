@@ -14,3 +14,18 @@ drm_scanner,setup_slack_ns,0.877205
 drm_scanner,synth_cells,45894
 drm_scanner,timed_endpoints,33236
 drm_scanner,wire_length_um,2.68132e+06
+drm_scanner-eco_a,bench_cycles,254796
+drm_scanner-eco_a,bench_trellis_steps_per_kcycle,500
+drm_scanner-eco_a,cell_area_um2,996019
+drm_scanner-eco_a,core_area_um2,3.94025e+06
+drm_scanner-eco_a,die_area_um2,4.15896e+06
+drm_scanner-eco_a,excepted_endpoints,4780
+drm_scanner-eco_a,exceptions,24
+drm_scanner-eco_a,hold_slack_ns,0.050283
+drm_scanner-eco_a,max_delays_ns,49.434
+drm_scanner-eco_a,period_ns,9.434
+drm_scanner-eco_a,power_mw,20.3903
+drm_scanner-eco_a,setup_slack_ns,0.998992
+drm_scanner-eco_a,synth_cells,45159
+drm_scanner-eco_a,timed_endpoints,33134
+drm_scanner-eco_a,wire_length_um,2.60753e+06
