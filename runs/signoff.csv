@@ -29,3 +29,18 @@ drm_scanner-eco_a,setup_slack_ns,0.998992
 drm_scanner-eco_a,synth_cells,45159
 drm_scanner-eco_a,timed_endpoints,33134
 drm_scanner-eco_a,wire_length_um,2.60753e+06
+drm_scanner-eco_ab,bench_cycles,254796
+drm_scanner-eco_ab,bench_trellis_steps_per_kcycle,500
+drm_scanner-eco_ab,cell_area_um2,997218
+drm_scanner-eco_ab,core_area_um2,3.94025e+06
+drm_scanner-eco_ab,die_area_um2,4.15896e+06
+drm_scanner-eco_ab,excepted_endpoints,4802
+drm_scanner-eco_ab,exceptions,24
+drm_scanner-eco_ab,hold_slack_ns,0.053522
+drm_scanner-eco_ab,max_delays_ns,49.434
+drm_scanner-eco_ab,period_ns,9.434
+drm_scanner-eco_ab,power_mw,20.4612
+drm_scanner-eco_ab,setup_slack_ns,0.999101
+drm_scanner-eco_ab,synth_cells,45169
+drm_scanner-eco_ab,timed_endpoints,33200
+drm_scanner-eco_ab,wire_length_um,2.6188e+06

@@ -118,7 +118,63 @@ gds = "build/drm_scanner/$revision/final.gds"
 [frozen]
 start = "build/drm_scanner/eco_a/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+except = [
+  '_73365_',
+  '_73366_',
+  '_73370_',
+  '_73372_',
+  '_73373_',
+  '_73377_',
+  '_73378_',
+  '_73380_',
+  '_73384_',
+  '_73386_',
+  '_73387_',
+  '_73389_',
+  '_73390_',
+  '_73391_',
+  '_73392_',
+  '_73393_',
+  '_73395_',
+  '_73397_',
+  '_73398_',
+  '_73399_',
+  '_73401_',
+  '_73402_',
+  '_73404_',
+  '_73405_',
+  '_73406_',
+  '_73407_',
+  '_73409_',
+  '_73413_',
+  '_73414_',
+  '_73416_',
+  '_73417_',
+  '_73420_',
+  'ecc_corrected_count\[0\]$_DFF_PN0_',
+  'ecc_corrected_count\[1\]$_DFF_PN0_',
+  'ecc_corrected_count\[2\]$_DFF_PN0_',
+  'ecc_corrected_count\[3\]$_DFF_PN0_',
+  'ecc_corrected_count\[4\]$_DFF_PN0_',
+  'ecc_corrected_count\[5\]$_DFF_PN0_',
+  'ecc_corrected_count\[6\]$_DFF_PN0_',
+  'ecc_corrected_count\[7\]$_DFF_PN0_',
+  'ecc_double$_DFF_PN0_',
+  'ecc_double_flag$_DFF_PN0_',
+  'ecc_single$_DFF_PN0_',
+  'hold18242',
+  'hold18243',
+  'hold18318',
+  'hold18324',
+  'hold18344',
+  'hold18345',
+  'hold18347',
+  'hold18348',
+  'hold18596',
+  'hold18597',
+  'hold18603',
+  'hold18684',
+]
 reason = "the functional ECO adds the patched logic and new registers in free sites and removes logic left without load; every other cell stays in place"
 
 # At most 1% of the base's 61,861 placed cells may move; cells added and nets rerouted are recorded
