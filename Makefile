@@ -230,6 +230,13 @@ check-current: $(FINAL_DIR)/final.odb
 	  VDD=$(IR_DIR)/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv | tee $(BUILD_DIR)/check_current.log
 
 # Whole sign-off of the final layout and the project's own checks
+# Without a revision on the command line, every delivered revision is built and signed off in turn.
+ifeq ($(origin REVISION),file)
+signoff:
+	@for revision in base eco_a eco_ab; do \
+	  $(MAKE) --no-print-directory signoff REVISION=$$revision || exit 1; \
+	done
+else
 signoff: gds finish views
 	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	sh tests/fourstate/run.sh
@@ -239,6 +246,7 @@ signoff: gds finish views
 	  VDD=build/signoff/$(DESIGN)/ir/VDD.current.csv VSS=build/signoff/$(DESIGN)/ir/VSS.current.csv
 	STAGE=global_place $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check/floorplan_targets.tcl
 	STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final.log flow/check/floorplan_targets.tcl
+endif
 
 clean:
 	rm -rf $(BUILD_DIR)

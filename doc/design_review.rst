@@ -195,11 +195,51 @@ The signed-off base at 2,560 x 1,600 um was reviewed against the specification a
      - medium
      - Both decks run once on the final base GDS with their own output folders. The integration notes state which layers and windows the SoC's fill must bring to density.
      - ``runs/decks.rst``
-     - see record
+     - extra rules pass with no marker; density fails on the block alone and is stated for the SoC
    * - C8
      - The sign-off run's drop analysis fed the grid at points of the old straps after the re-floorplan, and an SRAM output read 65.3 fF against its 64 fF limit with sign-off's extraction.
      - high
      - The feed points are written again from the power grid, and the timing ECO stage buffers any output over its capacitance limit in its own extraction.
      - ``ir`` and ``electrical`` checks
      - pass on the rebuilt base
+
+ECO review
+----------
+
+The two late changes were reviewed against the specification before their patches were written, and the layout stage against the frozen base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The plan gave 424 as the metric spread with the start advantage. The spread itself peaks at 396 after the fifth step, and 424 is the largest difference between the two sums that an ACS unit compares.
+     - low
+     - The specification derives both figures, and the limit of 484 for the spread that keeps the compared sums under 512 apart.
+     - Assertion in ``rtl/viterbi_trellis.sv`` of ``eco_a`` at every step of every run; it fails with an advantage of 512
+     - pass, largest spread in the model's cases 277
+   * - E2
+     - The spread assertion, read by synthesis, became about 9,000 gates and a cell that no Liberty holds, which stopped ``equiv``.
+     - high
+     - The assertion is left out of synthesis (``ifndef SYNTHESIS``), which ``read_slang`` defines.
+     - ``make synth`` of ``eco_a`` (45,150 logic cells) and ``equiv``
+     - pass
+   * - E3
+     - Comparing the two syntheses cone by cone marked half the registers as changed, because ABC remaps the whole block for a one-value change.
+     - high
+     - The ECO stage compares nets by simulation on seeded random patterns and copies only the logic whose values differ. ``equiv`` proves the result.
+     - ``equiv`` and ``frozen`` on both revisions
+     - pass
+   * - E4
+     - A tail that ends in a state other than 0 decodes differently once traceback starts from state 0.
+     - low
+     - The specification states it, and ``weak_cells`` has its own expected result for ``eco_a``.
+     - Run ``low_snr`` on ``eco_a``
+     - pass
 

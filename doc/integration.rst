@@ -3,6 +3,29 @@ Integration notes
 
 This page is for the SoC team that places ``drm_scanner``. The block is delivered as a hard macro with its GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and SDC, built by ``make`` from this repository.
 
+Revisions
+---------
+
+Three revisions of the block share one outline, pin placement, power grid and clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Function
+     - Layout
+   * - ``base``
+     - The frozen RTL
+     - Built by ``make`` from synthesis
+   * - ``eco_a``
+     - ECO A: state 0 starts each FAC and SDC block 256 ahead, and traceback starts from state 0
+     - ECO stage on the routed base: 19 cells added, 922 removed, none moved
+   * - ``eco_ab``
+     - ECO A and ECO B: ``ECC_DOUBLE`` (0x0B) and ``ECC_CORRECTED`` (0x0C) report the table's errors
+     - ECO stage on the routed ``eco_a``: 105 cells added (11 registers), 44 removed, none moved
+
+Take ``eco_ab``. Its views are built by ``make views REVISION=eco_ab`` into ``build/drm_scanner/eco_ab/views``, and its GDS is ``build/drm_scanner/eco_ab/final.gds``. Ports, pins, abstract and supply are those of the base. In the base and ``eco_a`` the two ECC registers read 0, and ``eco_a`` decodes a block whose tail does not return to state 0 differently from the base (``interface.rst`` and ``spec.rst``). The timing figures of each revision are in ``README.md``.
+
 Placement
 ---------
 

@@ -84,5 +84,4 @@ Still open
 ----------
 
 - The block has no metal fill, and the density rules fail on the block alone (``runs/decks.rst``). The integration notes state what the SoC's fill must bring.
-- The kit's extra DRC rules were still running on this base's GDS when this record was written (``runs/decks.rst``).
 - The tree stage's port-register search prints ``STA-2204`` errors for paths without a clock, which it skips.

@@ -54,3 +54,15 @@ The run failed on 14 density rules with 122 markers. The main rules found no mar
 GatPoly, every maximum and the slit rule pass. The lowest windows take in the north-east keep-out, which is empty on every layer. The block places filler cells and no metal fill, so the integration notes state each layer and window that the SoC's fill must bring to density (``doc/integration.rst``, Fill and density). A fill step in the block's flow could raise Metal1 to Metal5 and TopMetal1 over the core. It has not been run, so how close it would come is not known, and Activ, TopMetal2 and the keep-out windows would stay with the SoC in any case.
 
 The same run on the 2,560 x 1,600 um base gave 92 markers on the same 14 rules, with TopMetal1 at 9.09% from its 4 um straps at 75.6 um.
+
+Extra rules
+-----------
+
+The run of the kit's extra rules passed: the deck ran 862 KLayout rules with no marker, together with the main rules, in 4,894 s on one core, and the GDS matched the database. It reads the SRAMs as black boxes, as the main rules do.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4894 s
+      pass deck ran 862 KLayout rules; markers in build/decks2/extra/drc
+
+The same run on the 2,560 x 1,600 um base did not finish within two hours and was stopped, so no result of the extra rules exists for that layout.

@@ -24,3 +24,12 @@ freeze_fc53756,signoff run --record,final,0.870,0.000,0.028,0,0,1008830,"whole r
 eco_timing,make finish (eco_timing),final,0.870,0.000,0.059,0,0,1008874,"one port register retapped, one clock buffer, two hold cells; stage's own figures"
 eco_timing,signoff run --record,final,0.870,0.000,0.059,0,0,1008874,"SIGNOFF PASS, 30 checks; port skew 0.463 ns"
 eco_timing,make signoff,final,0.870,0.000,0.059,0,0,1008874,"SIGNOFF PASS, 31 checks with record; own checks pass; commit 9f6b538"
+outline_2580,make gds finish views,placed,1.068,0.000,-0.653,,,,"2,580 x 1,612 um at 46.06%, platform cell Liberty, derived TopMetal1 straps; commit bb93a44"
+gates_to_registers,cts.tcl on placed.odb,cts,0.139,0.000,0.092,,,,"clock gates at their registers, port registers within 0.15 ns; insertion 4.23 ns (4.48 without the gate moves)"
+buffer_distance_200,cts.tcl with 200 um between buffers,cts,0.442,0.000,0.085,,,,"insertion 3.90 ns but clock slew 0.27 ns and skew 1.06 ns at slow, setup at slow 0.4 ns lower; not kept"
+outline_2580,make gds finish views,global_route,0.081,0.000,0.055,0,,,no overflow; Metal2 39.7% and Metal3 38.1% used
+outline_2580,make gds finish views,final,0.876,0.000,0.050,0,0,,"timing ECO: 15 cells, 33 nets rerouted"
+outline_2580,make signoff,final,0.876,0.000,0.050,0,0,1005845,"SIGNOFF FAIL: ir (stale feed points), electrical (deint_ram A_DOUT[6] 65.3 fF against 64)"
+capacitance_buffer,eco_timing.tcl and make signoff --record,final,0.877,0.000,0.050,0,0,1005860,"SIGNOFF PASS, 30 checks; port skew 0.292 ns; own checks pass; commit 1d08cb7"
+eco_a,make finish gds views REVISION=eco_a,final,0.999,0.000,0.050,0,0,996019,"19 cells added, 922 removed, 0 moved; SIGNOFF PASS with --release, 32 checks"
+eco_ab,make finish gds views REVISION=eco_ab,final,0.999,0.000,0.054,0,0,997220,"105 cells added, 44 removed, 0 moved; stage's own figures"
