@@ -481,7 +481,7 @@ Clock tree and scan
 
 Each clock has its own tree with its root at its port. Leaf buffers drive at most 6 sinks, under the kit's fanout limit of 8, so that flops added later can join an existing leaf without a change to the tree. Every gated unit has a ``clock_gate`` (``sg13g2_slgcp_1``) enabled by the sequencer, and register banks with an enable get gates from synthesis of the same cell. The test pin of every gate is on ``scan_en``, so every gate is open during shift. ``ring_node`` and the ``sample_clk`` logic are not gated from the core, because a core reset alone must not stop the ring or the sample side.
 
-Before the tree is built, each clock gate is moved to the middle of the registers that it gates. Placement leaves a gate next to its enable logic, and its single-strength output then drove a long wire to its own tree, which cost up to 0.6 ns at slow. The tree builder balances every branch of a clock against its slowest one and does so with chains of delay buffers, so that gate delay came back as chains of up to 13 buffers on other branches. After the tree is built, registers on port paths that lie far from their clock's mean arrival are moved to a nearby leaf behind the same gate, moved up one buffer, or given a short chain of clock buffers of their own.
+Before the tree is built, each clock gate is moved to the middle of the registers that it gates. Placement leaves a gate next to its enable logic, and its single-strength output then drove a long wire to its own tree, which cost up to 0.6 ns at slow. The tree builder balances every branch of a clock against its slowest one with chains of delay buffers. On ``core_clk`` the slowest is the ``u_cg_viterbi`` branch (788 registers behind nine nested gates), so the ungated registers' tree starts with a chain of 24 delay buffers. After the tree is built, registers on port paths that lie far from their clock's mean arrival are moved to a nearby leaf behind the same gate, moved up one buffer, or given a short chain of clock buffers of their own.
 
 The trees are built to the targets below, which ``flow/drm_scanner/clock_report.tcl`` measures in each mode and at each corner of every stage after the tree. Arrivals are the latest rising arrival at the register clock pins, and port registers are taken as sign-off takes them, at the middle of the early and late arrival.
 

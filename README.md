@@ -4,51 +4,50 @@
 
 ![Routed layout](runs/drm_scanner_routed.png)
 
-The picture shows the routed block: the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner.
+The picture shows the routed base (`runs/drm_scanner_eco_ab.png` is `eco_ab`, which looks the same at this scale): the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner.
 
 ## Targets and results
 
-The base revision gives **SIGNOFF PASS** in `make signoff` (31 checks, the record among them) on its routed database after the timing ECO stage (`runs/eco_timing.rst`), with `signoff/pending` empty and the project's own checks passing. The RTL is frozen at commit 98db8aa (`runs/rtl_freeze.rst`). ECO A and ECO B are not started, so the block as a whole is not yet signed off. The figures below come from that run unless another run is named.
+Three revisions are delivered. `base` is the frozen RTL, built by `make` from synthesis to GDS. `eco_a` is ECO A on the routed base (state 0 starts each FAC and SDC block ahead, traceback from state 0), and `eco_ab` is ECO B on the routed `eco_a` (sticky double-error flag and saturating corrected-error count on the ring). Each ECO is a scripted stage on the routed database of the revision before, with its RTL and test change as a patch under `eco/` (`runs/eco_a.rst`, `runs/eco_ab.rst`). Take `eco_ab` for the SoC. `doc/integration.rst` says what differs.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | met, +0.870 ns | `signoff run` after the timing ECO stage |
-| Hold at slow and fast | no negative slack | met, +0.059 ns at fast, +0.294 ns at slow | same run |
-| Sample and ring clocks, scan shift at 25 MHz | met in both modes | met in both modes at every corner | same run |
-| Port budgets, uncertainty, derates, drivers and loads | `signoff/drm_scanner.limits.toml` | `sdc`, `constrained`, `exceptions` and `electrical` pass | same run |
-| Port registers near their clock's mean arrival | 0.5 ns on `core_clk` | 0.463 ns (0.541 ns before the timing ECO stage) | same run, `runs/eco_timing.rst` |
-| Full scan and clock gating | every flop, gates open in shift | 7,032 scan flops in 10 chains, 147 inferred gates plus the unit gates, every chain shifts | `tests/scan/run.sh` on the final layout |
-| Outline | 1.6:1, long edges north and south, 46% | 2,560 x 1,600 um, 46.7% at global placement | `runs/rtl_freeze.rst` |
-| PLL keep-out, pin edges, macro orientation, supply layers | specification | all pass, nothing of the block in the keep-out or on TopMetal2 | `flow/check/floorplan_targets.tcl` on the final layout |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, `routing` passes with Metal5 as the top signal layer | same run |
-| Static IR drop | 3% per rail | 0.05% on both rails, fed only at the SoC's TopMetal2 crossings | `signoff run` after the timing ECO stage |
-| DRC and LVS | clean | pass (the kit's main rules; the extra rules run only at a release) | same run |
-| Equivalence | routed netlist equal to synthesis and RTL | `equiv` and `rtl` pass, every point proved | same run |
-| Size | about 32,000 cells | 45,637 logic cells at `ACS_UNITS` = 32, planned size corrected (`runs/first_synthesis.rst`) | `make synth` |
-| Trellis throughput | at least 495 steps per 1,000 cycles | 504 | testbench `workload` run, `goals` |
-| Testbench | every run passes | 12 of 12 runs, also on both netlists from random starts | same run |
-| Coverage | 90% of lines and branches | 97.96% lines, 96.33% branches | same run |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80% (`runs/mutants.rst`) | same run |
-| Power | | 20.7 mW on the workload run | same run |
-| ECO A and ECO B | signed off | not started | |
+Release 1.0 is commit @RELEASE@. The figures below come from the sign-off run named in the last column, at the commit given there.
+
+| Target | Specification | `base` | `eco_ab` | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks | `--release` PASS, 32 checks | `make signoff SIGNOFF_FLAGS=--record` for the base at 1d08cb7, then `signoff run --release` of each revision (commits 51d35b3 to 95071f1) |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.877 ns | +0.999 ns | same runs |
+| Hold, worst mode and corner | no negative slack | +0.050 ns at fast | +0.054 ns at fast | same runs |
+| Sample and ring clocks, scan shift at 25 MHz | met in both modes | met at every corner | met at every corner | same runs |
+| Port registers near their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.292 ns | 0.295 ns | same runs |
+| Clock tree targets (insertion, skew, SRAM lead) | `doc/spec.rst`, Clock tree and scan | met; `deint_ram` lead 0.72 ns meets the 0.70 ns bound and misses the 1.0 ns aim | met in both modes at both corners, same tree | `flow/drm_scanner/clock_report.tcl` on each final layout |
+| Outline | 1.6:1, 46% at placement start | 2,580 x 1,612 um, 46.06% | same outline | `flow/check/floorplan_targets.tcl`, `goals` on `die_area_um2` |
+| PLL keep-out, pin edges, macro orientation, supply layers | specification | pass | pass | `flow/check/floorplan_targets.tcl` on each final layout |
+| Static IR drop | 3% per rail | 0.11% | 0.11% | sign-off runs, fed only at the SoC's TopMetal2 crossings |
+| Grid current density | technology LEF limits | pass | pass, worst 0.22 of the limit | `flow/check/current_density.py` on each run's segment currents |
+| DRC and LVS | clean | pass (main rules) | pass (main rules) | sign-off runs |
+| Kit's extra DRC rules and density | clean, or stated for the SoC | extra rules pass (862 rules, no marker); density left to the SoC's fill | not run | `runs/decks.rst` |
+| Equivalence | routed netlist equal to synthesis and RTL | `equiv`, `rtl` pass | `equiv` against the patched RTL's synthesis, `rtl` against the patched RTL, pass | sign-off runs |
+| Frozen layout of the ECOs | at most 1% of 61,861 placed cells moved | not applicable | `frozen` passes; 0 cells moved in each ECO, 19 and 105 added, 922 and 44 removed | `frozen`, `goals` |
+| Size | about 32,000 cells | 45,885 logic cells at `ACS_UNITS` = 32, planned size corrected | 45,160 logic cells | `make synth` |
+| Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | testbench `workload` run, `goals` |
+| Testbench | every run passes | 12 of 12, also on both netlists from random starts | 12 of 12 with the ECO checks, also on both netlists | sign-off runs |
+| Coverage | 90% of lines and branches | 97.96%, 96.33% | 98.07%, 96.56% | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 80% | 86.7%, 75% | sign-off runs |
+| Power | | 20.4 mW on the workload run | 20.5 mW | sign-off runs |
 
 ## Status
 
-This revision has the full RTL at its planned function, frozen, with the reference model and testbench, constraints for both modes, the project's flow from RTL to a routed GDS with a timing ECO stage, and the hand-off views. The following are closed:
+Closed: the full RTL at its planned function, frozen at commit d40826b; the testbench and reference model for all three revisions; the base rebuilt at 46% with one cell Liberty, tree targets and a derived power grid (`runs/base_closure.rst`); both ECOs as scripted stages with their patches, configurations and run records; the hand-off views of `base` and `eco_ab`.
 
-- every unit at full size, with unit testbenches under `tb/units/`,
-- complete scans in all four robustness modes, decoded to table entries and events,
-- the independent testbench with 12 runs, including every reset alone and at its minimum length, also on the synthesized and final netlists from random starts,
-- the whole sign-off of the base, with every check passing or not applicable, and the hand-off views.
+Open:
 
-The following are open:
+- the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4), measured in `doc/spec.rst` (Acquisition margin),
+- the block has no metal fill, and the kit's density rules fail on the block alone; `doc/integration.rst` states what the SoC's fill must bring (`runs/decks.rst`),
+- the `deint_ram` clock lead (0.72 ns) misses its 1.0 ns aim, because its earliest tap lies behind the demapper's clock gate,
+- surviving mutants (3 of 30 on the base, 4 of 30 on each ECO revision) have no better test yet (`runs/mutants.rst`),
+- in each revision the checks of its ECO run inside an existing bench run (`low_snr`, `ecc`), since the bench allows 12 runs and the base uses 12.
 
-- both ECOs,
-- the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4),
-- the port skew on `core_clk` passes by only 37 ps, and the timing ECO stage finds port registers in a narrower way than sign-off does (`runs/eco_timing.rst`),
-- the kit's extra DRC rules and its density rules, which the sign-off run leaves out outside a release.
-
-The SDC sets no slew limit on clock paths, so no own clock-slew measurement is needed. Signal layers, TopMetal2 and the supply layers are held by sign-off's `routing` and `grid` checks and by `flow/check/floorplan_targets.tcl`, since nothing of the block lies on TopMetal2.
+Sign-off's release run leaves out the kit's extra DRC rules on a block of over 10,000 cells, and the density rules are not part of sign-off, so both were run on their own (`runs/decks.rst`). The SDC sets no slew limit on clock paths, so no own clock-slew measurement is needed. Nothing of the block lies on TopMetal2, which sign-off's `routing` and `grid` checks and `flow/check/floorplan_targets.tcl` hold.
 
 The planned size of 32,000 logic cells was corrected to about 44,000 at the first synthesis, because neither setting of `ACS_UNITS` came within 15% of it. The outline follows from the measured area.
 
@@ -67,14 +66,17 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 | `make ci-flow` | synthesis through global placement with the flow's own checks |
 | `make gds finish` | clock trees, routing, the timing ECO stage, the final database, SPEF and GDS under `build/drm_scanner/base/` |
 | `make views check-views` | LEF, Liberty and SPEF of each corner, netlists and SDC under `build/drm_scanner/base/views/`, read back |
-| `make signoff` | the GDS and views, then the whole sign-off run and the project's own checks (four-state run, scan shift, view read-back, floorplan targets on the final layout) |
+| `make signoff` | for `base`, `eco_a` and `eco_ab` in turn, the GDS and views, then the whole sign-off run and the project's own checks (four-state run, scan shift, view read-back, current density, floorplan targets on the final layout); `REVISION=` picks one, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco-src` | the patched sources of `eco_a` and `eco_ab` under `build/src/` |
+| `make finish gds views REVISION=eco_a` | ECO A on the routed base under `build/drm_scanner/eco_a/`; `REVISION=eco_ab` applies ECO B on `eco_a` |
+| `make check-current` | current density of every grid segment of the last sign-off run |
 | `signoff run signoff/drm_scanner.toml --only design,bench --out build/so` | the testbench on the RTL |
 | `python3 model/drm_model.py --check` | the reference model's self-check |
 | `python3 model/drm_model.py --write` | regenerates `tests/cases/` |
 | `sh tb/units/run_*.sh` | unit testbenches |
 | `sh tests/fourstate/run.sh` | four-state simulation of the control outputs after reset |
 
-Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. Thread counts are fixed in `flow/config.tcl`, so a run repeats exactly.
+Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. A run repeats exactly at the same thread count. The delivered base was built with `THREADS=8` (`make gds finish views THREADS=8`) and the ECO stages ran with `THREADS=6`, so give those counts to rebuild them exactly.
 
 ## Repository
 
@@ -85,8 +87,9 @@ Every stage saves a database under `build/drm_scanner/` and reruns only when the
 | `model/` | reference model and test case generator |
 | `tests/cases/` | test cases written by the model |
 | `tests/` | four-state run, scan shift simulation, view read-back and planted faults |
+| `eco/` | RTL and test changes of ECO A and ECO B as patches, and the script that applies them to a copy |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, timing ECO and view scripts |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, timing and functional ECO, and view scripts |
+| `signoff/` | sign-off configurations of the three revisions, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and the layout picture |
