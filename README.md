@@ -10,7 +10,7 @@ The picture shows the routed base (`runs/drm_scanner_eco_ab.png` is `eco_ab`, wh
 
 Three revisions are delivered. `base` is the frozen RTL, built by `make` from synthesis to GDS. `eco_a` is ECO A on the routed base (state 0 starts each FAC and SDC block ahead, traceback from state 0), and `eco_ab` is ECO B on the routed `eco_a` (sticky double-error flag and saturating corrected-error count on the ring). Each ECO is a scripted stage on the routed database of the revision before, with its RTL and test change as a patch under `eco/` (`runs/eco_a.rst`, `runs/eco_ab.rst`). Take `eco_ab` for the SoC. `doc/integration.rst` says what differs.
 
-Release 1.0 is commit @RELEASE@. The figures below come from the sign-off run named in the last column, at the commit given there.
+Release 1.0 is commit 5cafe9c. The figures below come from the sign-off run named in the last column, at the commit given there.
 
 | Target | Specification | `base` | `eco_ab` | Run |
 |---|---|---|---|---|
