@@ -7,7 +7,12 @@ SHELL := /bin/bash
 DESIGN := drm_scanner
 BUILD_DIR ?= build/$(DESIGN)
 STAMPS := $(BUILD_DIR)/stamps
-THREADS ?= 6
+# Thread counts of the delivered layouts
+# The databases came out byte for byte the same at 6 and 8 threads, and detailed routing always runs at
+# route_threads (flow/config.tcl), so the counts only keep each stage as it was built.
+BASE_THREADS := 8
+ECO_THREADS := 6
+THREADS := $(BASE_THREADS)
 REVISION ?= base
 FINAL_DIR := $(BUILD_DIR)/$(REVISION)
 export REVISION
@@ -20,7 +25,8 @@ CONFIG := flow/config.tcl
 LIBRARY := $(wildcard flow/lib/*.tcl)
 SDC := constraints/drm_scanner_func.sdc constraints/drm_scanner_shift.sdc
 STAGE_DIR := flow/$(DESIGN)
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+LOG_CHECK := sh flow/check/log_errors.sh
 
 # Rewrite a stage's input digest only when the content changed, so that make judges by content and not by date
 define digest
@@ -33,7 +39,7 @@ endef
 define stage
 	@echo "== $(1)"
 	@start=$$(date +%s); $(OPENROAD) -log $(BUILD_DIR)/$(1).log $(STAGE_DIR)/$(1).tcl | { grep --line-buffered -E '^($(1):|\[ERROR|Error)' || true; }; \
-	  echo "$(1): $$(( $$(date +%s) - start )) s"
+	  $(LOG_CHECK) $(BUILD_DIR)/$(1).log; echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
 .PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan check-current ci-flow early power-sources scan-sim signoff clean FORCE
@@ -101,6 +107,7 @@ $(BUILD_DIR)/report.done: $(STAMPS)/report.sum
 	@for mode in func shift; do for corner in slow fast; do \
 	  MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/report_$${mode}_$$corner.log $(STAGE_DIR)/report.tcl \
 	    | { grep --line-buffered -E '^(report:|\[ERROR|Error)' || true; }; \
+	  $(LOG_CHECK) $(BUILD_DIR)/report_$${mode}_$$corner.log; \
 	done; done
 	@touch $@
 
@@ -112,6 +119,7 @@ define clock_reports
 	@for mode in func shift; do for corner in slow fast; do \
 	  STAGE=$(1) MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/clock_report_$(1)_$${mode}_$$corner.log \
 	    $(STAGE_DIR)/clock_report.tcl | { grep --line-buffered -E '^(clock_report:|\[ERROR|Error)' || true; }; \
+	  $(LOG_CHECK) $(BUILD_DIR)/clock_report_$(1)_$${mode}_$$corner.log; \
 	done; done
 	@touch $@
 endef
@@ -183,13 +191,16 @@ $(VIEWS_DIR)/views.done: $(STAMPS)/views.sum
 	@start=$$(date +%s); export VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS); \
 	$(VIEWS_OPENROAD) -log $(BUILD_DIR)/views_layout.log $(STAGE_DIR)/views.tcl \
 	  | { grep --line-buffered -E '^(views:|\[ERROR|Error)' || true; }; \
+	$(LOG_CHECK) $(BUILD_DIR)/views_layout.log; \
 	for mode in func shift; do \
 	  MODE=$$mode $(VIEWS_OPENROAD) -log $(BUILD_DIR)/views_$$mode.log $(STAGE_DIR)/views.tcl \
 	    | { grep --line-buffered -E '^(views:|\[ERROR|Error)' || true; }; \
+	  $(LOG_CHECK) $(BUILD_DIR)/views_$$mode.log; \
 	done; \
 	for corner in slow typ fast; do \
 	  CORNER=$$corner $(VIEWS_OPENROAD) -log $(BUILD_DIR)/views_$$corner.log $(STAGE_DIR)/views.tcl \
 	    | { grep --line-buffered -E '^(views:|\[ERROR|Error)' || true; }; \
+	  $(LOG_CHECK) $(BUILD_DIR)/views_$$corner.log; \
 	done; \
 	echo "views: $$(( $$(date +%s) - start )) s"
 	@touch $@
@@ -203,12 +214,14 @@ check-floorplan: $(BUILD_DIR)/global_place.odb
 	@echo "== check-floorplan"
 	@$(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check/floorplan_targets.tcl \
 	  | { grep --line-buffered -E '^(check:|\[ERROR|Error)' || true; }
+	@$(LOG_CHECK) $(BUILD_DIR)/check_floorplan.log
 
 ci-flow: $(BUILD_DIR)/global_place.odb
 	@echo "== ci-flow checks"
 	@for mode in func shift; do \
 	  MODE=$$mode $(OPENROAD) -log $(BUILD_DIR)/check_flow_$$mode.log flow/check/flow_checks.tcl \
 	    | { grep --line-buffered -E '^(check:|Warning|  |\[ERROR|Error)' || true; }; \
+	  $(LOG_CHECK) $(BUILD_DIR)/check_flow_$$mode.log; \
 	done
 
 early: $(BUILD_DIR)/placed.odb
@@ -246,6 +259,7 @@ signoff: gds finish views
 	  VDD=build/signoff/$(DESIGN)/ir/VDD.current.csv VSS=build/signoff/$(DESIGN)/ir/VSS.current.csv
 	STAGE=global_place $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check/floorplan_targets.tcl
 	STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final.log flow/check/floorplan_targets.tcl
+	$(LOG_CHECK) $(BUILD_DIR)/check_floorplan.log $(BUILD_DIR)/check_final.log
 endif
 
 clean:

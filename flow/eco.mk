@@ -65,9 +65,10 @@ $(FINAL_DIR)/synth.v: $(STAMPS)/$(REVISION)_synth.sum
 # The base's final.odb rule also names this target, so make warns that this recipe replaces that one.
 $(STAMPS)/$(REVISION).sum: $(ECO_PREVIOUS_ODB) $(ECO_PREVIOUS_DIR)/synth.json $(FINAL_DIR)/synth.json FORCE
 	$(call digest,$(ECO_PREVIOUS_ODB) $(ECO_PREVIOUS_DIR)/scan_chains.txt $(ECO_PREVIOUS_DIR)/synth.v \
-	  $(FINAL_DIR)/synth.v $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/eco_functional.tcl $(STAGE_DIR)/eco_timing.tcl \
+	  $(FINAL_DIR)/synth.v $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/eco_functional.tcl \
 	  flow/lib/eco_patch.py)
 
+$(FINAL_DIR)/final.odb: private THREADS := $(ECO_THREADS)
 $(FINAL_DIR)/final.odb: $(STAMPS)/$(REVISION).sum
 	@echo "== eco_functional $(REVISION)"
 	@mkdir -p $(FINAL_DIR)
@@ -76,6 +77,7 @@ $(FINAL_DIR)/final.odb: $(STAMPS)/$(REVISION).sum
 	  ECO_CHAINS=$(ECO_PREVIOUS_DIR)/scan_chains.txt \
 	  $(OPENROAD) -log $(BUILD_DIR)/eco_functional_$(REVISION).log $(STAGE_DIR)/eco_functional.tcl \
 	  | { grep --line-buffered -E '^(eco_functional:|eco_patch:|\[ERROR|Error)' || true; }; \
+	  $(LOG_CHECK) $(BUILD_DIR)/eco_functional_$(REVISION).log; \
 	  echo "eco_functional: $$(( $$(date +%s) - start )) s"
 
 # Sign off the revision with its own configuration and the project's checks on the patched sources
@@ -89,5 +91,6 @@ signoff: gds finish views
 	  VDD=build/signoff/$(DESIGN)-$(REVISION)/ir/VDD.current.csv VSS=build/signoff/$(DESIGN)-$(REVISION)/ir/VSS.current.csv
 	STAGE=global_place $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check/floorplan_targets.tcl
 	STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final_$(REVISION).log flow/check/floorplan_targets.tcl
+	$(LOG_CHECK) $(BUILD_DIR)/check_floorplan.log $(BUILD_DIR)/check_final_$(REVISION).log
 
 endif

@@ -20,18 +20,7 @@ file mkdir $output $reports $spef_dir $work
 set started [clock seconds]
 puts "eco_functional: $revision, $input to $output"
 
-# Take the measuring procs of the timing ECO stage without running it
-set handle [open flow/drm_scanner/eco_timing.tcl]
-set command ""
-foreach line [split [read $handle] \n] {
-  append command $line \n
-  if {![info complete $command]} continue
-  if {[string match "proc *" $command]} {
-    eval $command
-  }
-  set command ""
-}
-close $handle
+source flow/lib/eco_measure.tcl
 
 # Worst setup slack into the D pins of the watched registers, over the loaded corners
 proc watched_slack {label} {

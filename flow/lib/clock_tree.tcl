@@ -169,7 +169,8 @@ proc port_path_registers {clock_name} {
       set side startpoint
     }
     foreach path $paths {
-      if {[catch {get_name [get_property $path ${side}_clock]} name] || $name ne $clock_name} continue
+      set clock [get_property $path ${side}_clock]
+      if {$clock eq "NULL" || [get_name $clock] ne $clock_name} continue
       set pin [get_property $path $side]
       if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} continue
       set inst [sta::sta_to_db_inst $cell]

@@ -76,7 +76,7 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 | `sh tb/units/run_*.sh` | unit testbenches |
 | `sh tests/fourstate/run.sh` | four-state simulation of the control outputs after reset |
 
-Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. A run repeats exactly at the same thread count. The delivered base was built with `THREADS=8` (`make gds finish views THREADS=8`) and the ECO stages ran with `THREADS=6`, so give those counts to rebuild them exactly.
+Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. The Makefile pins each stage's thread count to the one the delivered layouts were built with, 8 for the base and 6 for the ECO stages. The count does not change a database: global placement, placement, the clock tree stage and global routing of the base gave byte-identical databases at 6 threads and at 8, and detailed routing always runs at 8 threads (`route_threads` in `flow/config.tcl`). A stage fails when its log holds an ERROR line (`flow/check/log_errors.sh`).
 
 ## Repository
 
