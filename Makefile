@@ -22,7 +22,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export RTL_FILES
 
 CONFIG := flow/config.tcl
-LIBRARY := $(wildcard flow/lib/*.tcl)
+SETUP := flow/lib/setup.tcl
+CLOCK_TREE := flow/lib/clock_tree.tcl
+ECO_MEASURE := flow/lib/eco_measure.tcl
 SDC := constraints/drm_scanner_func.sdc constraints/drm_scanner_shift.sdc
 STAGE_DIR := flow/$(DESIGN)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -70,22 +72,22 @@ $(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum
 
 # Floorplan, scan replacement, power grid and placement in OpenROAD
 $(STAMPS)/floorplan.sum: $(BUILD_DIR)/synth.v FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/floorplan.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/floorplan.tcl)
 
 $(STAMPS)/scan.sum: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/scan.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/scan.tcl)
 
 $(STAMPS)/pdn.sum: $(BUILD_DIR)/scan.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/pdn.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/pdn.tcl)
 
 $(STAMPS)/global_place.sum: $(BUILD_DIR)/pdn.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/global_place.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) flow/lib/scan_chains.tcl $(SDC) $(STAGE_DIR)/global_place.tcl)
 
 $(STAMPS)/place.sum: $(BUILD_DIR)/global_place.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/place.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/place.tcl)
 
 $(STAMPS)/report.sum: $(BUILD_DIR)/placed.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/report.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/report.tcl)
 
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call stage,floorplan)
@@ -125,13 +127,13 @@ define clock_reports
 endef
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/placed.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/cts.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(SDC) $(STAGE_DIR)/cts.tcl)
 
 $(STAMPS)/route.sum: $(BUILD_DIR)/cts.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/route.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/route.tcl)
 
 $(STAMPS)/finish.sum: $(BUILD_DIR)/global_route.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/finish.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/finish.tcl)
 
 $(STAMPS)/gds.sum: $(FINAL_DIR)/final.odb FORCE
 	$(call digest,$(FINAL_DIR)/final.def flow/lib/stream_gds.py)
@@ -147,7 +149,7 @@ $(BUILD_DIR)/routed.odb: $(STAMPS)/finish.sum
 
 # Mend the last timing misses and port-register skew on the routed database
 $(STAMPS)/eco_timing.sum: $(BUILD_DIR)/routed.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/eco_timing.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(ECO_MEASURE) $(SDC) $(STAGE_DIR)/eco_timing.tcl)
 
 $(FINAL_DIR)/final.odb: export ECO_INPUT := $(BUILD_DIR)/routed.odb
 $(FINAL_DIR)/final.odb: export ECO_OUTPUT := $(FINAL_DIR)
@@ -181,7 +183,7 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 views: $(VIEWS_DIR)/views.done
 
 $(STAMPS)/views.sum: $(FINAL_DIR)/final.odb FORCE
-	$(call digest,$< $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/views.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/views.tcl)
 
 # Write the abstract and netlists, each mode's constraints, then each corner's parasitics and timing model in a session
 # that loads only that corner

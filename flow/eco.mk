@@ -65,7 +65,7 @@ $(FINAL_DIR)/synth.v: $(STAMPS)/$(REVISION)_synth.sum
 # The base's final.odb rule also names this target, so make warns that this recipe replaces that one.
 $(STAMPS)/$(REVISION).sum: $(ECO_PREVIOUS_ODB) $(ECO_PREVIOUS_DIR)/synth.json $(FINAL_DIR)/synth.json FORCE
 	$(call digest,$(ECO_PREVIOUS_ODB) $(ECO_PREVIOUS_DIR)/scan_chains.txt $(ECO_PREVIOUS_DIR)/synth.v \
-	  $(FINAL_DIR)/synth.v $(CONFIG) $(LIBRARY) $(SDC) $(STAGE_DIR)/eco_functional.tcl \
+	  $(FINAL_DIR)/synth.v $(CONFIG) $(SETUP) $(ECO_MEASURE) $(SDC) $(STAGE_DIR)/eco_functional.tcl \
 	  flow/lib/eco_patch.py)
 
 $(FINAL_DIR)/final.odb: private THREADS := $(ECO_THREADS)
