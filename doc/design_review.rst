@@ -3,12 +3,14 @@ Design review
 
 The plan was reviewed before design work by reading the requirements, the plan and the specification's limits against the kit's LEF and Liberty files, and later a second time against the specification. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. The last column says whether that test or run exists and what it showed.
 
+Statuses are those of release 1.0 (commit 5cafe9c). The release runs are ``signoff run --release`` of each revision, ``base`` at commit 51d35b3 (``build/signoff/release_base``), ``eco_a`` at bb6c2b0 (``build/signoff/release_eco_a``) and ``eco_ab`` at 95071f1 (``build/signoff/release_eco_ab``), and each of them gave SIGNOFF PASS. A status that names an earlier run was not rerun after it. Where a claim of a row changed since it was written, the row says what it was and why it moved.
+
 Plan review
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 16 10
+   :widths: 5 24 7 24 15 25
 
    * - Row
      - Failing case
@@ -21,86 +23,86 @@ Plan review
      - high
      - One time-interpolated estimate per scattered-pilot position (at most 116, 206, 141 and 179 entries in modes A to D), interpolated in frequency on read.
      - Testbench run ``workload`` (mode A and mode B, occupancy 5, decoded to table entries)
-     - passes, commit 98db8aa
+     - Passes in the release runs of all three revisions, on the RTL and in gate simulation of the synthesized and final netlists from three random starts and from all ones.
    * - R2
      - The throughput could not be measured at the ports. The nearest visible span, FAC cells in to event out, includes traceback and the best-state search.
      - high
      - The decoder latches the steps and forward cycles of each block in ``DEC_STEPS`` and ``DEC_CYCLES``, which the ring reads and ``BLOCK_DONE`` carries.
      - Workload run, ``FIGURE trellis_steps_per_kcycle``
-     - 504 at 32 units, commit 98db8aa
+     - 500 at 32 units in the workload run of each release run (``bench_trellis_steps_per_kcycle``, at least 495 in ``goals``). The figure was 504 at 98db8aa, because ``DEC_CYCLES`` missed the first cycle of each block (row C3). The count is right since d40826b.
    * - R3
      - ``ACS_UNITS`` between 33 and 63 adds cells and no speed, and 64 states no longer divide evenly.
      - medium
      - ``ACS_UNITS`` takes 64 or 32 only. A missed cell count corrects the planned size.
-     - First synthesis record (``runs/first_synthesis.rst``)
-     - done: 47,351 cells at 64 units and 44,344 at 32, so 32 units and a corrected planned size
+     - Run record *First synthesis and the ACS_UNITS setting*
+     - Done at f59effa with 47,351 cells at 64 units and 44,344 at 32, so 32 units and a corrected planned size. The 64-unit synthesis was not rerun. At 32 units the frozen RTL now gives 45,885 logic cells (``make synth`` at d40826b, and the ``size`` check of the base's release run).
    * - R4
      - A clock gate inferred by synthesis stays closed during shift unless its test pin is on ``scan_en``, so its chain drops or repeats bits.
      - high
      - Every inferred gate is ``sg13g2_slgcp_1`` with its test pin on ``scan_en``.
      - Scan shift simulation (``tests/scan/run.sh``) through every chain
-     - passes on the signed-off base, 147 inferred gates (``runs/eco_timing.rst``)
+     - Passes on the final database of each revision. The base passed at 1d08cb7 in ``make signoff`` (10 chains, 7,032 registers, 147 gates), and ``eco_a`` and ``eco_ab`` passed at bb6c2b0 (``build/scan/eco_a`` and ``build/scan/eco_ab``, 7,010 and 7,021 registers, 146 gates). ECO A removed the gate of the best-metric search together with the logic it swept.
    * - R5
      - A reset of one domain can pass a false transfer across a toggle handshake. With req = ack = 1, a core reset clears req, and the sample side sees a toggle and delivers zero words.
      - high
      - Replaced by row S2. Crossings use a four-phase handshake, in which only a rising request starts a transfer, so a reset that clears the request ends a transfer and never starts one.
      - Testbench runs ``reset_core``, ``reset_sample``, ``reset_ring`` and ``reset_min``
-     - pass, commit 98db8aa
+     - All four pass in the release runs of all three revisions, on the RTL and in gate simulation of both netlists.
    * - R6
      - Unit gates driven from the core sequencer reached ``ring_clk`` and ``sample_clk`` logic, so a core reset alone stopped the register ring.
      - medium
      - The sequencer gates only ``core_clk`` units. ``ring_node`` and the sample side are never gated from the core.
      - Run ``reset_core`` with ring packets passing the node, and the ``crossings`` check
-     - both pass on the routed base, flow of commit 75853a4
+     - Both pass in the release runs of all three revisions.
    * - R7
      - New flops of a later revision had no room on the frozen clock leaves, because IHP limits fanout to 8 on clocks too.
      - medium
-     - Leaf buffers drive at most 6 sinks in the base.
-     - Clock report (largest leaf fanout)
-     - 6 on every tree of the signed-off base
+     - The tree builder's leaf buffers drive at most 6 sinks. The port-register balancing of the tree stage and the timing ECO stage (``flow/lib/clock_tree.tcl``) can fill a leaf to 7, so the base has leaves of up to 7 sinks and not 6 as first planned.
+     - Clock report (largest leaf fanout and largest clock-net fanout), and a count of the loads of every clock net in the final databases
+     - Leaf fanout was 6 on the base signed off at 9f6b538. In the release base two ``core_clk`` leaves have 7 sinks, because port registers were moved onto them (two ``u_capture.ring_rdata`` registers by the tree stage and five ``m_axis_event_tdata`` registers by the timing ECO stage). The tree stage also moved 20 event-port registers up onto the four nets above their leaves, below the inferred gate of the event data registers, and each of these nets now drives 5 registers and 2 buffers. The largest clock-net fanout is 8, on 40 upper nets that drive 8 buffers each, and it was 8 in the routed base of 75853a4 as well. In ``eco_ab`` the 11 flops of ECO B joined existing ``core_clk`` leaves, so four leaves now carry 8 loads, the kit's limit, and have no room left. ``sample_clk`` and ``ring_clk`` leaves stay at 5. The counts come from an OpenROAD session at cb60200 that reads each ``final.odb`` with ``read_db`` and counts the loads of every net of signal type CLOCK, and the clock report of ``make finish REVISION=eco_ab`` (at 598bf99) gives the same 8.
    * - R8
      - Comparing the second ECO with the base adds up both ECOs' moved cells against the 1% bound.
      - medium
      - Each revision is frozen against the one before it.
      - ``cells_moved`` in each ECO's sign-off run
-     - open
+     - Pass. ``cells_moved`` is 0 (at most 618) in the release runs of ``eco_a`` and ``eco_ab``, and both ECO stages report 0 cells moved. ``eco_ab`` is frozen against the routed ``eco_a``, and ``frozen`` passes in both release runs.
    * - R9
      - ``cells = 64000`` in the limits was read as a relaxed size.
      - high as reported
      - No change. The figure bounds the synthesized netlist, not the design's size, which the sizing rule of R3 and the README's count against 32,000 hold.
-     - First synthesis record
-     - done, see R3
+     - Run record *First synthesis and the ACS_UNITS setting*
+     - Done, see R3. The ``size`` check of the release runs bounds the synthesized netlist at 1.5 times the figure (96,000 cells) and reads 45,885, 45,150 and 45,160 logic cells.
    * - R10
      - The sample clock's setup uncertainty was 0.4 ps under 3% of the period.
      - low
      - 2.442 ns.
      - ``sdc`` check
-     - passes in ``signoff run --early`` on the placed database
+     - Passes in the release runs of all three revisions on the final databases, with the uncertainty held at all three corners.
    * - R11
      - South-edge ports behind ``table_ram`` and ``core_clk`` on ``deint_ram`` had no path north, because the SRAMs block Metal1 to Metal4.
      - high
      - The south row starts about 160 um from the west corner, and that window holds the ring, event and scan ports. ``core_clk`` and ``core_rst_n`` use the gap between ``gain_ram`` and ``deint_ram``.
      - Floorplan target check of pin sides and windows, and global route with no overflow
-     - both pass, global route of commit 75853a4
+     - Both pass on the 2,580 x 1,612 um outline. Pins pass on the final layout of the base at 1d08cb7 and of ``eco_a`` and ``eco_ab`` at bb6c2b0 (``flow/check/floorplan_targets.tcl``), and the rebuilt base's global route has no overflow (``make gds finish views`` at bb93a44). The global route of 75853a4 was on the 2,560 x 1,600 um outline.
    * - R12
      - The stated outline gave 43% utilization, not 46%.
      - medium
-     - One outline with a 25 um core inset and a keep-out of 0.35 by 0.29 of the die, derived in the specification from the measured area (2,560 x 1,600 um at the first synthesis).
+     - One outline with a 25 um core inset and a keep-out of 0.35 by 0.29 of the die, derived in the specification from the measured area. It was 2,560 x 1,600 um after the first synthesis and became 2,580 x 1,612 um when the RTL freeze moved to d40826b (row C1).
      - Floorplan target check of utilization against 46%
-     - 46.7% at global placement on 2,560 x 1,600 um at RTL freeze (``runs/rtl_freeze.rst``)
+     - 46.06% at global placement on 2,580 x 1,612 um, with the check at 46% within 0.2 points (``make signoff`` of the base at 1d08cb7). The figure was 46.7% on 2,560 x 1,600 um at the first freeze (*RTL freeze* record).
    * - R13
      - A 0.5 ns early SRAM clock does not close SRAM hold (0.87 to 1.04 ns at slow against a 0.32 ns clock-to-output).
      - medium
      - SRAM clock branches arrive about 1.0 ns early at slow, and hold buffers cover the rest.
      - Hold slack at slow and fast in sign-off, and the clock report of each SRAM branch's offset
-     - ``slack`` passes on the signed-off base; leads of 0.91 to 1.14 ns at slow, ``deint_ram`` 0.75 ns behind its clock gate
+     - ``slack`` passes in the release runs of all three revisions, with hold at least +0.272 ns at slow and +0.050 ns at fast. SRAM leads at slow are 0.72 to 1.11 ns on the base (clock report at 1d08cb7, run record *Base closure at 2,580 x 1,612 um*) and 0.72 to 1.09 ns on ``eco_ab`` (clock report of ``make finish REVISION=eco_ab`` at 598bf99). ``deint_ram`` has the least lead, 0.72 ns behind its clock gate, which meets the 0.70 ns bound of row C5. The leads of 0.91 to 1.14 ns and 0.75 ns for ``deint_ram`` belonged to the 2,560 x 1,600 um base of 9f6b538.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 16 10
+   :widths: 5 24 7 24 15 25
 
    * - Row
      - Failing case
@@ -113,19 +115,19 @@ Second review
      - high
      - After every core reset the scorer writes an empty, encoded word to all 256 entries (about 260 cycles) and holds scans and table latches until it is done. ``STATUS.TABLE_READY`` shows it.
      - Run ``ring_regs`` reads an entry that no scan wrote and expects it empty with no error flag, under gate simulation, which fills the memories at random
-     - passes on the synthesized netlist from three random starts and from all ones, commit 75853a4
+     - Passes in gate simulation of the synthesized and final netlists from three random starts and from all ones, in the release runs of all three revisions.
    * - S2
      - A reset of one domain cleared, asynchronously, flops that the other domain samples. A core reset during a pending ring read could corrupt the ring node's state, and ``tready`` could fall anywhere in the ``sample_clk`` cycle and break its 37 ns budget.
      - high
      - The core's reset state enters the sample and ring domains through a two-stage synchronizer, which closes ``tready`` and clears the FIFO write pointer synchronously, or drops a pending ring request. Handshakes are four-phase, held words have no reset, and a request register is the only flop of a crossing that a reset clears.
      - Runs ``reset_core`` and ``reset_min``, and the ``crossings`` check
-     - both pass on the routed base
+     - Both pass in the release runs of all three revisions.
    * - S3
      - ``tuser`` could not show which correction a symbol was made with, so a symbol made with an older mixer word was processed as corrected and spoiled the channel estimate.
      - high
      - Each correction carries a 4-bit tag (``fe_tag``) that the front end returns in ``tuser``. Only symbols whose 1,024 samples all carry the latest tag are used.
      - Run ``stale_tag``
-     - passes, commit 98db8aa
+     - Passes in the release runs of all three revisions, on the RTL and in gate simulation of both netlists.
    * - S4
      - The pilot search sees one symbol. In modes B and D two frequency pilots are a whole number of gain-reference spacings apart, so a wrong shift that puts two pilots on gain references scores 5 against 6 for the true one. The reference model picks the wrong shift in 2 of 8 flat channels at 20 dB in mode B. Over 100 random flat channels per step, at least 90 acquire from 15, 21, 17 and 21 dB in modes A to D.
      - medium
@@ -137,16 +139,16 @@ Second review
      - medium
      - The sample side acknowledges only after the strobe has been out for a whole cycle, so a cut strobe leaves the request pending and the correction is delivered again after release.
      - Testbench run ``reset_min`` and the corrections unit bench
-     - pass, commit 98db8aa
+     - ``reset_min`` passes in the release runs of all three revisions. The corrections unit bench passed at 98db8aa and was not rerun, and ``rtl/corrections.sv`` has not changed since 2186b79.
 
 Closure review
 --------------
 
-The signed-off base at 2,560 x 1,600 um was reviewed against the specification and the locked limits before the ECOs. The figures of the last column come from ``runs/base_closure.rst``.
+The signed-off base at 2,560 x 1,600 um was reviewed against the specification and the locked limits before the ECOs. The rows were first closed on the rebuilt base (run record *Base closure at 2,580 x 1,612 um*, commit 1d08cb7), and the last column now gives the release runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 16 10
+   :widths: 5 24 7 24 15 25
 
    * - Row
      - Failing case
@@ -159,49 +161,49 @@ The signed-off base at 2,560 x 1,600 um was reviewed against the specification a
      - medium
      - The die is 2,580 x 1,612 um (46.06% at global placement), and the check holds 46% within 0.2 points. It fails on the old outline at 46.69%.
      - ``flow/check/floorplan_targets.tcl`` and the ``goals`` check on ``die_area_um2``
-     - pass on the rebuilt base
+     - Pass. The check gives 46.06% at global placement (``make signoff`` of the base at 1d08cb7), the final layouts of all three revisions pass its outline, keep-out and pin items, and ``goals`` passes on ``die_area_um2`` in each release run. The failure on the old outline is shown in the *RTL freeze* record (commit bb93a44) and was not rerun.
    * - C2
      - The flow timed with the kit's cell Liberty (0.1.4) and sign-off with the platform's (0.1.3), and slack at slow differed by about 0.1 ns between them.
      - medium
      - Every stage and view reads the platform's copy, the one that sign-off reads.
-     - Flow report against sign-off on the rebuilt base
-     - setup +0.876 ns in both
+     - Flow report against sign-off on each revision
+     - Setup at slow is +0.877 ns in both for the base (timing ECO stage at 1d08cb7 and its release run) and +0.999 ns in both for ``eco_a`` and ``eco_ab`` (their ECO stages and release runs). It was +0.876 ns before the SRAM output buffer of row C8.
    * - C3
      - ``DEC_CYCLES`` missed the first cycle of each block, so the workload run reported 504 steps per 1,000 cycles, above the bound of 500 for 32 ACS units.
      - medium
      - The count starts with the first forward step's first cycle (RTL freeze moved to d40826b). The event monitor checks every ``BLOCK_DONE`` for 64 / ``ACS_UNITS`` cycles a step.
-     - Event monitor in every bench run; it fails on the old RTL
-     - 500, pass
+     - Event monitor in every bench run, which fails on the old RTL
+     - 500 in the workload run of each release run, with the monitor passing in all 12 runs of each revision. The monitor's failure on the RTL of 98db8aa is shown in the *RTL freeze* record (commit bb93a44) and was not rerun.
    * - C4
      - ``core_clk`` port registers passed the 0.5 ns bar by 37 ps, and the timing ECO stage counted 19 port registers where sign-off counts 54.
      - high
      - The tree stage finds port registers as sign-off does (timing paths to and from the ports under functional case analysis) and brings them within 0.15 ns of the mean of all registers. Leaves, a buffer up, or a short buffer chain do it.
      - ``clocks`` check, ``flow/drm_scanner/clock_report.tcl``
-     - 0.291 ns at slow
+     - 0.292 ns at slow in the base's release run and 0.295 ns in those of ``eco_a`` and ``eco_ab``, with none of the 54 port registers over. The flow's clock report on ``eco_ab`` gives 0.316 ns against its 0.4 ns target. The earlier 0.291 ns came from the first sign-off run of the rebuilt base, before the SRAM output buffer of row C8.
    * - C5
      - ``core_clk`` had 4.2 ns of insertion with 24-buffer balance chains, and the tree had no stated targets. ``deint_ram``'s clock led its launch registers by 0.75 ns against 1.0 ns.
      - medium
      - The specification states insertion, skew, port-register and SRAM-lead targets with their derivation. Clock gates move to the middle of their registers before the tree is built, which cut insertion at the tree stage from 4.48 to 4.23 ns. The chains come from the ``viterbi`` gate's 788-register branch, which sets the latency that every other branch is balanced to. Buffers every 200 um in place of 100 cut insertion by a further 0.33 ns but raised clock slew at slow to 0.27 ns and skew to 1.06 ns, so 100 um stays. The SRAM lead has a derived lower bound of 0.70 ns, which ``deint_ram`` meets at 0.72 ns. Its aim of 1.0 ns is not reached, because its earliest tap lies behind the demapper's gate.
      - ``clock_report.tcl`` on every stage, each mode and corner
-     - targets met; the 24-buffer chain remains (see ``runs/base_closure.rst``)
+     - Targets met in both modes at both corners on ``eco_ab`` (clock report of ``make finish REVISION=eco_ab`` at 598bf99), with insertion 4.085 ns and skew 0.873 ns at slow and a ``deint_ram`` lead of 0.72 ns. The base's clock report at 1d08cb7 met them as well (insertion 4.09 ns, skew 0.86 ns), as the run record *Base closure at 2,580 x 1,612 um* shows. Both final databases still hold the chain of 24 delay buffers (``delaybuf_199_core_clk`` to ``delaybuf_222_core_clk``), counted in an OpenROAD session at cb60200 that follows each delay buffer back through its input net.
    * - C6
      - The TopMetal1 straps used the reference flow's pitch and offset, and the specification read as if Metal5 carried block-wide straps.
      - low
      - Width and pitch are derived from a 50 mA design current, the 3% budget and the technology LEF's current limits (2.2 um at 113.4 um). The specification says that Metal5 straps lie over the SRAMs only, and why.
      - ``ir`` and ``grid`` checks, ``flow/check/current_density.py``, which fails on a scaled or truncated file
-     - pass
+     - ``ir`` and ``grid`` pass in the release runs of all three revisions, with 0.11% drop. The current density passes on the base with the currents of ``make signoff`` at 1d08cb7, and on ``eco_a`` and ``eco_ab`` with the currents of their release runs (ECO A record at 97d03b3, ECO B record at 5cafe9c, worst segment 0.22 of its limit in ``eco_ab``).
    * - C7
      - Sign-off leaves out the kit's extra DRC rules on this block, and the density rules were never run. The block has no metal fill.
      - medium
      - Both decks run once on the final base GDS with their own output folders. The integration notes state which layers and windows the SoC's fill must bring to density.
-     - ``runs/decks.rst``
-     - extra rules pass with no marker; density fails on the block alone and is stated for the SoC
+     - Run record *DRC decks beyond the sign-off run*
+     - The extra rules pass with no marker, and density fails on the block alone and is stated for the SoC. Both ran at 63439af (``build/decks2/extra`` and ``build/decks2/density``) on the rebuilt base's GDS as the flow first wrote it, which lacks the SRAM output buffer of row C8. Neither deck was run on the signed-off base or on ``eco_a`` or ``eco_ab``.
    * - C8
      - The sign-off run's drop analysis fed the grid at points of the old straps after the re-floorplan, and an SRAM output read 65.3 fF against its 64 fF limit with sign-off's extraction.
      - high
      - The feed points are written again from the power grid, and the timing ECO stage buffers any output over its capacitance limit in its own extraction.
      - ``ir`` and ``electrical`` checks
-     - pass on the rebuilt base
+     - Both pass in the release runs of all three revisions. The largest SRAM output load is now ``deint_ram`` ``A_DOUT[3]`` at 56.4 fF at slow, against 64 fF.
 
 ECO review
 ----------
@@ -210,7 +212,7 @@ The two late changes were reviewed against the specification before their patche
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 16 10
+   :widths: 5 24 7 24 15 25
 
    * - Row
      - Failing case
@@ -222,24 +224,23 @@ The two late changes were reviewed against the specification before their patche
      - The plan gave 424 as the metric spread with the start advantage. The spread itself peaks at 396 after the fifth step, and 424 is the largest difference between the two sums that an ACS unit compares.
      - low
      - The specification derives both figures, and the limit of 484 for the spread that keeps the compared sums under 512 apart.
-     - Assertion in ``rtl/viterbi_trellis.sv`` of ``eco_a`` at every step of every run; it fails with an advantage of 512
-     - pass, largest spread in the model's cases 277
+     - Assertion in ``rtl/viterbi_trellis.sv`` of ``eco_a`` at every step of every run, which fails with an advantage of 512
+     - Pass. The assertion did not fire in any bench run of the ``eco_a`` and ``eco_ab`` release runs. Its failure with an advantage of 512 (``build/ecoA/so_bench_spread_fault``) and the largest spread of 277 in the model's cases (``build/ecoA/check_eco_a.txt``) were shown while the patch was written, before 63439af, and were not rerun.
    * - E2
      - The spread assertion, read by synthesis, became about 9,000 gates and a cell that no Liberty holds, which stopped ``equiv``.
      - high
      - The assertion is left out of synthesis (``ifndef SYNTHESIS``), which ``read_slang`` defines.
-     - ``make synth`` of ``eco_a`` (45,150 logic cells) and ``equiv``
-     - pass
+     - ``make synth`` of ``eco_a`` and ``eco_ab``, and ``equiv``
+     - Pass. ``make synth`` gives 45,150 logic cells for ``eco_a`` (at 1d08cb7) and 45,160 for ``eco_ab`` (at 598bf99), and ``equiv`` passes in both release runs.
    * - E3
      - Comparing the two syntheses cone by cone marked half the registers as changed, because ABC remaps the whole block for a one-value change.
      - high
      - The ECO stage compares nets by simulation on seeded random patterns and copies only the logic whose values differ. ``equiv`` proves the result.
      - ``equiv`` and ``frozen`` on both revisions
-     - pass
+     - Both pass in the release runs of ``eco_a`` and ``eco_ab``.
    * - E4
      - A tail that ends in a state other than 0 decodes differently once traceback starts from state 0.
      - low
      - The specification states it, and ``weak_cells`` has its own expected result for ``eco_a``.
      - Run ``low_snr`` on ``eco_a``
-     - pass
-
+     - Passes in the release runs of ``eco_a`` and ``eco_ab``, where ``low_snr`` decodes ``weak_cells`` against its ``eco_a`` result.
