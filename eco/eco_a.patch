@@ -130,45 +130,7 @@ diff -ruN a/rtl/viterbi_trellis.sv b/rtl/viterbi_trellis.sv
 diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
 --- a/tb/drm_scanner_tb.sv	2026-12-25 12:07:05.277965190 +0000
 +++ b/tb/drm_scanner_tb.sv	2026-12-25 12:07:05.324409574 +0000
-@@ -135,6 +135,7 @@
-   int     table_channel [$];
-   int     last_snr;
-   int     last_entry;
-+  longint last_service;
-   int     entry_snr [int];
-   int     entry_flags;
-   longint scan_start_cycle;
-@@ -243,12 +244,13 @@
-     if (taken[0].word1[31:16] < taken[0].word1[15:0] / 2 || taken[1].word1[31:16] < taken[1].word1[15:0] / 2)
-       fail("forward cycles fewer than half the trellis steps");
- 
--    // Scan event
-+    // Scan event. A FAC that fails its CRC updates no entry, so the entry and service fields read 0.
-     snr = taken[2].word1[28:24];
--    word = expect_value(name, "event_scan") | (entry << 4);
--    if (taken[2].word0 != word) fail($sformatf("SCAN_DONE 0x%08h, expected 0x%08h", taken[2].word0, word));
--    if (taken[2].word1[23:0] != service || taken[2].word1[31:29] != 0)
--      fail($sformatf("SCAN_DONE word 1 0x%08h, service 0x%06h expected", taken[2].word1, service));
-+    word = expect_value(name, "event_scan") | (fac_ok ? entry << 4 : 0);
-+    if (taken[2].word0 != word)
-+      fail($sformatf("SCAN_DONE 0x%08h, expected 0x%08h", taken[2].word0, word));
-+    if (taken[2].word1[23:0] != (fac_ok ? service : 0) || taken[2].word1[31:29] != 0)
-+      fail($sformatf("SCAN_DONE word 1 0x%08h, service 0x%06h expected", taken[2].word1, fac_ok ? service : 0));
-     if (snr < expect_value(name, "snr_min") || snr > expect_value(name, "snr_max"))
-       fail($sformatf("SNR %0d dB outside %0d to %0d", snr, expect_value(name, "snr_min"), expect_value(name, "snr_max")));
- 
-@@ -277,7 +279,9 @@
-     if (fe.strobe_mixer[1] != mixer_word(angle, offset, USEFUL_LENGTH[mode]))
-       fail($sformatf("fine mixer %0d, %0d from the fractional angle %0d and offset %0d", fe.strobe_mixer[1],
-                      mixer_word(angle, offset, USEFUL_LENGTH[mode]), angle, offset));
--    expect_register(REG_SERVICE, 32'hFFFF_FFFF, 32'(service), "service");
-+    // Keep the service of the last FAC that passed its CRC
-+    if (fac_ok) last_service = service;
-+    expect_register(REG_SERVICE, 32'hFFFF_FFFF, 32'(last_service), "service");
-     expect_register(REG_DEC_STEPS, 32'hFFFF, 32'(expect_value(name, "sdc_steps")), "decoder steps");
-     expect_register(REG_DEC_CYCLES, 32'hFFFF, {16'd0, taken[1].word1[31:16]}, "decoder cycles");
- 
-@@ -445,8 +449,15 @@
+@@ -460,8 +460,15 @@
    task automatic test_low_snr();
      scan("low_snr");
  
@@ -185,7 +147,7 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
    endtask
  
    task automatic test_ring_regs();
-@@ -808,7 +819,7 @@
+@@ -831,7 +838,7 @@
        "ecc":          watchdog_us = 6000.0;
        "reset_core":   watchdog_us = 4500.0;
        "reset_min":    watchdog_us = 13000.0;

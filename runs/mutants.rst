@@ -33,34 +33,128 @@ In the second run mutants 8 and 26 needed a block that decodes with large path m
 
 The testbench now also checks both mixer words exactly against the reported angle and integer offset, as the Specification (Processing, Acquisition) states, instead of within 2 LSB. The new checks found no fault in the RTL. Coverage in the same run is 97.96% of lines and 96.33% of branches.
 
-What survives, with the reason no port check reaches it:
+Survivors of the release runs
+-----------------------------
+
+The release runs left seven survivors in the base (``build/signoff/release_base``) and nine in ``eco_ab`` (``build/signoff/release_eco_ab``). ``eco_ab`` draws from the same expressions, so most of its survivors are base changes under other numbers, and 23, 100 and 110 of ``eco_ab`` are base changes that the base caught or did not draw. Each survivor was rebuilt as a hand-made copy of the RTL with the change that ``mutants.csv`` gives, and every new check below was seen to fail on that copy and to pass on the unchanged RTL of the base, ``eco_a`` and ``eco_ab``.
+
+The ``low_snr`` run now ends with a replay of ``start_advantage``. The front end places its window 85 samples early in the guard interval, which rotates each fine symbol, and scales the fine symbols by 0.7071. The early window turns carrier k by 2 pi 85 k / 1,024, so carriers −3 and 3, on either side of the unused carrier 0 of mode D, lie 179 degrees apart, and only their own gain references equalize them (Specification, Channel estimate and equalization). The lower level moves the cell scaling from shift 6 to shift 5. The correct RTL decodes the replay exactly as the original scan, with the same SNR of 8 dB. In ``eco_a`` and ``eco_ab`` the replay catches 93 and 100, whose FAC then fails its CRC:
+
+.. code-block:: text
+
+   [12729027 ns] FAIL FAC BLOCK_DONE 0x12e00000, expected 0x12e00001
+   [12729027 ns] FAIL SCAN_DONE 0x22e0f005, expected 0x22e0f02f
+
+In the base the FAC of ``start_advantage`` is lost anyway and its SDC still decodes with 93, so the replay catches nothing there. The base bench needs the checks of a scan whose FAC fails its CRC for the replay (entry and service fields of ``SCAN_DONE`` at 0, ``SERVICE`` holding the last FAC that passed), which the Interface (Events, Registers) gives for every revision. They moved from ECO A's patch into the base testbench, and ``eco/eco_a.patch`` was regenerated without them, so the ECO A testbench is the same file as before. The replay adds 3,000 us to the watchdog of the ``low_snr`` run.
+
+Some survivors can be told apart at a unit's ports but not at the block's. The unit benches now have a check for each of these, and each check failed on its mutant:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Change
-     - Why it survives
-   * - 25
-     - ``left_partial`` in the pilot search comparator loses its reset
-     - It is read only while ``busy``, which only ``start`` sets, and ``start`` loads it in the same cycle.
-   * - 109 (control)
-     - ``cell_re`` reloads while the imaginary part is formed
-     - The demapper samples ``cell_re`` only with ``cell_valid``, which is low in those cycles.
-   * - 90 (control)
-     - the table latch address reloads every cycle
-     - ``latch_index`` changes only when ``latch_req`` pulses, so the reload gives the same value.
-   * - 108 (control)
-     - a decoder read is taken as absent in the FAC last-word test
-     - The decoder never reads while the demapper clears its words.
-   * - 17
-     - the 3T soft threshold is 4 LSB low
-     - ``cell_scale`` lies between 4,096 and 8,191 at every case's level, so T is 724 to 1,447 LSB and the window is under 0.6% of T. A cell component also carries several LSB of rounding from the FFT and the gain estimate, which the model does not reproduce, so no case can place a component inside the window. One soft step of one bit changes the decoded bits only at an exact metric tie.
-   * - 28
-     - bit 1 of the CORDIC's y flips
-     - A bit-level emulation of the CORDIC over 20,000 random normalized inputs, which is not part of the repository, moved the angle by 1 LSB on 40% of them and by 2 to 4 LSB on 7%. The correct CORDIC itself differs from the angle of its input by up to 1.9 LSB. The specification fixes neither the iterations nor the input scaling, and the mixer words follow the reported angle exactly, so no check from the specification separates the two.
-   * - 93 (control)
-     - in mode D the update skips the reference at carrier 0 by jumping to step 8 instead of step 0
-     - The skip then writes carrier −3's gain into carrier 3's entry and never reads carrier 3. Only the two cells on carrier 3 use that entry, and with the cases' mild echoes the gain changes by less than a soft step over six carriers. Model runs of ``weak_cells`` with an echo deep enough to matter (0.9 at 8, 12 and 24.5 samples), which are not kept as cases, no longer decoded at 8 samples and moved the symbol start by more than the 8 samples that the testbench accepts from 12 samples on. A mode D case at the normal data level with such a fade was not tried.
+   * - Unit bench
+     - New check
+     - Result on the mutant
+   * - ``demapper_tb`` (``run_equalizer_demapper.sh``)
+     - Case ``demapper_edges``, with components 1 LSB below each rounded threshold and at or above each exact one on 16 cell scales, and the first cell offered during the clear while the decoder reads in every other cycle
+     - 17: 25 word mismatches. 23: 15, 18 and 40 mismatches in the three cases. 108: one cell lost, block still open after 127 cells.
+   * - ``acquisition_cordic_tb`` (``run_front.sh``)
+     - 4,104 inputs as the acquisition normalizes them (largest part 2^15 to 2^17), each within 2 LSB of atan2. The correct CORDIC stays within 1.41 LSB, RMS 0.40 LSB.
+     - 28: 63 inputs beyond 2 LSB, worst 3.56 LSB
+   * - ``scorer_tb`` (``run_control.sh``)
+     - ``latch_index`` moves to another entry after the request of a latch that waits for an update
+     - 90: the latch serves the entry that ``latch_index`` moved to
+   * - ``capture_tb`` (``run_front.sh``)
+     - Core reset after 48 samples with the stream stopped, then a raw capture from the first cycle after release
+     - 110: 76 raw writes for 64 samples
 
-Both bars are met.
+The existing ``equalizer_tb`` compares every cell and both sums with a bit-exact model and already fails on 93 (17 cells and both sums differ) and on 100 (all 127 cells of the mode A case, at shift 7). The mutant check of sign-off runs only the top-level bench, so a mutant caught by a unit bench alone still counts as a survivor there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (base, ``eco_ab``)
+     - Change
+     - Verdict now
+   * - 17, 16
+     - The 3T soft threshold is 4 LSB low when bit 2 of T is set
+     - Survives at the ports. T lies between 724 and 1,447 LSB at every case's level, so the window is under 0.6% of T, and a cell component carries several LSB of rounding from the FFT and the gain estimate that the model does not reproduce. One soft step changes the decoded bits only at an exact metric tie. Caught by ``demapper_tb``.
+   * - 24, 23
+     - A non-negative cell component reads with bit 9 set
+     - Base caught by ``low_snr``. Survives in ``eco_ab``, whose decoder recovers ``low_snr``, ``zero_tail``, ``start_advantage`` and the replay with it. Replays of ``start_advantage`` at cell scales down to 1,166 (shift 0) and of ``zero_tail`` at 4,100 to 5,000, which were tried and not kept, also decoded with it. Caught by ``demapper_tb``.
+   * - 25, 24
+     - ``left_partial`` in the pilot search comparator loses its reset
+     - Equivalent at the ports and at the comparator's own ports. It is read only while ``busy``, which only ``start`` sets, and ``start`` loads it in the same cycle.
+   * - 28, 27
+     - Bit 1 of the CORDIC's y flips in every rotation
+     - Survives at the ports. The angle moves by 1 to 4 LSB, and the bench accepts the span of angles of the windows that a fixed-point correlator may pick at the reported start, which is hundreds of LSB wide, because the specification leaves the CORDIC's accuracy open. Caught by ``acquisition_cordic_tb``.
+   * - 90, 90
+     - ``latch_address`` reloads ``latch_index`` in every cycle
+     - Equivalent at the ports. The register file changes ``latch_index`` only in the cycle in which it raises ``latch_req``, and both registers take the same core reset, so the reload always gives the value the request loaded. The ``eco_ab`` run proved it equivalent and drew 110 instead. Told apart at the scorer's ports when ``latch_index`` moves without a request, and caught by ``scorer_tb``.
+   * - 93, 93
+     - In mode D the update skips carrier 0 by jumping to step 8 instead of step 0
+     - Caught in ``eco_ab`` (and in ``eco_a``) by the replay in ``low_snr``. Carrier 3's entry then takes carrier −3's gain, carrier 3 is never read, and carrier −3 counts twice in the sums. Survives in the base, where the replay's SDC still decodes (Cases still needed). Caught by ``equalizer_tb``.
+   * - 100, 100
+     - Bit 3 of the shift count's decrement flips, so an odd cell scaling shift S takes S + 8 steps
+     - Base caught by ``low_snr``. In ``eco_ab`` caught by the replay in ``low_snr``, whose cells at shift 5 then carry only their sign. Also caught by ``equalizer_tb``.
+   * - 108, 108
+     - ``cell_ready`` rises on the last word of the clear while the decoder reads
+     - Equivalent at the ports. The demapper clears its words when the scan enters the channel estimate, and the decoder reads only during a block that starts in the decoding state, which an ABORT lets finish before the scan returns to idle. A new scan takes 4,096 raw samples before its clear. Told apart at the demapper's ports with a decoder read on the last word, and caught by ``demapper_tb``.
+   * - 109, 109
+     - ``cell_re`` loads the clipped accumulator in every state in which the shift count is 0 and the real part is pending, not only while shifting
+     - Equivalent at the ports. The demapper takes ``cell_re`` only with ``cell_valid``, which rises after the last load of the real part. At the equalizer's ports ``cell_re`` moves in cycles in which ``cell_valid`` is low, which the interface between the units leaves undefined, so no unit check was added.
+   * - not drawn, 110
+     - ``read_binary`` of the sample FIFO loses its reset
+     - Equivalent at the ports. The read pointer's Gray copy takes the reset and then reloads from ``read_binary`` in every cycle, so after a core reset the reader pops stale entries, one a cycle, until it meets the writer's cleared pointer, at most 31 pops. The capture discards them, because it stays in its reset mode through the table clear of 260 cycles and no scan can start before. Told apart at the capture's ports by a raw capture that starts at reset release, and caught by ``capture_tb``.
+
+Cases still needed
+~~~~~~~~~~~~~~~~~~
+
+Two survivors need a new case of the model, which was not written in this round.
+
+For 93 in the base, a mode D case must let carrier 3 decide a block that the base decodes. Its data cells would be 18 dB below the pilots as in ``weak_cells``, except the two cells on carrier 3 (cell 30 in the first data symbol, which belongs to the FAC, and cell 87, which belongs to the SDC), which stay at full level. The tail must be zero so that ECO A also decodes it, with 30 dB on the fine symbols. Replayed with the early window, the mutant equalizes the full-level cells with a gain 179 degrees off, which turns soft values 0 and 7 into 7 and 0 against weak cells of 3 and 4. The model's check should confirm that equalizing carrier 3 with carrier −3's estimate, at a phase step of 2 pi 85 / 1,024 a carrier, loses a block in every revision.
+
+For 23 in ``eco_ab``, a case must decode in ECO A with the correct soft values and lose a block when every non-negative component is raised by 512 LSB after the cell scaling, at a cell scale of at most about 1,500 (shift 0). The replays above decoded at 3.5 and 4 dB on the fine symbols, so the case needs less. The model's soft value function can apply both mappings, so ``--check`` can hold the case to both properties.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Bench time is sign-off's sum over the 12 runs on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, release run
+     - Base, this round
+     - ``eco_ab``, release run
+     - ``eco_ab``, this round
+   * - All modules
+     - 27 of 30 (90%)
+     - 27 of 30 (90%)
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+   * - Control logic
+     - 16 of 20 (80%)
+     - 16 of 20 (80%)
+     - 15 of 20 (75%)
+     - 17 of 20 (85%)
+   * - Bench time
+     - 27.7 s
+     - 22.6 s
+     - 37.0 s
+     - 26.6 s
+   * - Coverage, lines
+     - 97.96%
+     - 97.96%
+     - 98.07%
+     - 98.07%
+   * - Coverage, branches
+     - 96.33%
+     - 96.47%
+     - 96.56%
+     - 96.56%
+
+The runs of this round are ``signoff run signoff/drm_scanner.toml --only design,bench,coverage,mutants -j 4 --out /var/cache/drm_scanner/mutants_work/base`` and the same for ``signoff/drm_scanner-eco_ab.toml`` with ``--out /var/cache/drm_scanner/mutants_work/eco_ab``, after ``sh eco/make_copy.sh eco_ab``. The release runs timed their bench while every other check of the release ran beside it (the bench check took 618 s in the base's release run and 79 s here), so their bench times are no baseline for the replay. On a local build of the ``eco_ab`` bench, run outside sign-off, the ``low_snr`` run took 6.1 s without the replay and 6.9 s with it. The mutants of ``eco_a`` were not rerun by sign-off in this round, and its survivors 93 and 100 were checked only on hand-made copies.
+
+Both bars are met in both revisions.

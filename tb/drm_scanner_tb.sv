@@ -135,6 +135,7 @@ module drm_scanner_tb;
   int     table_channel [$];
   int     last_snr;
   int     last_entry;
+  longint last_service;
   int     entry_snr [int];
   int     entry_flags;
   longint scan_start_cycle;
@@ -243,12 +244,13 @@ module drm_scanner_tb;
     if (taken[0].word1[31:16] < taken[0].word1[15:0] / 2 || taken[1].word1[31:16] < taken[1].word1[15:0] / 2)
       fail("forward cycles fewer than half the trellis steps");
 
-    // Scan event
+    // Scan event. A FAC that fails its CRC updates no entry, so the entry and service fields read 0.
     snr = taken[2].word1[28:24];
-    word = expect_value(name, "event_scan") | (entry << 4);
-    if (taken[2].word0 != word) fail($sformatf("SCAN_DONE 0x%08h, expected 0x%08h", taken[2].word0, word));
-    if (taken[2].word1[23:0] != service || taken[2].word1[31:29] != 0)
-      fail($sformatf("SCAN_DONE word 1 0x%08h, service 0x%06h expected", taken[2].word1, service));
+    word = expect_value(name, "event_scan") | (fac_ok ? entry << 4 : 0);
+    if (taken[2].word0 != word)
+      fail($sformatf("SCAN_DONE 0x%08h, expected 0x%08h", taken[2].word0, word));
+    if (taken[2].word1[23:0] != (fac_ok ? service : 0) || taken[2].word1[31:29] != 0)
+      fail($sformatf("SCAN_DONE word 1 0x%08h, service 0x%06h expected", taken[2].word1, fac_ok ? service : 0));
     if (snr < expect_value(name, "snr_min") || snr > expect_value(name, "snr_max"))
       fail($sformatf("SNR %0d dB outside %0d to %0d", snr, expect_value(name, "snr_min"), expect_value(name, "snr_max")));
 
@@ -277,7 +279,9 @@ module drm_scanner_tb;
     if (fe.strobe_mixer[1] != mixer_word(angle, offset, USEFUL_LENGTH[mode]))
       fail($sformatf("fine mixer %0d, %0d from the fractional angle %0d and offset %0d", fe.strobe_mixer[1],
                      mixer_word(angle, offset, USEFUL_LENGTH[mode]), angle, offset));
-    expect_register(REG_SERVICE, 32'hFFFF_FFFF, 32'(service), "service");
+    // Keep the service of the last FAC that passed its CRC
+    if (fac_ok) last_service = service;
+    expect_register(REG_SERVICE, 32'hFFFF_FFFF, 32'(last_service), "service");
     expect_register(REG_DEC_STEPS, 32'hFFFF, 32'(expect_value(name, "sdc_steps")), "decoder steps");
     expect_register(REG_DEC_CYCLES, 32'hFFFF, {16'd0, taken[1].word1[31:16]}, "decoder cycles");
 
@@ -347,6 +351,17 @@ module drm_scanner_tb;
   task automatic scan(string name);
     scan_step(0, name);
     scan_step(1, name);
+  endtask
+
+  // Scan a case again with the front end's window early in the guard interval and the fine symbols scaled
+  task automatic scan_replay(string name, int advance, real gain);
+    $display("[%0.0f ns] replay of %s, window %0d samples early, fine symbols scaled by %0.4f", $realtime, name,
+             advance, gain);
+    fe.fine_advance = advance;
+    fe.fine_gain = gain;
+    scan(name);
+    fe.fine_advance = 0;
+    fe.fine_gain = 1.0;
   endtask
 
   // Assert resets for given lengths, each starting now
@@ -566,6 +581,14 @@ module drm_scanner_tb;
   task automatic test_stale_tag();
     fe.stale_symbols = 1;
     scan("mode_b");
+  endtask
+
+  // Replay start_advantage with the window 85 samples early in the guard interval and the fine symbols 3 dB
+  // down. The early window turns carrier k by 2 pi 85 k / 1,024, so carriers -3 and 3 on either side of the
+  // unused carrier 0 lie 179 degrees apart and only their own gain references equalize them. The lower level
+  // moves the cell scaling by one step.
+  task automatic test_replay();
+    scan_replay("start_advantage", 85, 0.7071);
   endtask
 
   task automatic test_reset_core();
@@ -813,6 +836,9 @@ module drm_scanner_tb;
     endcase
     $display("[%0.0f ns] run %s, core clock %0.3f ns", $realtime, test_name, core_period);
 
+    // Allow for the replay after the low_snr cases
+    if (test_name == "low_snr") watchdog_us += 3000.0;
+
     #(CORE_RESET_MIN + 100.0);
     fork
       core_rst_n = 1'b1;
@@ -834,7 +860,10 @@ module drm_scanner_tb;
       "reset_sample": test_reset_sample();
       "reset_ring":   test_reset_ring();
       "reset_min":    test_reset_min();
-      "low_snr":      test_low_snr();
+      "low_snr": begin
+        test_low_snr();
+        test_replay();
+      end
       default:        fail({"unknown run ", test_name});
     endcase
 

@@ -39,6 +39,8 @@ module front_end
   bit      repeat_allowed;
   bit      late_strobe_allowed;
   bit      stale_symbols;
+  int      fine_advance;
+  real     fine_gain = 1.0;
   int      raw_accepted;
   int      symbols_accepted;
   realtime raw_done_time;
@@ -78,11 +80,24 @@ module front_end
     for (int i = 0; i < RAW_SAMPLES; i++) pending.push_back('{raw_words[i], 4'd0, 1'b0});
   endtask
 
-  // Queue one symbol from a word array
+  // Scale one part of a sample, rounding half away from zero
+  function automatic logic [15:0] scaled(logic [15:0] part, real gain);
+    real value;
+    value = real'($signed(part)) * gain;
+    return 16'($rtoi(value < 0.0 ? value - 0.5 : value + 0.5));
+  endfunction
+
+  // Queue one symbol from a word array. A fine symbol can start fine_advance samples early in the guard
+  // interval, which rotates it, and can be scaled by fine_gain.
   task automatic queue_symbol(int source, int symbol, int tag);
     logic [31:0] word;
     for (int i = 0; i < SYMBOL_SAMPLES; i++) begin
-      word = source == 0 ? coarse_words[symbol * SYMBOL_SAMPLES + i] : fine_words[symbol * SYMBOL_SAMPLES + i];
+      if (source == 0) begin
+        word = coarse_words[symbol * SYMBOL_SAMPLES + i];
+      end else begin
+        word = fine_words[symbol * SYMBOL_SAMPLES + (i - fine_advance + SYMBOL_SAMPLES) % SYMBOL_SAMPLES];
+        if (fine_gain != 1.0) word = {scaled(word[31:16], fine_gain), scaled(word[15:0], fine_gain)};
+      end
       pending.push_back('{word, tag[3:0], i == SYMBOL_SAMPLES - 1});
     end
   endtask

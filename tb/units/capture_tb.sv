@@ -283,6 +283,22 @@ module capture_tb;
       if (acq_rd_data != accepted_raw[i]) error($sformatf("ring word %0d reads %08x", i, acq_rd_data));
     end
 
+    // Core reset after 48 samples with the stream stopped, then a raw capture from the first cycle after
+    // release: only the samples sent after the reset are written
+    pulse_start(2'd0, 4'd0);
+    for (int i = 0; i < 48; i++) begin
+      send($urandom(), 1'b0, 4'd0);
+    end
+    wait_core(200);
+    rst_n = 1'b0;
+    #400000;
+    rst_n = 1'b1;
+    pulse_start(2'd1, 4'd0);
+    for (int i = 0; i < 64; i++) begin
+      send($urandom(), 1'b0, 4'd0);
+    end
+    check_raw("raw capture started at core reset release");
+
     // Symbol mode: bad symbols rewind, good ones fill slot 0 then slot 1
     pulse_start(2'd2, 4'd5);
     send_symbol(1, 500, 4'd5, -1);

@@ -28,6 +28,7 @@ module demapper_tb;
   int sdc_pulses = 0;
   int cells_sent = 0;
   bit reads_busy = 1'b0;
+  bit reads_alternate = 1'b0;
 
   logic [47:0] cells [CELLS];
   logic [15:0] expected_words [256];
@@ -69,10 +70,11 @@ module demapper_tb;
     end
   end
 
-  // Random decoder reads, which must delay the demapper writes
+  // Random decoder reads, which must delay the demapper writes. Reads in every other cycle stall the clear
+  // on each word, the last one included.
   always @(negedge clk) begin
     if (!reads_busy) begin
-      dec_rd_en <= ($urandom_range(0, 99) < 30);
+      dec_rd_en <= reads_alternate ? !dec_rd_en : ($urandom_range(0, 99) < 30);
       dec_rd_addr <= 10'($urandom_range(0, 255));
     end
   end
@@ -103,12 +105,15 @@ module demapper_tb;
     data = dec_rd_data;
   endtask
 
-  task automatic run_case(input string name);
+  // With early_offer, the first cell waits on cell_ready from the start on, so a ready raised during the clear
+  // loses it
+  task automatic run_case(input string name, input bit early_offer);
     logic [15:0] word;
     int mismatches = 0;
     int timeout = 0;
 
     $display("demapper_tb: case %s", name);
+    if (early_offer) $display("demapper_tb: first cell offered during the clear");
     $readmemh($sformatf("%s/%s_cells.hex", vector_folder, name), cells);
     $readmemh($sformatf("%s/%s_words.hex", vector_folder, name), expected_words);
     fac_pulses = 0;
@@ -124,11 +129,11 @@ module demapper_tb;
       errors++;
     end
 
-    while (!block_open && timeout < 2000) begin
+    while (!early_offer && !block_open && timeout < 2000) begin
       @(negedge clk);
       timeout++;
     end
-    $display("demapper_tb: block open after %0d cycles", timeout);
+    if (!early_offer) $display("demapper_tb: block open after %0d cycles", timeout);
 
     send_cells();
     repeat (2) @(negedge clk);
@@ -179,8 +184,12 @@ module demapper_tb;
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
 
-    run_case("demapper_first");
-    run_case("demapper_second");
+    run_case("demapper_first", 0);
+    run_case("demapper_second", 0);
+
+    // Threshold edges, with decoder reads in every other cycle during the clear
+    reads_alternate = 1'b1;
+    run_case("demapper_edges", 1);
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -264,6 +264,31 @@ def demapper_case(name, seed, folder):
     print(f"{name}: {BLOCK_CELLS} cells, {sum(1 for word in words if word)} words written")
 
 
+def demapper_edges(name, seed, folder):
+    """Components just below and at each threshold, over a spread of cell scales."""
+    random = np.random.default_rng(seed)
+    scales = [4096, 4100, 5000, 5792, 6144, 7000, 8000, 8191] + [int(s) for s in random.integers(4096, 8192, 8)]
+    pairs = []
+    for scale in scales:
+        threshold = (scale * 181) >> 10
+        exact = scale / (4 * math.sqrt(2))
+        for multiple in (1, 2, 3):
+            # below the rounded threshold, and at or above the exact one
+            for magnitude in (multiple * threshold - 1, math.ceil(multiple * exact)):
+                pairs.append(((magnitude, -magnitude), scale))
+        # small positive components
+        pairs.append((tuple(int(value) for value in random.integers(1, 512, 2)), scale))
+    cells = [pairs[index % len(pairs)][0] for index in range(BLOCK_CELLS)]
+    cell_scales = [pairs[index % len(pairs)][1] for index in range(BLOCK_CELLS)]
+    words = deinterleaver_words(cells, cell_scales)
+    with open(os.path.join(folder, f"{name}_cells.hex"), "w") as cells_file:
+        for (in_phase, quadrature), scale in zip(cells, cell_scales):
+            cells_file.write(f"{in_phase & 0xFFFF:04x}{quadrature & 0xFFFF:04x}{scale:04x}\n")
+    with open(os.path.join(folder, f"{name}_words.hex"), "w") as words_file:
+        words_file.writelines(f"{value:04x}\n" for value in words)
+    print(f"{name}: {BLOCK_CELLS} cells on {len(scales)} scales")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
@@ -273,6 +298,7 @@ def main():
     equalizer_case("mode_d_occ3", 3, 3, 1, 20.0, 12, folder)
     demapper_case("demapper_first", 21, folder)
     demapper_case("demapper_second", 22, folder)
+    demapper_edges("demapper_edges", 23, folder)
 
 
 if __name__ == "__main__":

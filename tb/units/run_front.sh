@@ -24,6 +24,10 @@ build capture_tb "$RTL/sync_cell.sv" "$RTL/sram_1p_1024x32.sv" "$SRAM/RM_IHPSG13
 build corrections_tb "$RTL/sync_cell.sv" "$RTL/corrections.sv" "$ROOT/tb/units/corrections_tb.sv"
 "$BUILD/corrections_tb/Vcorrections_tb"
 
+# CORDIC angle
+build acquisition_cordic_tb "$RTL/acquisition_cordic.sv" "$ROOT/tb/units/acquisition_cordic_tb.sv"
+"$BUILD/acquisition_cordic_tb/Vacquisition_cordic_tb"
+
 # Acquisition, fed through capture
 build acquisition_tb "$RTL/sync_cell.sv" "$RTL/sram_1p_1024x32.sv" "$SRAM/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$RTL/capture.sv" "$RTL/acquisition_multiplier.sv" \

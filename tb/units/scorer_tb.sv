@@ -266,7 +266,8 @@ module scorer_tb;
     check(table_updated && entry_index == 8'd5, "double-error entry reused");
     check(ecc_events == 1 && last_ecc_index == 8'd5, "search sends one ECC event");
 
-    // A latch asked for during an update returns the updated entry
+    // A latch asked for during an update returns the updated entry. The index moves on after the request, and
+    // the latch must still serve the entry named with it.
     $display("scorer_tb: latch during update");
     fork
       run_update(1'b1, 24'h999999, 8'd2, 32'd200, 32'd10, 1'b1);
@@ -275,7 +276,8 @@ module scorer_tb;
         latch_req   <= 1'b1;
         latch_index <= 8'd5;
         @(posedge clk);
-        latch_req <= 1'b0;
+        latch_req   <= 1'b0;
+        latch_index <= 8'd6;
       end
     join
     while (!latch_done) @(posedge clk);
