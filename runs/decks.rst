@@ -66,3 +66,42 @@ The run of the kit's extra rules passed: the deck ran 862 KLayout rules with no 
       pass deck ran 862 KLayout rules; markers in build/decks2/extra/drc
 
 The same run on the 2,560 x 1,600 um base did not finish within two hours and was stopped, so no result of the extra rules exists for that layout.
+
+Final GDS of ``eco_ab``
+-----------------------
+
+Both decks ran again on ``build/drm_scanner/eco_ab/final.gds``, the layout that the SoC takes, from copies of ``signoff/drm_scanner-eco_ab.toml`` with the same single changes:
+
+.. code-block:: text
+
+   signoff run <copy with decks.density = true> --only drc -j 1 --out build/decks3/density
+   signoff run <copy with decks.extra_rules = true, patience = 3> --only drc -j 1 --out build/decks3/extra
+
+The extra rules passed: 862 KLayout rules with no marker, together with the main rules, and the GDS matched the database. The run took 12,329 s on one core, on a machine that ran the flow and other sign-off runs alongside, so the time is not comparable with the base's 4,894 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 12329 s
+
+The density run failed on the same 14 rules with the same number of markers as on the base (4,985 s). No figure moved by more than 0.13 points, because the ECOs changed a few hundred cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Base
+     - ``eco_ab``
+   * - AFil.g, global Activ
+     - 28.15%
+     - 28.12%
+   * - M1.j to M5.j, global metal
+     - 21.76, 11.83, 14.55, 10.89 and 5.27%
+     - 21.70, 11.73, 14.42, 10.85 and 5.23%
+   * - M1Fil.h, lowest and highest window
+     - 8.32 to 21.40%
+     - 8.32 to 21.28%
+   * - TM1.c, global TopMetal1
+     - 3.28%
+     - 3.28%
+
+The integration notes now give the figures of ``eco_ab``.

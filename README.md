@@ -10,11 +10,11 @@ The picture shows the routed base (`runs/drm_scanner_eco_ab.png` is `eco_ab`, wh
 
 Three revisions are delivered. `base` is the frozen RTL, built by `make` from synthesis to GDS. `eco_a` is ECO A on the routed base (state 0 starts each FAC and SDC block ahead, traceback from state 0), and `eco_ab` is ECO B on the routed `eco_a` (sticky double-error flag and saturating corrected-error count on the ring). Each ECO is a scripted stage on the routed database of the revision before, with its RTL and test change as a patch under `eco/` (`runs/eco_a.rst`, `runs/eco_ab.rst`). Take `eco_ab` for the SoC. `doc/integration.rst` says what differs.
 
-Release 1.0 is commit 5cafe9c. The figures below come from the sign-off run named in the last column, at the commit given there.
+Release 1.0.1 is the commit that adds this sentence. From a clean checkout of commit cb60200 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the base from synthesis, and its databases and DEF came out byte for byte those of release 1.0 and its GDS equal to them by `strmcmp` (only the time stamps differ). The ECO revisions' databases came out byte for byte the same as well. The checkout then moved to 2005813, which changes only the testbench and records, and `make signoff REVISION=base`, `REVISION=eco_a` and `REVISION=eco_ab` with `SIGNOFF_FLAGS=--release` built the ECO revisions and signed off all three. The figures below come from those runs unless the last column names another.
 
 | Target | Specification | `base` | `eco_ab` | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks | `--release` PASS, 32 checks | `make signoff SIGNOFF_FLAGS=--record` for the base at 1d08cb7, then `signoff run --release` of each revision (commits 51d35b3 to 95071f1) |
+| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17 | `make signoff SIGNOFF_FLAGS=--release` at 2005813 |
 | Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.877 ns | +0.999 ns | same runs |
 | Hold, worst mode and corner | no negative slack | +0.050 ns at fast | +0.054 ns at fast | same runs |
 | Sample and ring clocks, scan shift at 25 MHz | met in both modes | met at every corner | met at every corner | same runs |
@@ -25,26 +25,37 @@ Release 1.0 is commit 5cafe9c. The figures below come from the sign-off run name
 | Static IR drop | 3% per rail | 0.11% | 0.11% | sign-off runs, fed only at the SoC's TopMetal2 crossings |
 | Grid current density | technology LEF limits | pass | pass, worst 0.22 of the limit | `flow/check/current_density.py` on each run's segment currents |
 | DRC and LVS | clean | pass (main rules) | pass (main rules) | sign-off runs |
-| Kit's extra DRC rules and density | clean, or stated for the SoC | extra rules pass (862 rules, no marker); density left to the SoC's fill | not run | `runs/decks.rst` |
+| Kit's extra DRC rules and density | clean, or stated for the SoC | extra rules pass (862 rules, no marker); density left to the SoC's fill | extra rules pass (862 rules, no marker, 12,329 s on one core); density left to the SoC's fill | `runs/decks.rst` |
 | Equivalence | routed netlist equal to synthesis and RTL | `equiv`, `rtl` pass | `equiv` against the patched RTL's synthesis, `rtl` against the patched RTL, pass | sign-off runs |
 | Frozen layout of the ECOs | at most 1% of 61,861 placed cells moved | not applicable | `frozen` passes; 0 cells moved in each ECO, 19 and 105 added, 922 and 44 removed | `frozen`, `goals` |
 | Size | about 32,000 cells | 45,885 logic cells at `ACS_UNITS` = 32, planned size corrected | 45,160 logic cells | `make synth` |
 | Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | testbench `workload` run, `goals` |
 | Testbench | every run passes | 12 of 12, also on both netlists from random starts | 12 of 12 with the ECO checks, also on both netlists | sign-off runs |
-| Coverage | 90% of lines and branches | 97.96%, 96.33% | 98.07%, 96.56% | sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 80% | 86.7%, 75% | sign-off runs |
+| Coverage | 90% of lines and branches | 97.96%, 96.47% | 98.07%, 96.56% | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 80% | 86.7%, 85% | sign-off runs; each survivor's outcome in `runs/mutants.rst` |
 | Power | | 20.4 mW on the workload run | 20.5 mW | sign-off runs |
 
 ## Status
 
 Closed: the full RTL at its planned function, frozen at commit d40826b; the testbench and reference model for all three revisions; the base rebuilt at 46% with one cell Liberty, tree targets and a derived power grid (`runs/base_closure.rst`); both ECOs as scripted stages with their patches, configurations and run records; the hand-off views of `base` and `eco_ab`.
 
+Closed in release 1.0.1, with the commit of each figure:
+
+- the worst paths of `base` and `eco_ab` and what bounds them, from the release 1.0 runs (`runs/worst_paths.rst`, dc7da16),
+- every row of `doc/design_review.rst` brought to the run and commit that last showed it (dc7da16),
+- each surviving mutant answered by a test or an argument (`runs/mutants.rst`, 2005813), which raised `eco_ab`'s control-logic score from 75% to 85% in its release run at 2005813,
+- the kit's extra DRC rules on the final GDS of `eco_ab`, and its density figures in `doc/integration.rst` (`runs/decks.rst`),
+- no expected ERROR line in any flow log, and every OpenROAD session of the Makefile fails on one (`flow/check/log_errors.sh`, `tests/flow_log/run.sh` in CI, 5d23a5f),
+- the ECO stages' measuring procedures in `flow/lib/eco_measure.tcl`, and stage digests that name only the library files each stage reads (5d23a5f, cb60200),
+- thread counts pinned in the Makefile and shown not to change a database (5d23a5f),
+- CI in a clean clone with an empty HOME at 2005813: 12 of 12 steps passed.
+
 Open:
 
 - the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4), measured in `doc/spec.rst` (Acquisition margin),
 - the block has no metal fill, and the kit's density rules fail on the block alone; `doc/integration.rst` states what the SoC's fill must bring (`runs/decks.rst`),
 - the `deint_ram` clock lead (0.72 ns) misses its 1.0 ns aim, because its earliest tap lies behind the demapper's clock gate,
-- surviving mutants (3 of 30 on the base, 4 of 30 on each ECO revision) have no better test yet (`runs/mutants.rst`),
+- surviving mutants: base 93 and `eco_ab` 23 need new model cases, 17 and 28 are caught only by unit benches, which sign-off's `mutants` check does not run, and 25, 90, 108, 109 and 110 are equivalent at the block's ports (`runs/mutants.rst`),
 - in each revision the checks of its ECO run inside an existing bench run (`low_snr`, `ecc`), since the bench allows 12 runs and the base uses 12.
 
 Sign-off's release run leaves out the kit's extra DRC rules on a block of over 10,000 cells, and the density rules are not part of sign-off, so both were run on their own (`runs/decks.rst`). The SDC sets no slew limit on clock paths, so no own clock-slew measurement is needed. Nothing of the block lies on TopMetal2, which sign-off's `routing` and `grid` checks and `flow/check/floorplan_targets.tcl` hold.
@@ -76,7 +87,7 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 | `sh tb/units/run_*.sh` | unit testbenches |
 | `sh tests/fourstate/run.sh` | four-state simulation of the control outputs after reset |
 
-Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. The Makefile pins each stage's thread count to the one the delivered layouts were built with, 8 for the base and 6 for the ECO stages. The count does not change a database: global placement, placement, the clock tree stage and global routing of the base gave byte-identical databases at 6 threads and at 8, and detailed routing always runs at 8 threads (`route_threads` in `flow/config.tcl`). A stage fails when its log holds an ERROR line (`flow/check/log_errors.sh`).
+Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. The Makefile pins each stage's thread count to the one the delivered layouts were built with, 8 for the base and 6 for the ECO stages. The count does not change a database: global placement, placement, the clock tree stage and global routing of the base gave byte-identical databases at 6 threads and at 8, and detailed routing always runs at 8 threads (`route_threads` in `flow/config.tcl`). A stage fails when its log holds an ERROR line (`flow/check/log_errors.sh`). A clean `make signoff` therefore reproduces the delivered databases of all three revisions exactly, whatever `THREADS` is given.
 
 ## Repository
 
