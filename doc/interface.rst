@@ -224,6 +224,8 @@ A correction is presented as one ``fe_valid`` strobe with all ``fe_*`` words val
      - Detected robustness mode. It sets the symbol length Ts and the useful length Tu in raw samples (A: 1,280 and 1,152, B: 1,280 and 1,024, C: 960 and 704, D: 800 and 448).
    * - ``fe_timing``
      - Index of the first guard-interval sample of a symbol, counted from the first raw sample that the scan accepted, modulo Ts. The useful part starts Ts − Tu samples later.
+   * - ``fe_timing`` (ECO C)
+     - In revision ``eco_abc``, the estimated start less a backoff of 56, 48 and 8 samples in modes B, C and D, modulo Ts, so that the useful part is taken that many samples early, inside the guard interval. Mode A sends the estimate unchanged. ``TIMING`` reads the same value.
    * - ``fe_mixer_freq``
      - The front end multiplies the raw band by exp(j 2 pi w n / 2^24), where w is this word and n the raw sample index. The block sets w = −round((e + d) 2^24 / Tu), where e is the measured fractional frequency offset and d the integer offset, both in carrier spacings.
    * - ``fe_rate``

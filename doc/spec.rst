@@ -200,13 +200,13 @@ The search takes the FFT power P[k] of the first symbol with the coarse tag. The
 Acquisition margin
 ~~~~~~~~~~~~~~~~~~
 
-The margin is measured on the reference model over random flat channels. A scan acquires when the correlator finds a signal in the right mode, the pilot search gives the right integer offset and occupancy and passes its found test, and the FAC and SDC pass their CRCs with exactly the bits that were sent. The symbol start is not compared, because a start far enough from the true one shows up in the decoding. Each channel has one path of random phase, a random occupancy of the mode, an offset of −32 to 32 carriers plus a fraction of up to 0.45 either way, and a random symbol start. The SNR is that of a data cell against the noise in one carrier spacing, and it applies to the raw samples and to both sets of corrected symbols. Every SNR step uses the same 100 channels with new noise, and the seeds are fixed, so a run repeats exactly. You run the sweep with
+The margin is measured on the reference model over random flat channels. A scan acquires when the correlator finds a signal in the right mode, the pilot search gives the right integer offset and occupancy and passes its found test, and the FAC and SDC pass their CRCs with exactly the bits that were sent. The symbol start is not compared, because a start far enough from the true one shows up in the decoding. Each channel has one path of random phase, a random occupancy of the mode, an offset of −32 to 32 carriers plus a fraction of up to 0.45 either way, and a random symbol start. The SNR is that of a data cell against the noise in one carrier spacing, and it applies to the raw samples and to both sets of corrected symbols. Every SNR step uses the same 100 channels with new noise, and the seeds are fixed, so a run repeats exactly. The noise of a corrected symbol belongs to the received stream, so a window placed earlier takes the same noise, moved with it. A start that wraps past 0 or Ts cuts the same symbols as one that does not, as a front end takes whichever symbol follows the correction. You run the sweep with
 
   python3 model/pilot_margin.py --output build/pilot/margin.csv
 
-which takes about 25 minutes on four processes and reports each mode and step as it completes.
+which takes about 25 minutes on four processes and reports each mode and step as it completes. ``--revision`` receives as that revision does (the base revision if not given), and ``--scans`` also writes the outcome and the start error of every scan.
 
-Scans that acquire, out of 100 channels:
+Scans of the base revision that acquire, out of 100 channels:
 
 ======  ===  ===  ===  ===
 SNR dB   A    B    C    D
@@ -218,29 +218,29 @@ SNR dB   A    B    C    D
      8   34   14   23   10
      9   44   21   34   21
     10   52   30   37   23
-    11   66   37   36   20
+    11   67   37   36   20
     12   78   33   60   26
     13   85   36   74   37
-    14   89   50   76   35
+    14   90   51   76   35
     15   92   52   84   50
-    16   95   60   81   55
+    16   96   60   81   55
     17   99   63   96   59
-    18   99   75   96   68
+    18   99   76   96   68
     19  100   85  100   75
     20   99   88   96   88
-    21  100   93   99   94
+    21  100   94   99   94
     22   98   93   96   97
-    23   99   96   95   99
+    23  100   96   95   99
     24   99   97   99   98
-    25   99   97   97  100
+    25  100   97   97  100
     26  100   95   97  100
-    27   99   97   98  100
+    27  100   98   98  100
     28  100   97   97  100
-    29   99   97   93   98
+    29  100   98   93   98
     30  100   99   99  100
 ======  ===  ===  ===  ===
 
-At least 90 of 100 channels acquire from 15 dB in mode A, 21 dB in mode B, 17 dB in mode C and 21 dB in mode D, and at every higher step up to 30 dB. A count near 90 of 100 has a standard deviation of 3, so each figure holds to about 1 dB. The correlator misses no channel from 12 dB on in mode A, 11 dB in mode B, 7 dB in mode C and 6 dB in mode D, and above those steps almost every miss is a wrong pilot search result. Decoding failed in at most 4 of 100 channels at any step. From 23 dB on, 48 of the 50 misses in modes B and C came with a symbol start reported after the true one, so the FFT window took in samples of the next symbol.
+At least 90 of 100 channels acquire from 14 dB in mode A, 21 dB in mode B, 17 dB in mode C and 21 dB in mode D, and at every higher step up to 30 dB. A count near 90 of 100 has a standard deviation of 3, so each figure holds to about 1 dB. The correlator misses no channel from 12 dB on in mode A, 11 dB in mode B, 7 dB in mode C and 6 dB in mode D, and above those steps almost every miss is a wrong pilot search result. Decoding failed in at most 4 of 100 channels at any step. From 23 dB on, 46 of the 48 misses in modes B and C came with a symbol start reported after the true one, so the FFT window took in samples of the next symbol. ECO C moves the window early to avoid this.
 
 FFT
 ~~~
@@ -276,6 +276,89 @@ ECO B
 ^^^^^
 
 Revision ``eco_ab`` adds the table error status (``ECC_DOUBLE`` and ``ECC_CORRECTED`` in ``interface.rst``) to ``eco_a``. The SEC-DED decoder's registered single and double pulses of each table read drive a sticky flag and an 8-bit saturating count in the scorer, next to the pulses on ``core_clk``. The register file reads both through its existing read path, so the status needs no new crossing. The nine new flops take the scorer's core reset, and scan replaces them like the others. They join existing ``core_clk`` leaves and chains.
+
+ECO C
+^^^^^
+
+Revision ``eco_abc`` adds a backoff of the symbol start to ``eco_ab``. The acquisition reports the start of its estimate less a backoff B of the mode, modulo Ts, on ``fe_timing`` and in ``TIMING``, so the front end places the FFT window B samples early in the guard interval. A window that starts inside the guard interval sees each carrier turned by a phase that grows linearly with the carrier. The gain references turn with it, so the channel estimate removes the turn. A window that starts late takes in samples of the next symbol, which no estimate removes. With the backoff, a start estimate that comes out late places the window early instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Tg
+     - Start error from 20 to 30 dB
+     - Backoff B
+     - Earliest window
+     - Turn between adjacent estimates at B
+   * - A
+     - 128
+     - −30 to 31
+     - 0
+     - 30
+     - none
+   * - B
+     - 256
+     - −15 to 50
+     - 56
+     - 71
+     - 39 degrees, 2 carriers apart
+   * - C
+     - 256
+     - −4 to 45
+     - 48
+     - 52
+     - 49 degrees, 2 carriers apart
+   * - D
+     - 352
+     - 0 to 4
+     - 8
+     - 8
+     - none, every carrier has its own estimate
+
+The start error is the reported start less the true start, in samples, over the scans of the ``eco_ab`` sweep below that found the right mode from 20 to 30 dB (1,100 in each mode). B is the late end of that spread rounded up to a multiple of 8 samples. The earliest window then lies B plus the early end of the spread ahead of the true start, which leaves at least 185 samples of the guard interval to echoes in modes B to D. A window e samples early turns carrier k by 2 pi k e / Tu. The equalizer interpolates linearly between estimates 2 carriers apart in modes B and C, and a turn of t between them reads the gain of the carrier halfway between them low by the factor cos(t/2), 0.94 in mode B and 0.91 in mode C. This scales the soft values of those carriers and adds no noise.
+
+Mode A keeps its start. Its late end gives a backoff of 32, and with 32 the sweep lost its channel 33 at 8 dB, whose pilot search passes at its estimate, 8 samples late, and fails with the window 24 samples early. A backoff of 17 lost the same channel, and one of 65 acquired 2 fewer channels at 8 dB and 1 fewer at 4 dB. Every step must acquire at least as often as in ``eco_ab``, and mode A misses only 4 channels from 20 dB on without a backoff.
+
+The acquisition loads the symbol start as the peak position less a lead, which is Ts − 1 in the base revision. In ``eco_abc`` the lead of modes B to D is B − 1, one Ts short, so that the difference stays positive for every peak position, and the reduction modulo Ts takes that Ts off in one more step. The reduction takes at most five steps and ends within the 16 rotations of the CORDIC, which runs alongside it, so the block timing is that of ``eco_ab``. Mode A keeps the lead of Ts − 1. The change is combinational logic in front of the start register, with no new register, and no other output changes. Synthesized alone with the settings of the flow, ``acquisition`` takes 12,460 cells against 12,473 in ``eco_ab``, with the same 1,536 flip-flops. The lead and its subtraction take 49 cells, against 57 for the subtraction of Ts − 1 that they replace, or 54 when mapped onto the spare cell types alone.
+
+A testbench accepts a reported start within 8 samples of the true start less B. Its ``late_start`` scan, in the ``low_snr`` run, has a mode C channel with a second path 28 samples after the first and 3 dB above it. The correlator locks onto the stronger path, so the estimate comes out 34 samples late, and a window at the estimate takes in the next symbol of the first path. The pilot search then picks a wrong offset. With the backoff the window starts 14 samples ahead of the first path's useful part, and the scan decodes. The front end plays the symbols cut at the start that the block reports, either the backed-off start or the estimate, so the scan fails in ``eco_ab``.
+
+Scans that acquire, out of 100 channels, in ``eco_ab`` and then in ``eco_abc``, from ``python3 model/pilot_margin.py --revision eco_ab`` and ``--revision eco_abc`` on the same channels and noise:
+
+======  =========  =========  =========  =========
+SNR dB      A          B          C          D
+======  =========  =========  =========  =========
+     4     1/1        2/3        3/4        2/3
+     5     9/9        9/9        6/6        9/9
+     6    15/15      12/13      11/15       9/9
+     7    19/19      13/15      23/24      17/17
+     8    34/34      14/15      23/26      10/10
+     9    44/44      21/21      34/37      21/21
+    10    52/52      30/33      37/38      23/23
+    11    67/67      37/38      36/40      20/20
+    12    78/78      33/35      60/63      26/26
+    13    85/85      36/38      74/74      37/38
+    14    90/90      51/56      76/79      35/36
+    15    92/92      52/55      84/85      50/51
+    16    96/96      60/64      81/85      55/56
+    17    99/99      63/68      96/97      59/59
+    18    99/99      76/79      96/96      68/69
+    19   100/100     85/87     100/100     75/75
+    20    99/99      88/91      96/99      88/88
+    21   100/100     94/98      99/100     94/96
+    22    98/98      93/97      96/100     97/98
+    23   100/100     96/100     95/99      99/99
+    24    99/99      97/100     99/100     98/100
+    25   100/100     97/100     97/100    100/100
+    26   100/100     95/99      97/100    100/100
+    27   100/100     98/100     98/100    100/100
+    28   100/100     97/100     97/100    100/100
+    29   100/100     98/100     93/100     98/100
+    30   100/100     99/100     99/100    100/100
+======  =========  =========  =========  =========
+
+No step of any mode acquires less often. From 20 dB on, the misses fall from 48 to 15 in mode B, from 34 to 2 in mode C and from 26 to 19 in mode D, and at least 90 of 100 channels acquire from 20 dB in mode B instead of 21 dB. Every miss that remains from 20 dB on in modes B to D is a wrong pilot search result with the window inside the guard interval, and most of them come from an estimate at the true start (see Pilot search).
 
 Units
 -----

@@ -7,7 +7,8 @@ revision=$1
 case "$revision" in
   eco_a) patches="eco/eco_a.patch" ;;
   eco_ab) patches="eco/eco_a.patch eco/eco_b.patch" ;;
-  *) echo "usage: eco/make_copy.sh eco_a|eco_ab" >&2; exit 1 ;;
+  eco_abc) patches="eco/eco_a.patch eco/eco_b.patch eco/eco_c.patch" ;;
+  *) echo "usage: eco/make_copy.sh eco_a|eco_ab|eco_abc" >&2; exit 1 ;;
 esac
 copy=build/src/$revision
 

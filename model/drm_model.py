@@ -78,7 +78,8 @@ CASES = {
     # step stay at full level, so that start decides the last CRC bit. ECO A traces back from state 0 and loses
     # both blocks.
     "weak_cells": dict(mode=3, occupancy=3, offset=2.3, start=655, snr=25.0, fine_snr=30.0, data_gain=0.125,
-                       tail=(1, 0, 0, 0, 0, 0), lost={"eco_a": ("FAC", "SDC"), "eco_ab": ("FAC", "SDC")},
+                       tail=(1, 0, 0, 0, 0, 0),
+                       lost={"eco_a": ("FAC", "SDC"), "eco_ab": ("FAC", "SDC"), "eco_abc": ("FAC", "SDC")},
                        channel=0x6D, service=0x3B9D17,
                        paths=[(0.0, 1.0), (3.0, 0.1 * np.exp(1.1j)), (11.0, 0.05 * np.exp(5.0j))], seed=31),
 
@@ -92,6 +93,14 @@ CASES = {
     "start_advantage": dict(mode=3, occupancy=3, offset=-3.2, start=411, snr=25.0, fine_snr=4.0, channel=0x2E,
                             service=0x2468AC, lost={"base": ("FAC",)},
                             paths=[(0.0, 1.0), (4.0, 0.12 * np.exp(0.7j)), (20.0, 0.05 * np.exp(1.4j))], seed=219),
+
+    # Case of ECO C, written with --write and with --revision eco_abc --write. A path 28 samples ahead of the
+    # main path and 3 dB below it starts each symbol, and the correlator locks onto the main path, so the start
+    # estimate comes out about 34 samples late. The window at the estimate takes in the next symbol of the
+    # earlier path and the pilot search picks a wrong offset. The backoff puts the window inside both guards.
+    "late_start": dict(mode=2, occupancy=3, offset=2.3, start=377, snr=25.0, channel=0x4C, service=0x1A2B3C,
+                       start_error=34, missed=("base", "eco_a", "eco_ab"),
+                       paths=[(0.0, 0.7), (28.0, np.exp(2.0j))], seed=409),
 }
 
 TARGET_RMS = 6000.0
@@ -100,8 +109,16 @@ SNR_MARGIN_DB = 4
 TIMING_TOLERANCE = 8
 
 # Revisions, each with the ECOs before it
-REVISIONS = ["base", "eco_a", "eco_ab"]
+REVISIONS = ["base", "eco_a", "eco_ab", "eco_abc"]
 START_ADVANTAGE = 256
+
+# Samples that ECO C takes off the symbol start, modes A to D
+START_BACKOFF = [0, 56, 48, 8]
+BACKOFF_REVISIONS = ("eco_abc",)
+
+
+def start_backoff(mode, revision):
+    return START_BACKOFF[mode] if revision in BACKOFF_REVISIONS else 0
 
 
 def carrier_range(mode, occupancy):
@@ -311,23 +328,38 @@ def make_raw(band):
     return quantize(band.amplitude * clean + noise(random, RAW_SAMPLES, variance))
 
 
-def make_corrected(band, first, count, mixer, timing, snr):
+def moved_noise(values, samples, useful):
+    # delay a symbol's noise by whole raw samples, as the stream moves under a window placed that much earlier
+    bins = np.fft.fftfreq(FFT_SIZE, 1 / FFT_SIZE)
+    return np.fft.ifft(np.fft.fft(values) * np.exp(-2j * np.pi * bins * samples / useful))
+
+
+def make_corrected(band, first, count, mixer, timing, snr, backoff=0):
     # front end: mix by the word, take the useful part at the reported timing, resample to 1,024
     symbols = []
     gain = band.case.get("symbol_level", band.case.get("level", TARGET_RMS)) / band.case.get("level", TARGET_RMS)
     amplitude = band.amplitude * gain
     variance = amplitude ** 2 * FFT_SIZE / 10 ** (snr / 10)
+
+    # Count symbols from the start nearest the true one, so that a start that wraps past 0 or Ts still cuts the
+    # symbols that the case numbers, as a front end takes whichever symbol follows the correction
+    start = band.case["start"] + circular_error(timing, band.case["start"], band.symbol)
     for j in range(first, first + count):
-        begin = timing + band.guard + j * band.symbol
+        begin = start + band.guard + j * band.symbol
         times = begin + np.arange(FFT_SIZE) * band.useful / FFT_SIZE
         samples = amplitude * band.received(times) * np.exp(2j * np.pi * mixer * times / 2 ** 24)
-        symbols.append(quantize(samples + noise(band.random, FFT_SIZE, variance)))
+
+        # ECO C's window lies backoff samples ahead of the estimate's and takes the same noise
+        symbol_noise = noise(band.random, FFT_SIZE, variance)
+        if backoff:
+            symbol_noise = moved_noise(symbol_noise, backoff, band.useful)
+        symbols.append(quantize(samples + symbol_noise))
     return np.concatenate(symbols)
 
 
 # Reference receiver
 
-def acquire(raw):
+def acquire(raw, revision="base"):
     best = None
     results = []
     power = np.abs(raw) ** 2
@@ -345,12 +377,13 @@ def acquire(raw):
         metric = np.abs(gamma) - phi / 2
         peak = int(np.argmax(metric))
         ratio = np.abs(gamma[peak]) / phi[peak] if phi[peak] > 0 else 0.0
-        start = (n[peak] - useful - guard + 1) % (useful + guard)
+        backoff = start_backoff(mode, revision)
+        start = (n[peak] - useful - guard + 1 - backoff) % (useful + guard)
         angle = int(np.round(np.angle(gamma[peak]) / np.pi * 32768))
         angle = ((angle + 32768) % 65536) - 32768
         candidates = {}
         for i in range(len(n)):
-            timing = (n[i] - useful - guard + 1) % (useful + guard)
+            timing = (n[i] - useful - guard + 1 - backoff) % (useful + guard)
             if circular_error(timing, start, useful + guard) in range(-TIMING_TOLERANCE, TIMING_TOLERANCE + 1):
                 word = int(np.round(np.angle(gamma[i]) / np.pi * 32768))
                 candidates.setdefault(int(timing), []).append(((word + 32768) % 65536) - 32768)
@@ -607,14 +640,15 @@ def build(name, revision="base"):
     case = CASES[name]
     band = Band(case)
     raw = make_raw(band)
-    acquisition = acquire(raw)
+    acquisition = acquire(raw, revision)
     result = dict(name=name, raw=raw, acquisition=acquisition, band=band, revision=revision)
     if case["mode"] is None or not acquisition["found"]:
         return result
     mode = acquisition["mode"]
     useful = USEFUL[mode]
     coarse_mixer = mixer_word(acquisition["angle"], 0, useful)
-    coarse = make_corrected(band, band.coarse_first, 2, coarse_mixer, acquisition["timing"], case["snr"])
+    backoff = start_backoff(mode, revision)
+    coarse = make_corrected(band, band.coarse_first, 2, coarse_mixer, acquisition["timing"], case["snr"], backoff)
     search = pilot_search(mode, coarse[:FFT_SIZE])
     fine_mixer = mixer_word(acquisition["angle"], search["offset"], useful)
     occupancy = search["occupancy"]
@@ -627,7 +661,7 @@ def build(name, revision="base"):
     first_data = PERIOD[mode] + (-first_position) % PERIOD[mode]
     fine_count = first_data + data_symbols + 1
     fine = make_corrected(band, band.fine_first, fine_count, fine_mixer, acquisition["timing"],
-                          case.get("fine_snr", case["snr"]))
+                          case.get("fine_snr", case["snr"]), backoff)
     symbols = [fine[i * FFT_SIZE:(i + 1) * FFT_SIZE] for i in range(fine_count)]
     equalized = equalize(mode, occupancy, symbols)
     soft = equalized["soft"]
@@ -659,7 +693,8 @@ def check(result):
     if not acquisition["found"] or acquisition["mode"] != mode:
         return failures + [f"acquisition found {acquisition['found']} mode {acquisition['mode']}"]
     symbol = USEFUL[mode] + GUARD[mode]
-    timing_error = circular_error(acquisition["timing"], case["start"], symbol)
+    timing_error = circular_error(acquisition["timing"], case["start"] - start_backoff(mode, result["revision"]),
+                                  symbol)
     fraction = acquisition["angle"] / 65536
     true_fraction = case["offset"] - round(case["offset"])
     search = result["search"]
@@ -676,8 +711,15 @@ def check(result):
         best = f", best final state {trace['best']}" if trace["best"] != trace["start"] else ""
         print(f"{name}: {block} traceback from state {trace['start']}{best}, lowest final metric {trace['floor']}, "
               f"start {'decides' if trace['start_decides'] else 'does not decide'} a data or CRC bit")
-    if abs(timing_error) > 8:
+    if abs(timing_error - case.get("start_error", 0)) > TIMING_TOLERANCE:
         failures.append(f"timing error {timing_error}")
+
+    # a scan that the case lists as missed in this revision must fail its pilot search or a block
+    if result["revision"] in case.get("missed", ()):
+        acquired = (search["found"] and search["offset"] == round(case["offset"])
+                    and search["occupancy"] == case["occupancy"] and result["fac_ok"] and result["sdc_ok"]
+                    and result["fac"] == result["band"].fac and result["sdc"] == result["band"].sdc)
+        return failures + ([f"scan acquired, although {result['revision']} must miss it"] if acquired else [])
     if abs(fraction - true_fraction) > 0.02:
         failures.append(f"fractional offset {fraction:.4f}")
     if search["offset"] != round(case["offset"]) or not search["found"]:
@@ -759,6 +801,11 @@ def expectations(result):
             "entry_low": (1 | service << 1 | (case["channel"] & 0x7F) << 25) & 0xFFFFFFFF,
             "entry_high": (case["channel"] >> 7) | mode << 1 | int(result["sdc_ok"]) << 8,
         })
+
+        # ECO C's bench also plays the symbols cut at the start estimate when the block asks for them
+        if result["revision"] in BACKOFF_REVISIONS:
+            values["start_estimate"] = (acquisition["timing"] + start_backoff(mode, result["revision"])) % (
+                USEFUL[mode] + GUARD[mode])
     channel_field = case["channel"] << 20
     if values["found"]:
         values["event_fac"] = 1 << 28 | channel_field | values["fac_crc_ok"]
@@ -788,12 +835,16 @@ def angle_ranges(acquisition):
 def write(result, root):
     folder = os.path.join(root, result["name"])
     os.makedirs(folder, exist_ok=True)
-    with open(os.path.join(folder, "raw.hex"), "w") as f:
-        f.write(hex_words(result["raw"]))
+
+    # Keep the symbols cut at the backed-off start apart, next to those cut at the estimate
+    cut = f"_{result['revision']}" if result["revision"] in BACKOFF_REVISIONS else ""
+    if not cut:
+        with open(os.path.join(folder, "raw.hex"), "w") as f:
+            f.write(hex_words(result["raw"]))
     if "coarse" in result:
-        with open(os.path.join(folder, "coarse.hex"), "w") as f:
+        with open(os.path.join(folder, f"coarse{cut}.hex"), "w") as f:
             f.write(hex_words(result["coarse"]))
-        with open(os.path.join(folder, "fine.hex"), "w") as f:
+        with open(os.path.join(folder, f"fine{cut}.hex"), "w") as f:
             f.write(hex_words(result["fine"]))
     expect = "expect.txt" if result["revision"] == "base" else f"expect_{result['revision']}.txt"
     with open(os.path.join(folder, expect), "w") as f:

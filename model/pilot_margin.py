@@ -34,13 +34,13 @@ def channel(mode, trial):
 
 
 def run(task):
-    mode, snr, trial = task
+    mode, snr, trial, revision = task
     case = channel(mode, trial)
     case.update(snr=float(snr), seed=SEED * 10 ** 6 + (mode * 1000 + trial) * 1000 + snr + 500)
     name = f"margin_{mode}_{trial}_{snr}"
     model.CASES[name] = case
     try:
-        result = model.build(name)
+        result = model.build(name, revision)
     finally:
         del model.CASES[name]
 
@@ -48,21 +48,21 @@ def run(task):
     acquisition = result["acquisition"]
     symbol = model.USEFUL[mode] + model.GUARD[mode]
     if not acquisition["found"] or acquisition["mode"] != mode:
-        return task, "acquisition", False
-    late = model.circular_error(acquisition["timing"], case["start"], symbol) > 0
+        return task, "acquisition", None
+    error = int(model.circular_error(acquisition["timing"], case["start"], symbol))
 
     # Check the integer offset, the occupancy and the found test
     search = result["search"]
     if search["offset"] != round(case["offset"]) or not search["found"] or search["occupancy"] != case["occupancy"]:
-        return task, "search", late
+        return task, "search", error
 
     # Check the pattern position and both blocks against the bits sent
     band = result["band"]
     if (result["equalized"]["first_position"] != 0
             or not (result["fac_ok"] and result["fac"] == band.fac)
             or not (result["sdc_ok"] and result["sdc"] == band.sdc)):
-        return task, "decode", late
-    return task, "acquired", late
+        return task, "decode", error
+    return task, "acquired", error
 
 
 def margin(counts, trials):
@@ -82,32 +82,40 @@ def main():
     parser.add_argument("--high", type=int, default=30, help="highest SNR in dB")
     parser.add_argument("--modes", default="ABCD")
     parser.add_argument("--processes", type=int, default=MAX_PROCESSES)
+    parser.add_argument("--revision", choices=model.REVISIONS, default="base", help="receive as this revision does")
     parser.add_argument("--output", help="also write the counts to this CSV file")
+    parser.add_argument("--scans", help="also write the outcome and start error of every scan to this CSV file")
     arguments = parser.parse_args()
     if not 1 <= arguments.processes <= MAX_PROCESSES:
         parser.error(f"--processes must be 1 to {MAX_PROCESSES}")
 
     modes = [model.MODE_NAMES.index(m) for m in arguments.modes]
     steps = list(range(arguments.low, arguments.high + 1))
-    tasks = [(mode, snr, trial) for mode in modes for snr in steps for trial in range(arguments.trials)]
-    print(f"{len(tasks)} scans: modes {arguments.modes}, {steps[0]} to {steps[-1]} dB, "
-          f"{arguments.trials} channels per step, {arguments.processes} processes", flush=True)
+    tasks = [(mode, snr, trial, arguments.revision) for mode in modes for snr in steps
+             for trial in range(arguments.trials)]
+    print(f"{len(tasks)} scans of revision {arguments.revision}: modes {arguments.modes}, "
+          f"{steps[0]} to {steps[-1]} dB, {arguments.trials} channels per step, {arguments.processes} processes",
+          flush=True)
 
     # Collect outcomes and report each step as soon as it is complete
     outcomes = {}
+    errors = {}
     late_misses = {}
     with multiprocessing.Pool(arguments.processes) as pool:
-        for (mode, snr, trial), outcome, late in pool.imap(run, tasks, chunksize=4):
+        for (mode, snr, trial, _), outcome, error in pool.imap(run, tasks, chunksize=4):
             step = outcomes.setdefault((mode, snr), {})
             step[trial] = outcome
-            if outcome != "acquired" and late:
+            errors[mode, snr, trial] = error
+            if outcome != "acquired" and error is not None and error > 0:
                 late_misses[mode, snr] = late_misses.get((mode, snr), 0) + 1
             if len(step) == arguments.trials:
                 tally = {k: list(step.values()).count(k) for k in ("acquisition", "search", "decode", "acquired")}
+                found = [errors[mode, snr, t] for t in step if errors[mode, snr, t] is not None]
+                spread = f"{min(found)} to {max(found)}" if found else "none found"
                 print(f"mode {model.MODE_NAMES[mode]} {snr:3d} dB: acquired {tally['acquired']:3d}, "
                       f"failed in acquisition {tally['acquisition']}, pilot search {tally['search']}, "
-                      f"decoding {tally['decode']}, late start in {late_misses.get((mode, snr), 0)} misses",
-                      flush=True)
+                      f"decoding {tally['decode']}, late start in {late_misses.get((mode, snr), 0)} misses, "
+                      f"start error {spread}", flush=True)
 
     # Print the table
     acquired = {mode: {snr: list(outcomes[mode, snr].values()).count("acquired") for snr in steps}
@@ -133,6 +141,18 @@ def main():
                             f"{values.count('search')},{values.count('decode')},{values.count('acquired')},"
                             f"{late_misses.get((mode, snr), 0)}\n")
         print(f"counts written to {arguments.output}")
+
+    # Write every scan's outcome and start error
+    if arguments.scans:
+        with open(arguments.scans, "w") as f:
+            f.write("mode,snr_db,channel,outcome,start_error\n")
+            for mode in modes:
+                for snr in steps:
+                    for trial, outcome in sorted(outcomes[mode, snr].items()):
+                        error = errors[mode, snr, trial]
+                        f.write(f"{model.MODE_NAMES[mode]},{snr},{trial},{outcome},"
+                                f"{'' if error is None else error}\n")
+        print(f"scans written to {arguments.scans}")
     return 0
 
 
