@@ -6,7 +6,7 @@ This page is for the SoC team that places ``drm_scanner``. The block is delivere
 Revisions
 ---------
 
-Three revisions of the block share one outline, pin placement, power grid and clock tree.
+Five revisions of the block share one outline, pin placement, power grid and clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,35 @@ Three revisions of the block share one outline, pin placement, power grid and cl
    * - ``eco_ab``
      - ECO A and ECO B: ``ECC_DOUBLE`` (0x0B) and ``ECC_CORRECTED`` (0x0C) report the table's errors
      - ECO stage on the routed ``eco_a``: 105 cells added (11 registers), 44 removed, none moved
+   * - ``eco_ab_spare``
+     - As ``eco_ab``
+     - Spare-cell stage on the routed ``eco_ab``: 88 islands of tied-off spare cells, 2,025 cells added, none moved
+   * - ``eco_abc``
+     - ECO A, ECO B and ECO C: the symbol start is reported 56, 48 and 8 samples early in modes B to D
+     - Metal-only stage on the routed ``eco_ab_spare``: 93 spares used, no cell added or moved. Not signed off, setup misses by 8.13 ns
 
-Take ``eco_ab``. Its views are built by ``make views REVISION=eco_ab`` into ``build/drm_scanner/eco_ab/views``, and its GDS is ``build/drm_scanner/eco_ab/final.gds``. Ports, pins, abstract and supply are those of the base. In the base and ``eco_a`` the two ECC registers read 0, and ``eco_a`` decodes a block whose tail does not return to state 0 differently from the base (``interface.rst`` and ``spec.rst``). The timing figures of each revision are in ``README.md``.
+Take ``eco_ab_spare`` for tapeout. It is ``eco_ab`` with spare cells in its base layers, so a later change can be made in metal only. Its views are built by ``make views REVISION=eco_ab_spare`` into ``build/drm_scanner/eco_ab_spare/views``, and its GDS is ``build/drm_scanner/eco_ab_spare/final.gds``. Ports, pins, abstract and supply are those of the base, and its function is that of ``eco_ab``. ``eco_abc`` is not delivered until its layout meets timing. In the base and ``eco_a`` the two ECC registers read 0, and ``eco_a`` decodes a block whose tail does not return to state 0 differently from the base (``interface.rst`` and ``spec.rst``). The timing figures of each revision are in ``README.md``.
+
+Spare cells and metal-only changes
+----------------------------------
+
+``eco_ab_spare`` and ``eco_abc`` carry 88 islands of tied-off spare cells in their base layers (``spec.rst``, Spare cells): 1,584 spares and 440 tie cells, 2.34% of the standard-cell area, so that every standard cell has an island within 150 um. The spare-cell stage writes their table to ``build/drm_scanner/eco_ab_spare/spare_cells.txt``, and each metal-only change writes it again into its own revision's folder with the spares it used marked ``used_by=`` and the gate they replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Spares
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 176 each
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - 88 each
+   * - ``sg13g2_sdfrbpq_1``, clock and reset tied low, in no scan chain
+     - 88
+   * - ``sg13g2_antennanp``
+     - 176
+
+A later metal-only change starts from the routed database of the last revision and its spare table. Add its RTL patch under ``eco/`` and a revision to ``flow/eco.mk`` whose stage is ``eco_metal`` and whose ``SYNTH_CELLS`` list the spare types. The stage synthesizes the patched RTL onto those types only, gives each new gate the nearest unused spare of its type within 600 um, reports the gates that have none and maps again without that type, unties the used inputs, routes the changed nets, and repairs antennas with jumpers and spare diodes. It never adds, removes or moves a cell, so the masks below Metal1 stay as taped out. A spare flop that a change uses must join an existing clock leaf and scan chain, and it is then the only entry under ``[frozen]`` ``except``.
 
 Placement
 ---------

@@ -591,3 +591,45 @@ The trees are built to the targets below, which ``flow/drm_scanner/clock_report.
      - The kit's fanout limit is 8, and flops added by an ECO join existing leaves.
 
 Scan replaces every flop. Chains are stitched by placement within one clock domain, eight on ``core_clk`` and one each on ``sample_clk`` and ``ring_clk``, so no chain needs a lockup latch. In test mode the reset synchronizers pass the port reset straight through. No chain ends on a synchronizer's first stage.
+
+Spare cells
+-----------
+
+Revision ``eco_ab_spare`` adds islands of spare cells to the routed ``eco_ab``, so that a later change can be made in metal only. No existing cell moves, and the clock tree and scan chains are those of ``eco_ab``. Every spare input is tied low through the island's own ``sg13g2_tielo`` cells, at most 8 inputs to a tie cell, and every spare output is open. The spare flip-flop has its clock and reset tied low, so it is held in reset, is no clock sink and is in no scan chain until a change uses it. Spares and their tie cells are named ``spare_<island>_<kind>_<n>`` and are marked dont_touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Reason
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Logic mapped onto the spare types alone uses NAND2, NOR2 and inverters most, about 8,000 of each in the block
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - The commonest cells that ECO A and ECO B added (34 of 124)
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - Adders, comparators and selects
+   * - ``sg13g2_buf_4``
+     - 1
+     - A strong driver for a new long wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - Hold repair, since a metal-only change cannot add a delay cell
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - A scan flip-flop with reset, as every register of the block
+   * - ``sg13g2_antennanp``
+     - 2
+     - Antenna repair of new wires, since a metal-only change cannot add a diode
+   * - ``sg13g2_tielo``
+     - 5
+     - Tie-offs of the 38 inputs above
+
+Islands stand on a staggered grid with a pitch of 260 um and rows 225.2 um apart, so that no point of the core lies more than 150 um from a grid point. A grid point inside a macro, its halo or the keep-out moves to the nearest free row, or is dropped when that row is more than half a pitch away. Extra islands are placed where at least 10 cells of a unit in which later changes are likely lie farther from every island than a radius of the unit: 70 um in the trellis, 130 um in the rest of the decoder and in the acquisition, and 100 um in the scorer and the ring node. Each island's cells are placed in free sites within 25 um of its point, with every existing cell locked.
+
+The stage (``flow/drm_scanner/spare_cells.tcl``) placed 88 islands: 62 on the grid, 10 in the trellis, 1 elsewhere in the decoder, 7 in the acquisition, 4 in the scorer, 2 in the ring node and 2 where a cell was still more than 150 um from an island. They hold 1,584 spares and 440 tie cells in 23,311 um2, 2.34% of the 997,218 um2 of standard cells. The usual 1 to 2% is exceeded by the diodes and the second NAND2 and NOR2 of each island, which a first mapping of ECO C onto islands without them showed to be short. Every standard cell lies within 149.5 um of an island, with a median of 72 um. The stage writes ``spare_cells.txt`` into the revision's build folder, one line for each spare with its master, place, island and unit, and one line for each island with its tie nets.
+
+A metal-only change maps its logic onto the spare types only (``SYNTH_CELLS`` in ``flow/eco.mk``), and gives each new gate the nearest unused spare of its type within 600 um of wire. Where a type runs out within reach, the gates that miss are reported and the mapping is done again without that type, never with new cells.

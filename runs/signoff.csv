@@ -44,3 +44,18 @@ drm_scanner-eco_ab,setup_slack_ns,0.999101
 drm_scanner-eco_ab,synth_cells,45169
 drm_scanner-eco_ab,timed_endpoints,33200
 drm_scanner-eco_ab,wire_length_um,2.6188e+06
+drm_scanner-eco_ab_spare,bench_cycles,254796
+drm_scanner-eco_ab_spare,bench_trellis_steps_per_kcycle,500
+drm_scanner-eco_ab_spare,cell_area_um2,1.02053e+06
+drm_scanner-eco_ab_spare,core_area_um2,3.94025e+06
+drm_scanner-eco_ab_spare,die_area_um2,4.15896e+06
+drm_scanner-eco_ab_spare,excepted_endpoints,4802
+drm_scanner-eco_ab_spare,exceptions,24
+drm_scanner-eco_ab_spare,hold_slack_ns,0.052951
+drm_scanner-eco_ab_spare,max_delays_ns,49.434
+drm_scanner-eco_ab_spare,period_ns,9.434
+drm_scanner-eco_ab_spare,power_mw,20.465
+drm_scanner-eco_ab_spare,setup_slack_ns,0.9966
+drm_scanner-eco_ab_spare,synth_cells,45169
+drm_scanner-eco_ab_spare,timed_endpoints,33200
+drm_scanner-eco_ab_spare,wire_length_um,2.63153e+06

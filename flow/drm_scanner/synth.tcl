@@ -59,13 +59,27 @@ yosys rename -wire t:*DFF*
 dfflibmap -liberty $cell_lib(slow) {*}[concat {*}[lmap cell $synth_dont_use {list -dont_use $cell}]]
 opt -keepdc
 
+# Restrict the logic to the given cells, for a change that can only use spare cells
+set abc_dont_use $synth_dont_use
+if {[info exists ::env(SYNTH_CELLS)]} {
+  set handle [open $cell_lib(slow)]
+  set names [regexp -all -inline {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} [read $handle]]
+  close $handle
+  foreach {- name} $names {
+    if {$name ni $::env(SYNTH_CELLS)} {
+      lappend abc_dont_use $name
+    }
+  }
+  puts "synth: logic mapped onto [llength $::env(SYNTH_CELLS)] cell types"
+}
+
 set constraints $build_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
 abc -D $clock_period_ps -script flow/drm_scanner/abc.script -liberty $cell_lib(slow) -constr $constraints \
-  {*}[concat {*}[lmap cell $synth_dont_use {list -dont_use $cell}]]
+  {*}[concat {*}[lmap cell $abc_dont_use {list -dont_use $cell}]]
 
 # Clean up and tie constants
 setundef -zero

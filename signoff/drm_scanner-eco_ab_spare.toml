@@ -1,0 +1,134 @@
+include = ["signoff/drm_scanner.limits.toml", "signoff/drm_scanner_power.toml"]
+name = "drm_scanner-eco_ab_spare"
+
+# Spare cells change no logic, so the revision keeps the sources that eco/make_copy.sh eco_ab builds
+design = "build/src/eco_ab/design.json"
+
+[vars]
+revision = "eco_ab_spare"
+logic = "eco_ab"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drm_scanner_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drm_scanner_shift.sdc"]
+
+# Budgets for ports that the specification leaves free in a mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.774]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.245]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 18.0]
+
+# The extra rules run on one core for over an hour on this die; a release run leaves them out as well
+[decks]
+extra_rules = false
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the flow after synthesis; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.read_gray", "u_capture.u_write_pointer_sync.async_in", "u_corrections.acknowledge", "u_corrections.request", "u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "Gray pointers of the sample FIFO and the four-phase request and acknowledge of the corrections and register handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.fifo_entry"]
+reason = "FIFO words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_corrections.held_*", "u_ring_node.held_*", "u_ring_node.read_value"]
+reason = "held words are taken only after the synchronized request or acknowledge rises, and stay stable until the handshake has returned to idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "sample_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset is asserted asynchronously and released through a two-stage synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "sample_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the port reset straight through, and the tester holds it released during shift"
+
+# Throughput of the trellis over the bench's workload run
+[[goal]]
+figure = "bench_min_trellis_steps_per_kcycle"
+min = 495
+
+# Faults special to this design
+[[fault]]
+patch = "tests/faults/eco_ab_ecc_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_ab_count_wraps.patch"
+fails = "bench"
+
+[[fault]]
+name = "event_last_unreset"
+patch = "tests/faults/eco_ab_event_last_unreset.patch"
+command = "RTL_DIR=build/src/eco_ab/rtl sh tests/fourstate/run.sh"
+says = "FAIL m_axis_event_tlast"
+
+# Netlist of eco_ab and layout of the revision
+[files]
+synth = "build/drm_scanner/$logic/synth.v"
+odb = "build/drm_scanner/$revision/final.odb"
+gds = "build/drm_scanner/$revision/final.gds"
+
+# Layout held from eco_ab
+# The spare-cell stage writes the exceptions to build/drm_scanner/$revision/frozen_except.toml: its spare flops, one
+# in each island, which the frozen check counts as added to the clock tree although their clock pins are tied low.
+# The pattern below names exactly those flops. No cell is removed.
+[frozen]
+start = "build/drm_scanner/eco_ab/final.odb"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ['spare_*_flop_*']
+reason = "the spare-cell stage adds islands of tied-off spare cells, a scan flop among them, in free sites; every existing cell stays in place and no clock pin of a spare flop is on a clock net"
+
+# At most 1% of the base's 61,861 placed cells may move; cells added and nets rerouted are recorded
+[[goal]]
+figure = "cells_moved"
+max = 618
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
