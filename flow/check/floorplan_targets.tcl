@@ -217,11 +217,18 @@ proc reaches_port {net port} {
   return 0
 }
 source flow/lib/scan_chains.tcl
+# Leave out spare flops whose clock is still tied off, which join a chain only when a change uses them
 set scan_total 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    incr scan_total
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[string match spare_* [$inst getName]] && $clock_net ne "NULL"
+      && [string match spare_*_tie_net_* [$clock_net getName]]} {
+    incr spare_flops
+    continue
   }
+  incr scan_total
 }
 set on_chains 0
 set chain_faults {}
@@ -253,7 +260,8 @@ foreach root [lsort [array names scan_chains]] {
 if {$on_chains != $scan_total} {
   lappend chain_faults "[expr {$scan_total - $on_chains}] scan registers are on no chain"
 }
-verdict scan_chains [expr {[llength $chain_faults] == 0}] "lengths {$lengths} of $scan_total [lrange $chain_faults 0 3]"
+verdict scan_chains [expr {[llength $chain_faults] == 0}] \
+  "lengths {$lengths} of $scan_total, $spare_flops tied-off spare flops left out [lrange $chain_faults 0 3]"
 
 puts "check: $failed failed"
 if {$failed > 0} {

@@ -42,8 +42,17 @@ def main():
     if not width:
         fail(f"{netlist} has no scan_in bus")
     chains = int(width.group(1)) + 1
-    registers = {name.lstrip("\\") for name in
-                 re.findall(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\S+)\s*\(", text, re.M)}
+    # Spare flops whose clock is still tied off join a chain only when a change uses them
+    registers = set()
+    spares = 0
+    for name, pins in re.findall(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S):
+        clock = re.search(r"\.CLK\s*\(\s*(\S+?)\s*\)", pins)
+        if name.startswith("spare_") and clock and re.match(r"spare_\w+_tie_net_\d+$", clock.group(1)):
+            spares += 1
+            continue
+        registers.add(name.lstrip("\\"))
+    if spares:
+        print(f"scan: {spares} tied-off spare flops left out", file=sys.stderr)
 
     # Check the list against the netlist
     for chain in range(chains):

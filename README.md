@@ -10,6 +10,16 @@ The picture shows the routed base (`runs/drm_scanner_eco_ab.png` is `eco_ab`, wh
 
 Three revisions are delivered. `base` is the frozen RTL, built by `make` from synthesis to GDS. `eco_a` is ECO A on the routed base (state 0 starts each FAC and SDC block ahead, traceback from state 0), and `eco_ab` is ECO B on the routed `eco_a` (sticky double-error flag and saturating corrected-error count on the ring). Each ECO is a scripted stage on the routed database of the revision before, with its RTL and test change as a patch under `eco/` (`runs/eco_a.rst`, `runs/eco_ab.rst`). Take `eco_ab` for the SoC. `doc/integration.rst` says what differs.
 
+Two revisions for a metal-only change after tapeout follow release 1.0.1. `eco_ab_spare` is `eco_ab` with 88 islands of tied-off spare cells in its base layers, 2.34% of the standard-cell area, placed by a scripted stage that moves no cell (`runs/eco_ab_spare.rst`, `doc/spec.rst`, Spare cells). It is the revision to take for tapeout. `eco_abc` adds ECO C, which reports the symbol start early in modes B to D (`doc/spec.rst`, ECO C), in metal only on those spares (`runs/eco_abc.rst`). Its layout adds and moves no cell, but the new logic misses setup by 8.13 ns at slow, so `eco_abc` is not signed off and release 1.1 is not named.
+
+| Target | Specification | `eco_ab_spare` | `eco_abc` | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `--release` PASS, 32 checks, record 17 of 17 | not run | `build/signoff/release_eco_ab_spare`, `record_eco_ab_spare`, stage and configuration of 4d5392c |
+| Setup at slow, hold at fast | no negative slack | +0.997 ns, +0.053 ns | −8.128 ns, +0.051 ns | sign-off (`eco_ab_spare`), the stage's own extraction and timing (`eco_abc`) |
+| Cells added, moved | moved at most 1% (`eco_ab_spare`), none added or moved (`eco_abc`) | 1,848 added as sign-off counts them, 0 moved | 0 added, 0 moved, 93 spares and 2 spare diodes used | same |
+| Antenna ratio | kit's limit | `antenna` passes | 0 nets over the ratio after jumpers and 2 spare diodes | same |
+| Acquisition margin, 90 of 100 channels | stated | as `eco_ab`: 14, 21, 17 and 21 dB in modes A to D | 14, 20, 17 and 21 dB; misses from 20 dB on 48 to 15 (B), 34 to 2 (C), 26 to 19 (D) | `python3 model/pilot_margin.py --revision eco_ab` and `--revision eco_abc` |
+
 Release 1.0.1 is the commit that adds this sentence. From a clean checkout of commit cb60200 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the base from synthesis, and its databases and DEF came out byte for byte those of release 1.0 and its GDS equal to them by `strmcmp` (only the time stamps differ). The ECO revisions' databases came out byte for byte the same as well. The checkout then moved to 2005813, which changes only the testbench and records, and `make signoff REVISION=base`, `REVISION=eco_a` and `REVISION=eco_ab` with `SIGNOFF_FLAGS=--release` built the ECO revisions and signed off all three. The figures below come from those runs unless the last column names another.
 
 | Target | Specification | `base` | `eco_ab` | Run |
@@ -50,8 +60,16 @@ Closed in release 1.0.1, with the commit of each figure:
 - thread counts pinned in the Makefile and shown not to change a database (5d23a5f),
 - CI in a clean clone with an empty HOME at 2005813: 12 of 12 steps passed.
 
+Closed after release 1.0.1:
+
+- ECO C sized in the reference model, with its patch, directed scan, fault and specification (75efea4),
+- the spare-cell stage and `eco_ab_spare`, recorded and signed off as the table above gives (4d5392c),
+- the metal-only stage, which made ECO C on the spares without adding, removing or moving a cell (4d5392c, `runs/eco_abc.rst`, picture `runs/drm_scanner_eco_abc_spares.png`).
+
 Open:
 
+- `eco_abc` misses setup by 8.13 ns on the new start logic, because its spares lie in up to 14 islands and each gate drives a wire of hundreds of micrometres; the stage's assignment, repeaters on long nets and denser islands at the acquisition are the next steps (`runs/eco_abc.rst`), and release 1.1 waits for it,
+- `eco_ab_spare` and `eco_abc` were built by running their stages with the environment of their `flow/eco.mk` rules, not through `make`, and no clean `make signoff` has covered them yet,
 - the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4), measured in `doc/spec.rst` (Acquisition margin),
 - the block has no metal fill, and the kit's density rules fail on the block alone; `doc/integration.rst` states what the SoC's fill must bring (`runs/decks.rst`),
 - the `deint_ram` clock lead (0.72 ns) misses its 1.0 ns aim, because its earliest tap lies behind the demapper's clock gate,
@@ -77,9 +95,9 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 | `make ci-flow` | synthesis through global placement with the flow's own checks |
 | `make gds finish` | clock trees, routing, the timing ECO stage, the final database, SPEF and GDS under `build/drm_scanner/base/` |
 | `make views check-views` | LEF, Liberty and SPEF of each corner, netlists and SDC under `build/drm_scanner/base/views/`, read back |
-| `make signoff` | for `base`, `eco_a` and `eco_ab` in turn, the GDS and views, then the whole sign-off run and the project's own checks (four-state run, scan shift, view read-back, current density, floorplan targets on the final layout); `REVISION=` picks one, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make eco-src` | the patched sources of `eco_a` and `eco_ab` under `build/src/` |
-| `make finish gds views REVISION=eco_a` | ECO A on the routed base under `build/drm_scanner/eco_a/`; `REVISION=eco_ab` applies ECO B on `eco_a` |
+| `make signoff` | for `base`, `eco_a`, `eco_ab` and `eco_ab_spare` in turn, the GDS and views, then the whole sign-off run and the project's own checks (four-state run, scan shift, view read-back, current density, floorplan targets on the final layout); `REVISION=` picks one, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco-src` | the patched sources of `eco_a`, `eco_ab` and `eco_abc` under `build/src/` |
+| `make finish gds views REVISION=eco_a` | ECO A on the routed base under `build/drm_scanner/eco_a/`; `REVISION=eco_ab` applies ECO B on `eco_a`, `REVISION=eco_ab_spare` adds the spare islands to `eco_ab`, and `REVISION=eco_abc` makes ECO C in metal only on `eco_ab_spare` |
 | `make check-current` | current density of every grid segment of the last sign-off run |
 | `signoff run signoff/drm_scanner.toml --only design,bench --out build/so` | the testbench on the RTL |
 | `python3 model/drm_model.py --check` | the reference model's self-check |
