@@ -71,4 +71,4 @@ The main figures were recorded with a full ``signoff run --record`` (``build/sig
 
 The release run gave SIGNOFF PASS with 32 checks and record 17 of 17 (``build/signoff/release_eco_ab_spare``). Of the project's own checks, the four-state run, the view read-back (clock-to-output of ``m_axis_event_tvalid`` 5.009, 3.154 and 2.167 ns) and the current density pass. The floorplan target check failed at first, because it counted the 88 spare flops as scan registers on no chain. It now leaves out a spare flop whose clock is still on a spare tie net, and passes (lengths 768, 768, 779, 768, 768, 768, 759, 748, 217 and 678 of 7,021). It still fails when a spare flop's clock is put on a clock net without a chain, which a copy of the database with ``spare_r0c00_flop_0`` clocked from a ``core_clk`` leaf showed.
 
-The scan shift test failed at first for the same reason: ``tests/scan/chain_lengths.py`` counted 7,109 scan registers in the netlist against 7,021 on the chains. It now leaves out a spare flop whose clock pin is on a spare tie net, and still fails when it is not.
+The scan shift test failed at first for the same reason: ``tests/scan/chain_lengths.py`` counted 7,109 scan registers in the netlist against 7,021 on the chains. It now leaves out a spare flop whose clock pin is on a spare tie net, fails on a copy of the netlist with one spare flop clocked from a leaf (7,022 against 7,021), and on ``eco_ab_spare`` shifts through all 10 chains and 7,021 registers (SCAN PASS).
