@@ -320,7 +320,7 @@ The start error is the reported start less the true start, in samples, over the 
 
 Mode A keeps its start. Its late end gives a backoff of 32, and with 32 the sweep lost its channel 33 at 8 dB, whose pilot search passes at its estimate, 8 samples late, and fails with the window 24 samples early. A backoff of 17 lost the same channel, and one of 65 acquired 2 fewer channels at 8 dB and 1 fewer at 4 dB. Every step must acquire at least as often as in ``eco_ab``, and mode A misses only 4 channels from 20 dB on without a backoff.
 
-The acquisition loads the symbol start as the peak position less a lead, which is Ts − 1 in the base revision. In ``eco_abc`` the lead of modes B to D is B − 1, one Ts short, so that the difference stays positive for every peak position, and the reduction modulo Ts takes that Ts off in one more step. The reduction takes at most five steps and ends within the 16 rotations of the CORDIC, which runs alongside it, so the block timing is that of ``eco_ab``. Mode A keeps the lead of Ts − 1. The change is combinational logic in front of the start register, with no new register, and no other output changes. Synthesized alone with the settings of the flow, ``acquisition`` takes 12,460 cells against 12,473 in ``eco_ab``, with the same 1,536 flip-flops. The lead and its subtraction take 49 cells, against 57 for the subtraction of Ts − 1 that they replace, or 54 when mapped onto the spare cell types alone.
+The acquisition loads the symbol start as the stored peak position less Ts − 1, and reduces it modulo Ts in later steps. In ``eco_abc`` the position is stored with an offset of Ts − 1 − B added, modulo 4096: 0 in mode A, 1,224 in mode B, 912 in mode C and 792 in mode D. The load, which is not changed, then gives the position less B, and the reduction takes it modulo Ts. The stored positions are read by the load alone, so no other output changes. The load gives the same value, bit for bit, as a lead subtracted at the load would, so the reduction takes at most five steps and ends within the 16 rotations of the CORDIC, which runs alongside it, and the block timing is that of ``eco_ab``. The offset is added between the peak position register and the four stored positions, a path of a whole cycle, while the load follows the mode decision and the read of the stored positions and had 2.04 ns to spare at the slow corner in ``eco_ab_spare``: a first placement of the change as a lead subtracted at the load put 15 spare gates on that path and missed by 8.1 ns. The change is combinational logic, with no new register. Synthesized with the settings of the flow, the block takes 45,123 cells against 45,177 in ``eco_ab``, with the same 7,021 flip-flops; mapped onto the spare cell types alone, the addition takes 39 cells.
 
 A testbench accepts a reported start within 8 samples of the true start less B. Its ``late_start`` scan, in the ``low_snr`` run, has a mode C channel with a second path 28 samples after the first and 3 dB above it. The correlator locks onto the stronger path, so the estimate comes out 34 samples late, and a window at the estimate takes in the next symbol of the first path. The pilot search then picks a wrong offset. With the backoff the window starts 14 samples ahead of the first path's useful part, and the scan decodes. The front end plays the symbols cut at the start that the block reports, either the backed-off start or the estimate, so the scan fails in ``eco_ab``.
 

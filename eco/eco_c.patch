@@ -1,50 +1,51 @@
 diff -ruN a/rtl/acquisition.sv b/rtl/acquisition.sv
---- a/rtl/acquisition.sv	2026-12-25 20:30:18.481204956 +0000
-+++ b/rtl/acquisition.sv	2026-12-25 20:30:18.817891536 +0000
-@@ -493,6 +493,7 @@
-   logic [1:0]  chosen_mode;
-   logic [11:0] symbol_start;
-   logic [11:0] symbol_length;
-+  logic [11:0] start_lead;
-   logic        angle_start;
-   logic        angle_done;
-   logic [15:0] angle;
-@@ -515,6 +516,19 @@
+--- a/rtl/acquisition.sv	2026-12-26 00:33:35.166474150 +0000
++++ b/rtl/acquisition.sv	2026-12-26 00:33:39.175316635 +0000
+@@ -410,6 +410,23 @@
      endcase
    end
  
-+  // Lead of the peak position over the reported start
-+  // Modes B to D report the start 56, 48 and 8 samples early. Their lead leaves out one Ts, so that the difference
-+  // stays positive, and the reduction below takes it off in one more step while the CORDIC still runs. Mode A
-+  // keeps Ts - 1 and reports the start as before.
++  // Store each peak's index with the backoff of its mode already taken off
++  // Modes B to D report the start 56, 48 and 8 samples early. The timing load subtracts Ts - 1 from the stored
++  // index, so the index is stored with Ts - 1 less the backoff added: 1224, 912 and 792 samples, modulo 4096 as
++  // the load is. The load then gives the index less the backoff, and its reduction leaves the start modulo Ts.
++  // The addition lies between two registers, a whole cycle, where the load after the mode decision has little
++  // time to spare. Mode A stores the index as before.
++  logic [11:0] peak_offset;
++
 +  always_comb begin
-+    case (chosen_mode)
-+      2'd0:    start_lead = 12'd1279;
-+      2'd1:    start_lead = 12'd55;
-+      2'd2:    start_lead = 12'd47;
-+      default: start_lead = 12'd7;
++    case (peak_mode)
++      2'd0:    peak_offset = 12'd0;
++      2'd1:    peak_offset = 12'd1224;
++      2'd2:    peak_offset = 12'd912;
++      default: peak_offset = 12'd792;
 +    endcase
 +  end
 +
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       decision               <= IDLE;
-@@ -632,10 +646,10 @@
+   // Form both metrics ahead of the comparison, because the read mux, two subtractions and the
+   // comparison do not fit one cycle. No update of this mode lies in between.
+   always_ff @(posedge clk) begin
+@@ -464,7 +481,7 @@
+       best_phi[peak_mode]       <= phi;
+       best_re[peak_mode]        <= normal_re;
+       best_im[peak_mode]        <= normal_im;
+-      best_n[peak_mode]         <= peak_n;
++      best_n[peak_mode]         <= peak_n + peak_offset;
+     end
+   end
+ 
+@@ -632,7 +649,7 @@
      endcase
    end
  
 -  // Take the symbol start modulo Ts
-+  // Take the symbol start, less the backoff, modulo Ts
++  // Take the symbol start, less the backoff that the stored index carries, modulo Ts
    always_ff @(posedge clk) begin
      if (decision == TIMING_LOAD) begin
--      symbol_start <= best_n[best_index] - symbol_length + 12'd1;
-+      symbol_start <= best_n[best_index] - start_lead;
-     end
-     if (decision == TIMING_REDUCE && symbol_start >= symbol_length) begin
-       symbol_start <= symbol_start - symbol_length;
+       symbol_start <= best_n[best_index] - symbol_length + 12'd1;
 diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
---- a/tb/drm_scanner_tb.sv	2026-12-25 20:30:18.492634552 +0000
-+++ b/tb/drm_scanner_tb.sv	2026-12-25 20:30:18.818697537 +0000
+--- a/tb/drm_scanner_tb.sv	2026-12-26 00:33:35.188424847 +0000
++++ b/tb/drm_scanner_tb.sv	2026-12-26 00:33:35.206095568 +0000
 @@ -469,6 +469,10 @@
  
      // Noise at the start of the FAC, where only the advantage of state 0 keeps the path
@@ -57,8 +58,8 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
  
    task automatic test_ring_regs();
 diff -ruN a/tb/drm_tb_pkg.sv b/tb/drm_tb_pkg.sv
---- a/tb/drm_tb_pkg.sv	2026-12-25 20:30:18.488710943 +0000
-+++ b/tb/drm_tb_pkg.sv	2026-12-25 20:30:18.818179526 +0000
+--- a/tb/drm_tb_pkg.sv	2026-12-26 00:33:35.181630144 +0000
++++ b/tb/drm_tb_pkg.sv	2026-12-26 00:33:35.206445965 +0000
 @@ -51,15 +51,15 @@
      $display("[%0.0f ns] FAIL %s", $realtime, message);
    endfunction
@@ -79,8 +80,8 @@ diff -ruN a/tb/drm_tb_pkg.sv b/tb/drm_tb_pkg.sv
      end
      while (!$feof(fd)) begin
 diff -ruN a/tb/front_end.sv b/tb/front_end.sv
---- a/tb/front_end.sv	2026-12-25 20:30:18.483953641 +0000
-+++ b/tb/front_end.sv	2026-12-25 20:30:18.818421700 +0000
+--- a/tb/front_end.sv	2026-12-26 00:33:35.171128819 +0000
++++ b/tb/front_end.sv	2026-12-26 00:33:35.206685133 +0000
 @@ -30,6 +30,8 @@
    logic [31:0] raw_words [RAW_SAMPLES];
    logic [31:0] coarse_words [2 * SYMBOL_SAMPLES];
@@ -128,8 +129,8 @@ diff -ruN a/tb/front_end.sv b/tb/front_end.sv
      if (timing_error < 0) timing_error = -timing_error;
      if (timing_error > worst_timing_error) worst_timing_error = timing_error;
 diff -ruN a/tb/units/acquisition_tb.sv b/tb/units/acquisition_tb.sv
---- a/tb/units/acquisition_tb.sv	2026-12-25 20:30:18.484302275 +0000
-+++ b/tb/units/acquisition_tb.sv	2026-12-25 20:30:18.818895288 +0000
+--- a/tb/units/acquisition_tb.sv	2026-12-26 00:33:35.171541032 +0000
++++ b/tb/units/acquisition_tb.sv	2026-12-26 00:33:35.206901149 +0000
 @@ -83,6 +83,7 @@
    int          expected_timing;
    int          expected_angle;
