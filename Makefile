@@ -248,7 +248,7 @@ check-current: $(FINAL_DIR)/final.odb
 # Without a revision on the command line, every delivered revision is built and signed off in turn.
 ifeq ($(origin REVISION),file)
 signoff:
-	@for revision in base eco_a eco_ab eco_ab_spare; do \
+	@for revision in base eco_a eco_ab eco_ab_spare eco_abc; do \
 	  $(MAKE) --no-print-directory signoff REVISION=$$revision || exit 1; \
 	done
 else

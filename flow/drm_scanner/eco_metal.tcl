@@ -21,6 +21,9 @@ source flow/lib/eco_measure.tcl
 # about a hundred gates in one unit needs.
 set spare_reach 600.0
 
+# Worst slack of the changed logic, as the assignment estimates it, beyond which only wire length counts
+set spare_slack_goal 1.0
+
 # Measure the start database
 extract_corners ${revision}_before $input
 lassign [report_modes ${revision}_before $input] setup_before hold_before
@@ -97,34 +100,79 @@ dict for {master entries} $spares_before {
   puts [format "eco_metal: %4d unused %s" [llength $entries] $master]
 }
 
-# Give each new gate the nearest unused spare of its type within reach, in the order of the edits
+# Write the timing that the assignment starts from, as the database stands before the change
+# For each existing net that the edits connect to, the worst slack and latest arrival at its driver; for each
+# existing pin that the edits move onto a new net, its required time (arrival plus slack, at the pin's worst edge).
+proc write_edit_timing {edits path} {
+  set block [ord::get_db_block]
+  set handle [open $edits]
+  set text [read $handle]
+  close $handle
+  set out [open $path w]
+  set written {}
+  foreach line [split $text \n] {
+    if {![string match "eco_connect *" $line]} continue
+    lassign [lrange $line 1 end] inst_name pin_name net_name
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && $net_name ni $written} {
+      lappend written $net_name
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet $net_name] -filter "direction == output"]
+      if {[llength $drivers] != 1} {
+        close $out
+        error "eco_metal: the existing net $net_name has [llength $drivers] driver pins, not one"
+      }
+      set arrival [expr {max([get_property $drivers arrival_max_rise], [get_property $drivers arrival_max_fall])}]
+      puts $out [format "net\t%s\t%.4f\t%.4f" $net_name [get_property $drivers slack_max] $arrival]
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+      if {[llength $pin] != 1} {
+        close $out
+        error "eco_metal: no timed pin $inst_name/$pin_name"
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        puts $out [format "net\t%s\t%.4f\t%.4f" $net_name [get_property $pin slack_max] $arrival]
+        continue
+      }
+      set required [expr {min([get_property $pin slack_max_rise] + [get_property $pin arrival_max_rise],
+                              [get_property $pin slack_max_fall] + [get_property $pin arrival_max_fall])}]
+      puts $out [format "pin\t%s\t%s\t%.4f" $inst_name $pin_name $required]
+    }
+  }
+  close $out
+}
+
+# Give the new gates unused spares of their types within reach, keeping the new wires short as a whole
+# flow/lib/spare_assign.py places each gate where its nets pull it, takes the nearest free spare there, and then
+# moves and swaps gates of one type while the wires get shorter, so that the gates of one chain share islands.
 proc assign_spares {edits free} {
-  global spare_reach dbu
+  global spare_reach spare_slack_goal dbu work revision
+  write_edit_timing $edits $work/spares_timing.tsv
+  set handle [open $work/spares_free.txt w]
+  dict for {master entries} $free {
+    foreach entry $entries {
+      puts $handle "$master [join $entry { }]"
+    }
+  }
+  close $handle
+  exec python3 flow/lib/spare_assign.py --edits $edits --database $work/database.tsv --spares $work/spares_free.txt \
+    --timing $work/spares_timing.tsv --dbu $dbu --reach $spare_reach --slack-goal $spare_slack_goal \
+    --prefix $revision --out $work/spare_assign.txt --edits-out $work/edits_assigned.tcl >@ stdout 2>@ stderr
   set assigned [dict create]
   set unplaced {}
-  set handle [open $edits]
+  set handle [open $work/spare_assign.txt]
   foreach line [split [read $handle] \n] {
-    if {![string match "eco_cell *" $line]} continue
-    lassign $line - name master x y
-    set best ""
-    set best_distance 1e30
-    set index 0
-    foreach entry [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
-      lassign $entry spare spare_x spare_y
-      set distance [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double($dbu)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+    switch -- [lindex $line 0] {
+      assigned {
+        lassign $line - name spare master distance
+        dict set assigned $name [list $spare $master $distance]
       }
-      incr index
+      unplaced {
+        lappend unplaced [lrange $line 1 end]
+      }
     }
-    if {$best eq "" || $best_distance > $spare_reach} {
-      lappend unplaced [list $name $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      continue
-    }
-    set entries [dict get $free $master]
-    dict set assigned $name [list [lindex $entries $best 0] $master $best_distance]
-    dict set free $master [lreplace $entries $best $best]
   }
   close $handle
   return [list $assigned $unplaced]
@@ -224,7 +272,7 @@ proc eco_port {name net_name} {
 proc eco_remove {name} {
   error "eco_metal: the edits remove $name, which a metal-only change cannot do"
 }
-source $work/edits.tcl
+source $work/edits_assigned.tcl
 
 # Check that every used spare has each input driven by logic, and every loaded net a driver
 dict for {name entry} $assigned {
