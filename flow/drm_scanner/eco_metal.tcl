@@ -24,6 +24,9 @@ set spare_reach 600.0
 # Worst slack of the changed logic, as the assignment estimates it, beyond which only wire length counts
 set spare_slack_goal 1.0
 
+# Loads on one net, the Liberty's max_fanout, which no repair after the change restores
+set fanout_limit 8
+
 # Measure the start database
 extract_corners ${revision}_before $input
 lassign [report_modes ${revision}_before $input] setup_before hold_before
@@ -47,7 +50,27 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer $routing_adjustment($layer)
 }
 
-# Record cells and net pins
+# Signal nets over the fanout limit, with their loads
+proc over_fanout {} {
+  global fanout_limit
+  set over [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $fanout_limit} {
+      dict set over [$net getName] $loads
+    }
+  }
+  return $over
+}
+
+# Record cells, net pins and the nets already over the fanout limit
+set over_before [over_fanout]
 set cells_before [cell_states]
 set pins_before [net_pins $cells_before]
 set placed_before [dict size $cells_before]
@@ -144,11 +167,22 @@ proc write_edit_timing {edits path} {
   close $out
 }
 
+# Shortest period of the functional clocks, which a new register on a spare flop is timed against
+proc shortest_period {} {
+  set period 1e9
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set period [expr {min($period, [get_property $clock period])}]
+    }
+  }
+  return $period
+}
+
 # Give the new gates unused spares of their types within reach, keeping the new wires short as a whole
 # flow/lib/spare_assign.py places each gate where its nets pull it, takes the nearest free spare there, and then
 # moves and swaps gates of one type while the wires get shorter, so that the gates of one chain share islands.
 proc assign_spares {edits free} {
-  global spare_reach spare_slack_goal dbu work revision
+  global spare_reach spare_slack_goal fanout_limit dbu work revision
   write_edit_timing $edits $work/spares_timing.tsv
   set handle [open $work/spares_free.txt w]
   dict for {master entries} $free {
@@ -159,7 +193,9 @@ proc assign_spares {edits free} {
   close $handle
   exec python3 flow/lib/spare_assign.py --edits $edits --database $work/database.tsv --spares $work/spares_free.txt \
     --timing $work/spares_timing.tsv --dbu $dbu --reach $spare_reach --slack-goal $spare_slack_goal \
-    --prefix $revision --out $work/spare_assign.txt --edits-out $work/edits_assigned.tcl >@ stdout 2>@ stderr
+    --prefix $revision --period [shortest_period] --fanout-limit $fanout_limit --out $work/spare_assign.txt \
+    --edits-out $work/edits_assigned.tcl \
+    >@ stdout 2>@ stderr
   set assigned [dict create]
   set unplaced {}
   set handle [open $work/spare_assign.txt]
@@ -186,7 +222,7 @@ set round 0
 while 1 {
   exec python3 flow/lib/eco_patch.py --liberty $cell_lib(slow) --base $base_netlist --patched $netlist \
     --database $work/database.tsv --chains $base_chains --revision $revision --edits $work/edits.tcl \
-    --chains-out $output/scan_chains.txt --scan-flop sg13g2_sdfrbpq_1 \
+    --chains-out $output/scan_chains.txt --scan-flop sg13g2_sdfrbpq_1 --existing-ties \
     --fanout-limit $clock_fanout_limit >@ stdout 2>@ stderr
   lassign [assign_spares $work/edits.tcl $spares_before] assigned unplaced
   if {[llength $unplaced] == 0} break
@@ -302,6 +338,13 @@ foreach net [$block getNets] {
     error "eco_metal: [$net getName] has loads and no driver"
   }
 }
+
+# Check that the edits take no net over the fanout limit
+dict for {name loads} [over_fanout] {
+  if {![dict exists $over_before $name] || $loads > [dict get $over_before $name]} {
+    error "eco_metal: $name has $loads loads, over the limit of $fanout_limit"
+  }
+}
 global_connect
 
 # Count cells, which must all keep master and place
@@ -319,8 +362,18 @@ set removed [expr {$placed_before + $added - [dict size $cells_after]}]
 if {$added || $changed || $removed} {
   error "eco_metal: $added cells added, $changed changed and $removed removed"
 }
+
+# Write the frozen check's exceptions: each spare flip-flop that the change uses, which is a new clock sink
+# The names are TOML literal strings, because the database escapes the brackets of bus bits.
 set handle [open $output/frozen_except.toml w]
-puts $handle "except = \[\]"
+puts $handle "except = \["
+dict for {name entry} $assigned {
+  lassign $entry spare master
+  if {$master eq "sg13g2_sdfrbpq_1"} {
+    puts $handle "  '$spare',"
+  }
+}
+puts $handle "\]"
 close $handle
 
 # Drop the wires of nets whose pins changed

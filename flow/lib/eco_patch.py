@@ -661,6 +661,25 @@ class Patch:
                 best = (cost, net, gap)
         return (best[1], best[2]) if best else (None, None)
 
+    def nearest_tie(self, value, where):
+        """Output net of the nearest tie cell of the database that gives the value, outside the spare islands,
+        whose tie nets hold unused spares."""
+        best = None
+        for name, cell_type in self.database.cells.items():
+            if TIE.get(cell_type) != value or name.startswith("spare_"):
+                continue
+            net = next((net for pin, net in self.database.pins[name].items()
+                        if self.database.directions[name][pin] == "OUTPUT"), None)
+            if net is None:
+                continue
+            gap = distance(self.database.position[name], where)
+            if best is None or (gap, name) < best[:2]:
+                best = (gap, name, net)
+        if best is None:
+            raise SystemExit(f"eco_patch: the database has no tie cell for {value} outside the spare islands")
+        log(f"  constant {value} from {best[1]}, {best[0] / 1000:.0f} um away")
+        return best[2]
+
     def choose_sources(self):
         """Pick, for each load of an existing signal, its nearest copy; where only a far copy exists and its
         complement runs nearby, take the complement through a new inverter. Give each constant input a tie cell of
@@ -693,6 +712,10 @@ class Patch:
                 else:
                     self.extra_loads[net] += 1
                     source = ("existing", net)
+            elif source[0] == "const" and self.arguments.existing_ties:
+                net = self.nearest_tie(source[1], where)
+                self.extra_loads[net] += 1
+                source = ("existing", net)
             elif source[0] == "const":
                 tie = self.new_name("tie")
                 master, tie_pin = self.arguments.tie_high if source[1] == "1" else self.arguments.tie_low
@@ -815,6 +838,8 @@ def main():
                         "nearby complement is inverted rather than the signal wired from afar")
     parser.add_argument("--tie-high", nargs=2, default=["sg13g2_tiehi", "L_HI"])
     parser.add_argument("--tie-low", nargs=2, default=["sg13g2_tielo", "L_LO"])
+    parser.add_argument("--existing-ties", action="store_true", help="take each constant from the nearest tie "
+                        "cell of the database instead of a new one, for a change in metal only")
     parser.add_argument("--fanout-limit", type=int, default=8)
     parser.add_argument("--liberty", required=True, help="cell Liberty for the cell functions")
     parser.add_argument("--patterns", type=int, default=32768)

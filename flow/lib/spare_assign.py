@@ -30,15 +30,17 @@ DRIVE = {
     "sg13g2_inv_1": (0.10, 6.0), "sg13g2_nand2_1": (0.15, 10.0), "sg13g2_nor2_1": (0.15, 12.0),
     "sg13g2_a21oi_1": (0.15, 10.0), "sg13g2_o21ai_1": (0.15, 10.0), "sg13g2_xor2_1": (0.30, 7.0),
     "sg13g2_xnor2_1": (0.30, 7.0), "sg13g2_mux2_1": (0.30, 7.0), "sg13g2_buf_4": (0.20, 1.5),
-    "sg13g2_dlygate4sd3_1": (0.80, 7.0),
+    "sg13g2_dlygate4sd3_1": (0.80, 7.0), "sg13g2_sdfrbpq_1": (0.60, 6.0),
 }
+REGISTERS = ("sg13g2_sdfrbpq_1",)
+SETUP = 0.8  # ns: setup time and clock uncertainty of a new register at the slow corner
 # An existing driver's resistance follows its drive strength; the slower edge that a heavier load gives it also slows
 # the next stage, which the resistances, set a little high, cover: they matched trial routes within 0.2 ns
 STRENGTH_DRIVE = {"1": 8.0, "2": 4.0, "4": 2.0, "8": 1.0, "16": 0.5}
 SLEW_FACTOR = 1.0
 WIRE_PF_PER_UM = 0.16e-3
 PIN_PF = 3.0e-3
-OUTPUT_PINS = ("X", "Y")
+OUTPUT_PINS = ("X", "Y", "Q")
 
 
 def words(line):
@@ -135,6 +137,9 @@ class Change:
             nets.setdefault(net, set()).add((inst, pin))
             pin_net[(inst, pin)] = net
 
+        self.nets = nets
+        self.outputs = outputs
+
         # Nets that hold a new gate, with the places of their other pins
         self.gate_nets = {name: [] for name in gates}
         self.net_fixed = {}
@@ -167,12 +172,16 @@ class Change:
         # Each gate's output and inputs
         self.gate_output = {}
         self.gate_inputs = {name: [] for name in gates}
+        self.register_pins = {name: {} for name in gates if gates[name][0] in REGISTERS}
         for inst, pin, net in connections:
             if inst in gates:
                 if pin in OUTPUT_PINS:
                     self.gate_output[inst] = net
+                elif inst in self.register_pins:
+                    self.register_pins[inst][pin] = net
                 else:
                     self.gate_inputs[inst].append(net)
+        self.period = args.period
         for gate in gates:
             if gate not in self.gate_output:
                 raise SystemExit(f"spare_assign: {gate} has no output in the edits")
@@ -242,6 +251,11 @@ class Change:
         for gate in sorted(gates):
             visit(gate)
 
+    def sinks(self, net):
+        """Load pins of a net after the edits."""
+        return sorted((inst, pin) for inst, pin in self.nets[net]
+                      if (pin not in OUTPUT_PINS if inst in self.gates else (inst, pin) not in self.outputs))
+
     def length(self, net, where):
         xs = [x for x, _ in self.net_fixed[net]] + [where[gate][0] for gate in self.net_gates[net]]
         ys = [y for _, y in self.net_fixed[net]] + [where[gate][1] for gate in self.net_gates[net]]
@@ -284,13 +298,23 @@ class Change:
             total = loss(net, 3)
             arrival[net] = self.net_timing[net][1] + total
             items.append((self.net_timing[net][0] - total, f"existing net {net}"))
+        # A new register starts its paths at its clock's arrival and ends those into its data input there, a
+        # period later
+        clock = {gate: self.net_timing.get(pins.get("CLK"), (0.0, 0.0))[1] for gate, pins in self.register_pins.items()}
         for gate in self.order:
             intrinsic, resistance = DRIVE[self.gates[gate][0]]
-            start = max([arrival.get(net, 0.0) for net in self.gate_inputs[gate]], default=0.0)
+            if gate in self.register_pins:
+                start = clock[gate]
+            else:
+                start = max([arrival.get(net, 0.0) for net in self.gate_inputs[gate]], default=0.0)
             arrival[self.gate_output[gate]] = start + intrinsic + resistance * self.net_load(self.gate_output[gate],
                                                                                               where)
         for required, net in self.endpoints:
             items.append((required - arrival[net], f"new net {net}"))
+        for gate, pins in self.register_pins.items():
+            if "D" in pins:
+                items.append((clock[gate] + self.period - SETUP - arrival.get(pins["D"], 0.0),
+                              f"new register {gate}"))
         return items
 
     def worst_slack(self, where):
@@ -360,6 +384,8 @@ def main():
     parser.add_argument("--buffer-slack", type=float, default=2.5,
                         help="existing nets with less slack than this may get a buffer for their new gates")
     parser.add_argument("--prefix", required=True, help="name prefix of the buffers and their nets")
+    parser.add_argument("--period", type=float, required=True, help="shortest clock period, for new registers")
+    parser.add_argument("--fanout-limit", type=int, required=True, help="largest number of loads on a net")
     parser.add_argument("--out", required=True, help="assignment to write: gate spare master distance")
     parser.add_argument("--edits-out", required=True, help="edit list to write, with the buffers added")
     args = parser.parse_args()
@@ -439,9 +465,13 @@ def main():
     candidates = sorted((net_timing[net][0], net) for net in change.net_fixed
                         if net not in change.net_driver and net_timing[net][0] < args.buffer_slack)
 
-    def add_buffer(net, slack):
+    def add_buffer(net, slack, force=False):
         nonlocal change, assigned, free, where, within_reach
-        if change.worst_slack(where) >= args.slack_goal or not free.get(args.buffer):
+        if not free.get(args.buffer):
+            if force:
+                raise SystemExit(f"spare_assign: no spare {args.buffer} left for {net}")
+            return False
+        if change.worst_slack(where) >= args.slack_goal and not force:
             return False
         name = f"{args.prefix}_buffer_{len(buffers) + 1}"
         buffer_net = f"{args.prefix}_buffer_net_{len(buffers) + 1}"
@@ -463,6 +493,8 @@ def main():
 
         nearest = [spare for spare in free[args.buffer] if reach_trial(name, spare)]
         if not nearest:
+            if force:
+                raise SystemExit(f"spare_assign: no spare {args.buffer} within reach of {net}")
             return False
         spare = min(nearest, key=lambda spare: (abs(spare[1] - x) + abs(spare[2] - y), spare[0]))
         trial_assigned = dict(assigned)
@@ -470,7 +502,7 @@ def main():
         trial_free = {master: list(entries) for master, entries in free.items()}
         trial_free[args.buffer].remove(spare)
         trial_where = improve(trial, trial_assigned, trial_free, reach_trial, trial.timing_cost)
-        if trial.worst_slack(trial_where) > change.worst_slack(where) + 0.02:
+        if force or trial.worst_slack(trial_where) > change.worst_slack(where) + 0.02:
             print(f"spare_assign: {name} takes {len(moved)} new gates off {net} ({slack:.2f} ns before the change), "
                   f"worst slack {change.worst_slack(where):.2f} to {trial.worst_slack(trial_where):.2f} ns "
                   f"(estimate)")
@@ -490,6 +522,35 @@ def main():
             if add_buffer(net, slack):
                 candidates = [entry for entry in candidates if entry[1] != net]
                 break
+
+    # Hold every net to the fanout limit, as no repair follows: a spare buffer takes the new gates off an existing
+    # net that would exceed it, and where the net was full before the change, also the existing loads nearest to
+    # the buffer, whose required time is then taken as the net's worst
+    for net in sorted(change.net_fixed):
+        if net in change.net_driver or len(change.sinks(net)) <= args.fanout_limit:
+            continue
+        if not any(buffered == net for _, _, buffered, _ in buffers):
+            add_buffer(net, net_timing[net][0], force=True)
+        excess = len(change.sinks(net)) - args.fanout_limit
+        if excess <= 0:
+            continue
+        entry = next(entry for entry in buffers if entry[2] == net)
+        name, buffer_net, _, moved = entry
+        bx, by = where[name]
+        existing = [(inst, pin) for inst, pin in change.sinks(net) if inst not in change.gates]
+        existing.sort(key=lambda sink: (abs(cells[sink[0]][1] - bx) + abs(cells[sink[0]][2] - by), sink))
+        for inst, pin in existing[:excess]:
+            pin_required[(inst, pin)] = net_timing[net][1] + net_timing[net][0]
+            moved.append((inst, pin, net))
+        connections_now = change.connections + [(inst, pin, buffer_net) for inst, pin in existing[:excess]]
+        change = Change(design, change.gates, connections_now, args)
+        where = improve(change, assigned, free, within_reach, change.timing_cost)
+        print(f"spare_assign: {name} also takes {excess} existing loads off {net}, which the fanout limit of "
+              f"{args.fanout_limit} would otherwise exceed; worst slack {change.worst_slack(where):.2f} ns (estimate)")
+    for net in sorted(change.net_fixed):
+        if len(change.sinks(net)) > args.fanout_limit:
+            raise SystemExit(f"spare_assign: {net} has {len(change.sinks(net))} loads, over the limit of "
+                             f"{args.fanout_limit}")
 
     lengths = sorted(((change.length(net, where)[0], net) for net in change.net_fixed), reverse=True)
     print(f"spare_assign: {len(change.gates)} gates with {len(buffers)} buffers, worst slack "
