@@ -28,7 +28,7 @@ Five revisions of the block share one outline, pin placement, power grid and clo
      - Spare-cell stage on the routed ``eco_ab``: 88 islands of tied-off spare cells, 2,025 cells added, none moved
    * - ``eco_abc``
      - ECO A, ECO B and ECO C: the symbol start is reported 56, 48 and 8 samples early in modes B to D
-     - Metal-only stage on the routed ``eco_ab_spare``: 93 spares used, no cell added or moved. Not signed off, setup misses by 8.13 ns
+     - Metal-only stage on the routed ``eco_ab_spare``: 39 spare gates and 4 spare buffers used, no cell added or moved
 
 Take ``eco_ab_spare`` for tapeout. It is ``eco_ab`` with spare cells in its base layers, so a later change can be made in metal only. Its views are built by ``make views REVISION=eco_ab_spare`` into ``build/drm_scanner/eco_ab_spare/views``, and its GDS is ``build/drm_scanner/eco_ab_spare/final.gds``. Ports, pins, abstract and supply are those of the base, and its function is that of ``eco_ab``. ``eco_abc`` is not delivered until its layout meets timing. In the base and ``eco_a`` the two ECC registers read 0, and ``eco_a`` decodes a block whose tail does not return to state 0 differently from the base (``interface.rst`` and ``spec.rst``). The timing figures of each revision are in ``README.md``.
 
@@ -51,7 +51,7 @@ Spare cells and metal-only changes
    * - ``sg13g2_antennanp``
      - 176
 
-A later metal-only change starts from the routed database of the last revision and its spare table. Add its RTL patch under ``eco/`` and a revision to ``flow/eco.mk`` whose stage is ``eco_metal`` and whose ``SYNTH_CELLS`` list the spare types. The stage synthesizes the patched RTL onto those types only, gives each new gate the nearest unused spare of its type within 600 um, reports the gates that have none and maps again without that type, unties the used inputs, routes the changed nets, and repairs antennas with jumpers and spare diodes. It never adds, removes or moves a cell, so the masks below Metal1 stay as taped out. A spare flop that a change uses must join an existing clock leaf and scan chain, and it is then the only entry under ``[frozen]`` ``except``.
+A later metal-only change starts from the routed database of the last revision and its spare table. Add its RTL patch under ``eco/`` and a revision to ``flow/eco.mk`` whose stage is ``eco_metal`` and whose ``SYNTH_CELLS`` list the spare types. The stage synthesizes the patched RTL onto those types only, gives each new gate an unused spare of its type within 600 um, reports the gates that have none and maps again without that type, chooses among the spares in reach for wire length and then for the worst slack, puts spare buffers between existing nets with little slack and the new gates on them, unties the used inputs, routes the changed nets, and repairs antennas with jumpers and spare diodes. Keep the change on a path with room: ECO C stores each peak position with its offset already added, a whole cycle between registers, because the same addition at the start load, where 2 ns were free, missed by 8 ns on spare gates. It never adds, removes or moves a cell, so the masks below Metal1 stay as taped out. A spare flop that a change uses must join an existing clock leaf and scan chain, and it is then the only entry under ``[frozen]`` ``except``.
 
 Placement
 ---------

@@ -632,4 +632,4 @@ Islands stand on a staggered grid with a pitch of 260 um and rows 225.2 um apart
 
 The stage (``flow/drm_scanner/spare_cells.tcl``) placed 88 islands: 62 on the grid, 10 in the trellis, 1 elsewhere in the decoder, 7 in the acquisition, 4 in the scorer, 2 in the ring node and 2 where a cell was still more than 150 um from an island. They hold 1,584 spares and 440 tie cells in 23,311 um2, 2.34% of the 997,218 um2 of standard cells. The usual 1 to 2% is exceeded by the diodes and the second NAND2 and NOR2 of each island, which a first mapping of ECO C onto islands without them showed to be short. Every standard cell lies within 149.5 um of an island, with a median of 72 um. The stage writes ``spare_cells.txt`` into the revision's build folder, one line for each spare with its master, place, island and unit, and one line for each island with its tie nets.
 
-A metal-only change maps its logic onto the spare types only (``SYNTH_CELLS`` in ``flow/eco.mk``), and gives each new gate the nearest unused spare of its type within 600 um of wire. Where a type runs out within reach, the gates that miss are reported and the mapping is done again without that type, never with new cells.
+A metal-only change maps its logic onto the spare types only (``SYNTH_CELLS`` in ``flow/eco.mk``), and gives each new gate an unused spare of its type within 600 um of wire of the place that the comparison gives it. Where a type runs out within reach, the gates that miss are reported and the mapping is done again without that type, never with new cells. Among the spares in reach, the assignment keeps the new wires short and then raises the worst slack of the change as its own estimate gives it, from the timed arrivals and required times of the database before the change, and it puts a spare ``sg13g2_buf_4`` between an existing net with little slack and the new gates on it where that gains slack (``flow/lib/spare_assign.py``). ECO C used 39 gates and 4 such buffers from 10 islands (run record *ECO C in metal only on eco_ab_spare*).

@@ -33,3 +33,11 @@ outline_2580,make signoff,final,0.876,0.000,0.050,0,0,1005845,"SIGNOFF FAIL: ir 
 capacitance_buffer,eco_timing.tcl and make signoff --record,final,0.877,0.000,0.050,0,0,1005860,"SIGNOFF PASS, 30 checks; port skew 0.292 ns; own checks pass; commit 1d08cb7"
 eco_a,make finish gds views REVISION=eco_a,final,0.999,0.000,0.050,0,0,996019,"19 cells added, 922 removed, 0 moved; SIGNOFF PASS with --release, 32 checks"
 eco_ab,make finish gds views REVISION=eco_ab,final,0.999,0.000,0.054,0,0,997220,"105 cells added, 44 removed, 0 moved; stage's own figures"
+eco_ab_spare,spare_cells.tcl (environment of flow/eco.mk),final,0.997,0.000,0.053,0,0,1020535,"88 islands, 2,025 cells added, 0 moved; SIGNOFF PASS with --release, 32 checks (4d5392c)"
+eco_abc_lead_at_load,eco_metal.tcl (environment of flow/eco.mk),final,-8.128,-46.263,0.051,0,0,1020535,"lead subtracted at the start load, 93 spares, nearest spare to each gate; RTL change moved to the peak store"
+eco_abc_wire,eco_metal.tcl in a scratch folder,final,-0.107,,0.053,0,0,1020535,"offset added at the peak store, 39 spares, assignment for wire length; new logic binds"
+eco_abc_chain,eco_metal.tcl in a scratch folder,final,-0.361,,0.053,0,0,1020535,"then for the slowest chain of new gates; stretched decode nets bind existing paths"
+eco_abc_slack,eco_metal.tcl in a scratch folder,final,0.162,,0.053,0,0,1020535,"assignment for the estimated worst slack, existing nets charged for added load"
+eco_abc_buffer,eco_metal.tcl in a scratch folder,final,0.334,,0.053,0,0,1020535,"one spare buffer on a decode net"
+eco_abc_buffers,eco_metal.tcl in a scratch folder,final,0.726,,0.053,0,0,1020535,"four spare buffers; sign-off electrical failed on a fanout of 9 against 8"
+eco_abc,eco_metal.tcl (environment of flow/eco.mk),final,0.693,,0.053,0,0,1020535,"every net held to the fanout limit; 43 spares, 0 cells added or moved, 85 nets rerouted (c3931ae)"

@@ -59,3 +59,18 @@ drm_scanner-eco_ab_spare,setup_slack_ns,0.9966
 drm_scanner-eco_ab_spare,synth_cells,45169
 drm_scanner-eco_ab_spare,timed_endpoints,33200
 drm_scanner-eco_ab_spare,wire_length_um,2.63153e+06
+drm_scanner-eco_abc,bench_cycles,254796
+drm_scanner-eco_abc,bench_trellis_steps_per_kcycle,500
+drm_scanner-eco_abc,cell_area_um2,1.02053e+06
+drm_scanner-eco_abc,core_area_um2,3.94025e+06
+drm_scanner-eco_abc,die_area_um2,4.15896e+06
+drm_scanner-eco_abc,excepted_endpoints,4802
+drm_scanner-eco_abc,exceptions,24
+drm_scanner-eco_abc,hold_slack_ns,0.052936
+drm_scanner-eco_abc,max_delays_ns,49.434
+drm_scanner-eco_abc,period_ns,9.434
+drm_scanner-eco_abc,power_mw,20.477
+drm_scanner-eco_abc,setup_slack_ns,0.692578
+drm_scanner-eco_abc,synth_cells,48926
+drm_scanner-eco_abc,timed_endpoints,33200
+drm_scanner-eco_abc,wire_length_um,2.64081e+06
