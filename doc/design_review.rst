@@ -131,7 +131,7 @@ Second review
    * - S4
      - The pilot search sees one symbol. In modes B and D two frequency pilots are a whole number of gain-reference spacings apart, so a wrong shift that puts two pilots on gain references scores 5 against 6 for the true one. The reference model picks the wrong shift in 2 of 8 flat channels at 20 dB in mode B. Over 100 random flat channels per step, at least 90 acquire from 14, 21, 17 and 21 dB in modes A to D in the base, and from 14, 20, 17 and 21 dB in ``eco_abc``. The figure for mode A was 15 dB until the model cut the symbols of a start that wraps past the symbol boundary correctly.
      - medium
-     - Not fixed. ECO C (revision ``eco_abc``) reports the start 56, 48 and 8 samples early in modes B to D, which removes the misses that came with a late start: from 20 dB on they fall from 48 to 15 in mode B, 34 to 2 in mode C and 26 to 19 in mode D, and no step loses a channel. What remains is the 5 against 6 ambiguity at an exact start. Averaging the pilot power over one pilot pattern, with ``gain_ram`` as the store, removes it. The layout of ``eco_abc`` misses setup and is not signed off (run record *ECO C in metal only on eco_ab_spare*).
+     - Not fixed. ECO C (revision ``eco_abc``) reports the start 56, 48 and 8 samples early in modes B to D, which removes the misses that came with a late start: from 20 dB on they fall from 48 to 15 in mode B, 34 to 2 in mode C and 26 to 19 in mode D, and no step loses a channel. What remains is the 5 against 6 ambiguity at an exact start. Averaging the pilot power over one pilot pattern, with ``gain_ram`` as the store, removes it. The layout of ``eco_abc`` makes ECO C in metal only and signs off (run record *ECO C in metal only on eco_ab_spare*, record run at 9401f6c).
      - Reference model self-check (``python3 model/drm_model.py --check``, also with ``--revision eco_abc``), the margin sweeps (``python3 model/pilot_margin.py --revision eco_ab`` and ``--revision eco_abc``), and the ``late_start`` scan in the ``low_snr`` run of ``eco_abc``
      - open
    * - S5

@@ -30,7 +30,7 @@ Five revisions of the block share one outline, pin placement, power grid and clo
      - ECO A, ECO B and ECO C: the symbol start is reported 56, 48 and 8 samples early in modes B to D
      - Metal-only stage on the routed ``eco_ab_spare``: 39 spare gates and 4 spare buffers used, no cell added or moved
 
-Take ``eco_ab_spare`` for tapeout. It is ``eco_ab`` with spare cells in its base layers, so a later change can be made in metal only. Its views are built by ``make views REVISION=eco_ab_spare`` into ``build/drm_scanner/eco_ab_spare/views``, and its GDS is ``build/drm_scanner/eco_ab_spare/final.gds``. Ports, pins, abstract and supply are those of the base, and its function is that of ``eco_ab``. ``eco_abc`` is not delivered until its layout meets timing. In the base and ``eco_a`` the two ECC registers read 0, and ``eco_a`` decodes a block whose tail does not return to state 0 differently from the base (``interface.rst`` and ``spec.rst``). The timing figures of each revision are in ``README.md``.
+Take ``eco_abc``. Its base layers are those of ``eco_ab_spare``, cell for cell (sign-off's ``frozen`` check keeps them), and it makes ECO C in metal only on the spare cells placed there, so its function is that of ``eco_ab`` with the symbol start reported 56, 48 and 8 samples early in modes B to D. Its views are built by ``make views REVISION=eco_abc`` into ``build/drm_scanner/eco_abc/views``, and its GDS is ``build/drm_scanner/eco_abc/final.gds``. Ports, pins, abstract and supply are those of the base. ``eco_ab_spare`` has the same base layers without ECO C, so the SoC may tape out the base layers first and choose the metal of either revision after. In the base and ``eco_a`` the two ECC registers read 0, and ``eco_a`` decodes a block whose tail does not return to state 0 differently from the base (``interface.rst`` and ``spec.rst``). The timing figures of each revision are in ``README.md``.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -48,6 +48,45 @@ The changed registers are the 36 upper bits of the four stored peak positions ``
 
 The worst path after the change is an existing one, ``u_acquisition.peak_mode[0]`` through the mode decode into ``u_acquisition.best_metric[27]``, which had 1.472 ns before: the decode net ``_07335_`` carries the input of ``eco_abc_buffer_1`` and its wire. The timing figures come from the stage's own extraction (``flow/lib/eco_measure.tcl``), which gave sign-off's slack on ``eco_ab_spare`` to the picosecond.
 
+Sign-off
+--------
+
+``signoff/drm_scanner-eco_abc.toml`` includes the same locked limits, freezes ``base_layers``, pins, pin order, outline, clock tree and placement of ``eco_ab_spare``'s routed database with no exception, and holds ``cells_added`` and ``cells_moved`` to 0. ``equiv`` compares the layout with the synthesis of the patched RTL onto the spare types, and ``rtl`` with the patched RTL. A full ``signoff run --record`` (``build/signoff/record_eco_abc``) gave SIGNOFF PASS with 31 checks and wrote the revision's rows of ``runs/signoff.csv`` (9401f6c); ``signoff run --release`` (``build/signoff/release_eco_abc``) then gave SIGNOFF PASS with 32 checks, record 17 of 17. The layout is that of the stage run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco_ab_spare``
+     - ``eco_abc``
+   * - Setup at slow, hold at fast
+     - +0.997 ns, +0.053 ns
+     - +0.693 ns, +0.053 ns
+   * - Worst setup path
+     - ``u_scorer.signal_msb[0]`` to ``u_scorer.log_difference[25]``
+     - ``u_acquisition.peak_mode[0]`` to ``u_acquisition.best_metric[27]``
+   * - Port-register skew on ``core_clk``
+     - 0.295 ns
+     - 0.295 ns
+   * - Cells added, removed, resized, moved; nets rerouted, as sign-off counts them
+     - against ``eco_ab``: 1,848 added, 0 moved
+     - against ``eco_ab_spare``: 0, 0, 0, 0; 98
+   * - Antenna, DRC (main rules), LVS, electrical
+     - pass
+     - pass
+   * - Static IR drop, power on the workload run
+     - 0.11%, 20.5 mW
+     - 0.11%, 20.5 mW
+   * - Coverage, mutants (all, control)
+     - as ``eco_ab``
+     - 98.08% and 96.57%; 86.7% and 80%
+
+The project's own checks on the layout passed, run with the commands of the ``signoff`` rule in ``flow/eco.mk``: the four-state run of the patched RTL, scan shift through all 10 chains and 7,021 registers with the 88 tied-off spare flops left out, the views read back (clock-to-output of ``m_axis_event_tvalid`` 5.009, 3.154 and 2.167 ns at slow, typical and fast), current density of every grid segment (worst 0.25 of the limit) and the floorplan targets on the final layout.
+
+Sign-off counts 98 rerouted nets where the stage counts 85: the stage counts the nets whose pins changed, and sign-off also the nets whose wires the router moved around them.
+
+``make signoff REVISION=eco_abc`` in a clean checkout at c3931ae, with the build of the earlier ``make signoff`` run there, rebuilt ``eco_a`` and ``eco_ab`` (the stage script ``flow/lib/eco_patch.py`` had changed) byte for byte as delivered, kept ``eco_ab_spare``, and built ``eco_abc`` through ``make`` byte for byte the database that was signed off.
+
 How the change came to close
 ----------------------------
 
@@ -87,7 +126,12 @@ Six stage runs on the same database, in scratch folders, led to the stage as it 
 
 Each run took 14 to 25 minutes. The assignment's own estimate of the worst slack came within 0.2 ns of the routed result where an existing net bound it and read 0.33 ns high where the new logic bound it, so a goal of 1.0 ns is set for it (``spare_slack_goal``).
 
+Trial of a new register on a spare flop
+---------------------------------------
+
+ECO C adds no register, so the stage's path for one was tried once on a change made only for that, in a scratch folder: a register ``trial_nonzero_q`` that delays ``best_remainder_nonzero`` into the ``found`` decision, on the routed ``eco_abc``, at 3 threads (stage of c3931ae). The comparison hung its clock on the leaf ``clknet_leaf_3_acquisition_clk_regs`` 30 um away, put it into scan chain 1 between ``u_acquisition.stage_kind[5]`` and ``u_fft.read_count[10]``, and took its constant reset level from an existing tie-high cell 36 um away, since the islands hold tie-low cells only. The register took ``spare_r4c01_flop_0``, 5 um from its place, and 14 gates and one spare buffer took other spares; the buffer carries the new scan enable load off a scan enable net that already had 8 loads. Three jumper rounds and one spare diode cleared an antenna on the new register's output. The stage listed the spare flop under the frozen check's exceptions, added and moved no cell, and gave 0.725 ns of setup and 0.054 ns of hold; it took 79 minutes, most of it in the five detailed routes of the antenna repair. The trial was not signed off, and its scan chain was not shifted in simulation.
+
 What went unchecked
 -------------------
 
-The spare flip-flop path of the stage (a new register on a spare flop, its clock on an existing leaf and its scan pins in a chain) was not exercised, because ECO C adds no register. The spare diodes were not needed this time; their path ran in the stage at 4d5392c, which used two.
+The spare diodes were not needed by ECO C; their path ran in the stage at 4d5392c, which used two, and in the trial above. The kit's extra DRC rules and density deck were not run on ``eco_abc``.

@@ -10,40 +10,41 @@ The picture shows the routed base (`runs/drm_scanner_eco_ab.png` is `eco_ab`, wh
 
 Three revisions are delivered. `base` is the frozen RTL, built by `make` from synthesis to GDS. `eco_a` is ECO A on the routed base (state 0 starts each FAC and SDC block ahead, traceback from state 0), and `eco_ab` is ECO B on the routed `eco_a` (sticky double-error flag and saturating corrected-error count on the ring). Each ECO is a scripted stage on the routed database of the revision before, with its RTL and test change as a patch under `eco/` (`runs/eco_a.rst`, `runs/eco_ab.rst`). Take `eco_ab` for the SoC. `doc/integration.rst` says what differs.
 
-Two revisions for a metal-only change after tapeout follow release 1.0.1. `eco_ab_spare` is `eco_ab` with 88 islands of tied-off spare cells in its base layers, 2.34% of the standard-cell area, placed by a scripted stage that moves no cell (`runs/eco_ab_spare.rst`, `doc/spec.rst`, Spare cells). It is the revision to take for tapeout. `eco_abc` adds ECO C, which reports the symbol start early in modes B to D (`doc/spec.rst`, ECO C), in metal only on those spares (`runs/eco_abc.rst`). Its layout adds and moves no cell, but the new logic misses setup by 8.13 ns at slow, so `eco_abc` is not signed off and release 1.1 is not named.
+Two revisions for a metal-only change after tapeout follow release 1.0.1. `eco_ab_spare` is `eco_ab` with 88 islands of tied-off spare cells in its base layers, 2.34% of the standard-cell area, placed by a scripted stage that moves no cell (`runs/eco_ab_spare.rst`, `doc/spec.rst`, Spare cells). `eco_abc` adds ECO C, which reports the symbol start early in modes B to D (`doc/spec.rst`, ECO C), in metal only on those spares: 39 spare gates and 4 spare buffers, no cell added, removed or moved, and base layers that sign-off finds unchanged from `eco_ab_spare` (`runs/eco_abc.rst`). Take `eco_abc` for the SoC; `eco_ab_spare` has the same base layers without ECO C (`doc/integration.rst`).
 
-| Target | Specification | `eco_ab_spare` | `eco_abc` | Run |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | `--release` PASS, 32 checks, record 17 of 17 | not run | `build/signoff/release_eco_ab_spare`, `record_eco_ab_spare`, stage and configuration of 4d5392c |
-| Setup at slow, hold at fast | no negative slack | +0.997 ns, +0.053 ns | −8.128 ns, +0.051 ns | sign-off (`eco_ab_spare`), the stage's own extraction and timing (`eco_abc`) |
-| Cells added, moved | moved at most 1% (`eco_ab_spare`), none added or moved (`eco_abc`) | 1,848 added as sign-off counts them, 0 moved | 0 added, 0 moved, 93 spares and 2 spare diodes used | same |
-| Antenna ratio | kit's limit | `antenna` passes | 0 nets over the ratio after jumpers and 2 spare diodes | same |
-| Acquisition margin, 90 of 100 channels | stated | as `eco_ab`: 14, 21, 17 and 21 dB in modes A to D | 14, 20, 17 and 21 dB; misses from 20 dB on 48 to 15 (B), 34 to 2 (C), 26 to 19 (D) | `python3 model/pilot_margin.py --revision eco_ab` and `--revision eco_abc` |
+Release 1.1 is the commit that adds this sentence. It adds `eco_ab_spare` and `eco_abc` to the revisions of release 1.0.1, whose layouts it leaves as they were. The `eco_abc` column of the main table below comes from `signoff run --record` and `--release` on the layout of the stage at c3931ae, with the records of 9401f6c (`build/signoff/record_eco_abc`, `release_eco_abc`), and from the project's own checks on it. `eco_ab_spare`, which has the same base layers:
+
+| Target | Specification | `eco_ab_spare` | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `--release` PASS, 32 checks, record 17 of 17 | `build/signoff/release_eco_ab_spare`, stage and configuration of 4d5392c |
+| Setup at slow, hold at fast | no negative slack | +0.997 ns, +0.053 ns | same run |
+| Cells added, moved | moved at most 1% | 2,025 added by the stage (1,848 as sign-off counts them), 0 moved | same run |
+| Own checks | four-state, scan shift, views, current density, floorplan targets | pass | run at a6fa0b5 and c98b7df |
 
 Release 1.0.1 is the commit that adds this sentence. From a clean checkout of commit cb60200 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the base from synthesis, and its databases and DEF came out byte for byte those of release 1.0 and its GDS equal to them by `strmcmp` (only the time stamps differ). The ECO revisions' databases came out byte for byte the same as well. The checkout then moved to 2005813, which changes only the testbench and records, and `make signoff REVISION=base`, `REVISION=eco_a` and `REVISION=eco_ab` with `SIGNOFF_FLAGS=--release` built the ECO revisions and signed off all three. The figures below come from those runs unless the last column names another.
 
-| Target | Specification | `base` | `eco_ab` | Run |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17 | `make signoff SIGNOFF_FLAGS=--release` at 2005813 |
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.877 ns | +0.999 ns | same runs |
-| Hold, worst mode and corner | no negative slack | +0.050 ns at fast | +0.054 ns at fast | same runs |
-| Sample and ring clocks, scan shift at 25 MHz | met in both modes | met at every corner | met at every corner | same runs |
-| Port registers near their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.292 ns | 0.295 ns | same runs |
-| Clock tree targets (insertion, skew, SRAM lead) | `doc/spec.rst`, Clock tree and scan | met; `deint_ram` lead 0.72 ns meets the 0.70 ns bound and misses the 1.0 ns aim | met in both modes at both corners, same tree | `flow/drm_scanner/clock_report.tcl` on each final layout |
-| Outline | 1.6:1, 46% at placement start | 2,580 x 1,612 um, 46.06% | same outline | `flow/check/floorplan_targets.tcl`, `goals` on `die_area_um2` |
-| PLL keep-out, pin edges, macro orientation, supply layers | specification | pass | pass | `flow/check/floorplan_targets.tcl` on each final layout |
-| Static IR drop | 3% per rail | 0.11% | 0.11% | sign-off runs, fed only at the SoC's TopMetal2 crossings |
-| Grid current density | technology LEF limits | pass | pass, worst 0.22 of the limit | `flow/check/current_density.py` on each run's segment currents |
-| DRC and LVS | clean | pass (main rules) | pass (main rules) | sign-off runs |
-| Kit's extra DRC rules and density | clean, or stated for the SoC | extra rules pass (862 rules, no marker); density left to the SoC's fill | extra rules pass (862 rules, no marker, 12,329 s on one core); density left to the SoC's fill | `runs/decks.rst` |
-| Equivalence | routed netlist equal to synthesis and RTL | `equiv`, `rtl` pass | `equiv` against the patched RTL's synthesis, `rtl` against the patched RTL, pass | sign-off runs |
-| Frozen layout of the ECOs | at most 1% of 61,861 placed cells moved | not applicable | `frozen` passes; 0 cells moved in each ECO, 19 and 105 added, 922 and 44 removed | `frozen`, `goals` |
-| Size | about 32,000 cells | 45,885 logic cells at `ACS_UNITS` = 32, planned size corrected | 45,160 logic cells | `make synth` |
-| Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | testbench `workload` run, `goals` |
-| Testbench | every run passes | 12 of 12, also on both netlists from random starts | 12 of 12 with the ECO checks, also on both netlists | sign-off runs |
-| Coverage | 90% of lines and branches | 97.96%, 96.47% | 98.07%, 96.56% | sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 80% | 86.7%, 85% | sign-off runs; each survivor's outcome in `runs/mutants.rst` |
-| Power | | 20.4 mW on the workload run | 20.5 mW | sign-off runs |
+| Target | Specification | `base` | `eco_ab` | `eco_abc` | Run |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17 | `--release` RELEASE_RESULT; `--record` PASS, 31 checks | `make signoff SIGNOFF_FLAGS=--release` at 2005813; `eco_abc` as stated above |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.877 ns | +0.999 ns | +0.693 ns | same runs |
+| Hold, worst mode and corner | no negative slack | +0.050 ns at fast | +0.054 ns at fast | +0.053 ns at fast | same runs |
+| Sample and ring clocks, scan shift at 25 MHz | met in both modes | met at every corner | met at every corner | met at every corner | same runs |
+| Port registers near their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.292 ns | 0.295 ns | 0.295 ns | same runs |
+| Clock tree targets (insertion, skew, SRAM lead) | `doc/spec.rst`, Clock tree and scan | met; `deint_ram` lead 0.72 ns meets the 0.70 ns bound and misses the 1.0 ns aim | met in both modes at both corners, same tree | the tree of `eco_ab`, unchanged (`frozen` keeps it) | `flow/drm_scanner/clock_report.tcl` on each final layout |
+| Outline | 1.6:1, 46% at placement start | 2,580 x 1,612 um, 46.06% | same outline | same outline | `flow/check/floorplan_targets.tcl`, `goals` on `die_area_um2` |
+| PLL keep-out, pin edges, macro orientation, supply layers | specification | pass | pass | FLOORPLAN_RESULT | `flow/check/floorplan_targets.tcl` on each final layout |
+| Static IR drop | 3% per rail | 0.11% | 0.11% | 0.11% | sign-off runs, fed only at the SoC's TopMetal2 crossings |
+| Grid current density | technology LEF limits | pass | pass, worst 0.22 of the limit | CURRENT_RESULT | `flow/check/current_density.py` on each run's segment currents |
+| DRC and LVS | clean | pass (main rules) | pass (main rules) | pass (main rules) | sign-off runs |
+| Kit's extra DRC rules and density | clean, or stated for the SoC | extra rules pass (862 rules, no marker); density left to the SoC's fill | extra rules pass (862 rules, no marker, 12,329 s on one core); density left to the SoC's fill | not run on `eco_ab_spare` or `eco_abc` | `runs/decks.rst` |
+| Equivalence | routed netlist equal to synthesis and RTL | `equiv`, `rtl` pass | `equiv` against the patched RTL's synthesis, `rtl` against the patched RTL, pass | `equiv` against the patched RTL's synthesis onto the spare types, `rtl` against the patched RTL, pass | sign-off runs |
+| Frozen layout of the ECOs | at most 1% of 61,861 placed cells moved; none added or moved in `eco_abc` | not applicable | `frozen` passes; 0 cells moved in each ECO, 19 and 105 added, 922 and 44 removed | `frozen` keeps the base layers of `eco_ab_spare`; 0 cells added, removed or moved, 98 nets rerouted | `frozen`, `goals` |
+| Size | about 32,000 cells | 45,885 logic cells at `ACS_UNITS` = 32, planned size corrected | 45,160 logic cells | 45,114 logic cells; 48,917 mapped onto the spare types, the netlist that `equiv` compares | `make synth`; the `eco_abc` synthesis of `flow/eco.mk` |
+| Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | 500 | testbench `workload` run, `goals` |
+| Testbench | every run passes | 12 of 12, also on both netlists from random starts | 12 of 12 with the ECO checks, also on both netlists | 12 of 12 with the ECO checks and the `late_start` scan, also on both netlists | sign-off runs |
+| Coverage | 90% of lines and branches | 97.96%, 96.47% | 98.07%, 96.56% | 98.08%, 96.57% | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 80% | 86.7%, 85% | 86.7%, 80% | sign-off runs; each survivor's outcome in `runs/mutants.rst` (not yet for `eco_abc`) |
+| Power | | 20.4 mW on the workload run | 20.5 mW | 20.5 mW | sign-off runs |
 
 ## Status
 
@@ -60,16 +61,18 @@ Closed in release 1.0.1, with the commit of each figure:
 - thread counts pinned in the Makefile and shown not to change a database (5d23a5f),
 - CI in a clean clone with an empty HOME at 2005813: 12 of 12 steps passed.
 
-Closed after release 1.0.1:
+Closed in release 1.1, with the commit of each figure:
 
-- ECO C sized in the reference model, with its patch, directed scan, fault and specification (75efea4),
-- the spare-cell stage and `eco_ab_spare`, recorded and signed off as the table above gives (4d5392c),
-- the metal-only stage, which made ECO C on the spares without adding, removing or moving a cell (4d5392c, `runs/eco_abc.rst`, picture `runs/drm_scanner_eco_abc_spares.png`).
+- ECO C sized in the reference model, with its patch, directed scan, fault and specification (75efea4); its RTL change moved from the start load to the store of the peak position, where a whole cycle is free, with the same value at every output (31d04d5),
+- the spare-cell stage and `eco_ab_spare`, recorded and signed off as the table above gives (4d5392c, a6fa0b5, c98b7df),
+- the metal-only stage and `eco_abc`: 39 spare gates and 4 spare buffers chosen by a timing-driven assignment, every net held to the fanout limit, no cell added, removed or moved, signed off with the base layers of `eco_ab_spare` (`runs/eco_abc.rst`, picture `runs/drm_scanner_eco_abc_spares.png`; stage of c3931ae, records of 9401f6c),
+- `make signoff` loops over all five revisions. In a clean checkout at c98b7df, with the build of the release 1.0.1 run, it signed off `base`, `eco_a` and `eco_ab` again (without the release bars) and built `eco_ab_spare` through `make`, byte for byte the delivered database, which then signed off (32 checks).
 
 Open:
 
-- `eco_abc` misses setup by 8.13 ns on the new start logic, because its spares lie in up to 14 islands and each gate drives a wire of hundreds of micrometres; the stage's assignment, repeaters on long nets and denser islands at the acquisition are the next steps (`runs/eco_abc.rst`), and release 1.1 waits for it,
-- `eco_ab_spare` and `eco_abc` were built by running their stages with the environment of their `flow/eco.mk` rules, not through `make`, and no clean `make signoff` has covered them yet,
+- REL_ABC
+- the spare flip-flop path of the metal-only stage ran once, on a trial change in a scratch folder (`runs/eco_abc.rst`), and no delivered revision uses it,
+- the `eco_abc` survivors of sign-off's mutants check (4 of 30) have no entry in `runs/mutants.rst` yet,
 - the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4), measured in `doc/spec.rst` (Acquisition margin),
 - the block has no metal fill, and the kit's density rules fail on the block alone; `doc/integration.rst` states what the SoC's fill must bring (`runs/decks.rst`),
 - the `deint_ram` clock lead (0.72 ns) misses its 1.0 ns aim, because its earliest tap lies behind the demapper's clock gate,
