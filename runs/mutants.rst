@@ -107,6 +107,11 @@ The existing ``equalizer_tb`` compares every cell and both sums with a bit-exact
      - ``read_binary`` of the sample FIFO loses its reset
      - Equivalent at the ports. The read pointer's Gray copy takes the reset and then reloads from ``read_binary`` in every cycle, so after a core reset the reader pops stale entries, one a cycle, until it meets the writer's cleared pointer, at most 31 pops. The capture discards them, because it stays in its reset mode through the table clear of 260 cycles and no scan can start before. Told apart at the capture's ports by a raw capture that starts at reset release, and caught by ``capture_tb``.
 
+``eco_abc``
+~~~~~~~~~~~
+
+Sign-off's release run of ``eco_abc`` (``build/signoff/release_eco_abc``) drew the same mutants as ``eco_ab``'s and caught 26 of 30 (86.7%) and 16 of 20 in control logic (80%). Its survivors are 16, 23, 27 and 24 (the last equivalent, as above) and 90, 93, 108 and 109. All but 93 survive in ``eco_ab`` as well, with the outcome the table gives. 93 survives in ``eco_abc`` although the replay in ``low_snr`` catches it in ``eco_ab``; the backoff moves the windows of that replay, and which carrier then decides its blocks was not examined. No case was written for it.
+
 Cases still needed
 ~~~~~~~~~~~~~~~~~~
 
