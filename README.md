@@ -4,15 +4,15 @@
 
 ![Routed layout](runs/drm_scanner_routed.png)
 
-The picture shows the routed base (`runs/drm_scanner_eco_ab.png` is `eco_ab`, which looks the same at this scale): the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner.
+The picture shows the routed base (`runs/drm_scanner_eco_ab.png` is `eco_ab`, which looks the same at this scale): the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner. `runs/drm_scanner_eco_abc_spares.png` shows the 88 spare islands of `eco_ab_spare` and `eco_abc` in blue and the spares that ECO C used in red.
 
 ## Targets and results
 
-Three revisions are delivered. `base` is the frozen RTL, built by `make` from synthesis to GDS. `eco_a` is ECO A on the routed base (state 0 starts each FAC and SDC block ahead, traceback from state 0), and `eco_ab` is ECO B on the routed `eco_a` (sticky double-error flag and saturating corrected-error count on the ring). Each ECO is a scripted stage on the routed database of the revision before, with its RTL and test change as a patch under `eco/` (`runs/eco_a.rst`, `runs/eco_ab.rst`). Take `eco_ab` for the SoC. `doc/integration.rst` says what differs.
+Five revisions are delivered. `base` is the frozen RTL, built by `make` from synthesis to GDS. `eco_a` is ECO A on the routed base (state 0 starts each FAC and SDC block ahead, traceback from state 0), and `eco_ab` is ECO B on the routed `eco_a` (sticky double-error flag and saturating corrected-error count on the ring). Each ECO is a scripted stage on the routed database of the revision before, with its RTL and test change as a patch under `eco/` (`runs/eco_a.rst`, `runs/eco_ab.rst`). These three came with release 1.0.1. `doc/integration.rst` says what differs.
 
 Two revisions for a metal-only change after tapeout follow release 1.0.1. `eco_ab_spare` is `eco_ab` with 88 islands of tied-off spare cells in its base layers, 2.34% of the standard-cell area, placed by a scripted stage that moves no cell (`runs/eco_ab_spare.rst`, `doc/spec.rst`, Spare cells). `eco_abc` adds ECO C, which reports the symbol start early in modes B to D (`doc/spec.rst`, ECO C), in metal only on those spares: 39 spare gates and 4 spare buffers, no cell added, removed or moved, and base layers that sign-off finds unchanged from `eco_ab_spare` (`runs/eco_abc.rst`). Take `eco_abc` for the SoC; `eco_ab_spare` has the same base layers without ECO C (`doc/integration.rst`).
 
-Release 1.1 is the commit that adds this sentence. It adds `eco_ab_spare` and `eco_abc` to the revisions of release 1.0.1, whose layouts it leaves as they were. The `eco_abc` column of the main table below comes from `signoff run --record` and `--release` on the layout of the stage at c3931ae, with the records of 9401f6c (`build/signoff/record_eco_abc`, `release_eco_abc`), and from the project's own checks on it. `eco_ab_spare`, which has the same base layers:
+Release 1.1 is the commit that adds this sentence to the README, with every figure of `eco_abc` in place. It adds `eco_ab_spare` and `eco_abc` to the revisions of release 1.0.1, whose layouts it leaves as they were. The `eco_abc` column of the main table below comes from `signoff run --record` and `--release` on the layout of the stage at c3931ae, with the records of 9401f6c (`build/signoff/record_eco_abc`, `release_eco_abc`), and from the project's own checks on it. `eco_ab_spare`, which has the same base layers:
 
 | Target | Specification | `eco_ab_spare` | Run |
 |---|---|---|---|
@@ -21,20 +21,20 @@ Release 1.1 is the commit that adds this sentence. It adds `eco_ab_spare` and `e
 | Cells added, moved | moved at most 1% | 2,025 added by the stage (1,848 as sign-off counts them), 0 moved | same run |
 | Own checks | four-state, scan shift, views, current density, floorplan targets | pass | run at a6fa0b5 and c98b7df |
 
-Release 1.0.1 is the commit that adds this sentence. From a clean checkout of commit cb60200 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the base from synthesis, and its databases and DEF came out byte for byte those of release 1.0 and its GDS equal to them by `strmcmp` (only the time stamps differ). The ECO revisions' databases came out byte for byte the same as well. The checkout then moved to 2005813, which changes only the testbench and records, and `make signoff REVISION=base`, `REVISION=eco_a` and `REVISION=eco_ab` with `SIGNOFF_FLAGS=--release` built the ECO revisions and signed off all three. The figures below come from those runs unless the last column names another.
+Release 1.0.1 is commit db68c60. From a clean checkout of commit cb60200 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the base from synthesis, and its databases and DEF came out byte for byte those of release 1.0 and its GDS equal to them by `strmcmp` (only the time stamps differ). The ECO revisions' databases came out byte for byte the same as well. The checkout then moved to 2005813, which changes only the testbench and records, and `make signoff REVISION=base`, `REVISION=eco_a` and `REVISION=eco_ab` with `SIGNOFF_FLAGS=--release` built the ECO revisions and signed off all three. The `base` and `eco_ab` figures below come from those runs and the `eco_abc` figures from the runs named above, unless the last column names another.
 
 | Target | Specification | `base` | `eco_ab` | `eco_abc` | Run |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17 | `--release` RELEASE_RESULT; `--record` PASS, 31 checks | `make signoff SIGNOFF_FLAGS=--release` at 2005813; `eco_abc` as stated above |
+| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17; `--record` PASS, 31 checks | `make signoff SIGNOFF_FLAGS=--release` at 2005813; `eco_abc` as stated above |
 | Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.877 ns | +0.999 ns | +0.693 ns | same runs |
 | Hold, worst mode and corner | no negative slack | +0.050 ns at fast | +0.054 ns at fast | +0.053 ns at fast | same runs |
 | Sample and ring clocks, scan shift at 25 MHz | met in both modes | met at every corner | met at every corner | met at every corner | same runs |
 | Port registers near their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.292 ns | 0.295 ns | 0.295 ns | same runs |
 | Clock tree targets (insertion, skew, SRAM lead) | `doc/spec.rst`, Clock tree and scan | met; `deint_ram` lead 0.72 ns meets the 0.70 ns bound and misses the 1.0 ns aim | met in both modes at both corners, same tree | the tree of `eco_ab`, unchanged (`frozen` keeps it) | `flow/drm_scanner/clock_report.tcl` on each final layout |
 | Outline | 1.6:1, 46% at placement start | 2,580 x 1,612 um, 46.06% | same outline | same outline | `flow/check/floorplan_targets.tcl`, `goals` on `die_area_um2` |
-| PLL keep-out, pin edges, macro orientation, supply layers | specification | pass | pass | FLOORPLAN_RESULT | `flow/check/floorplan_targets.tcl` on each final layout |
+| PLL keep-out, pin edges, macro orientation, supply layers | specification | pass | pass | pass | `flow/check/floorplan_targets.tcl` on each final layout |
 | Static IR drop | 3% per rail | 0.11% | 0.11% | 0.11% | sign-off runs, fed only at the SoC's TopMetal2 crossings |
-| Grid current density | technology LEF limits | pass | pass, worst 0.22 of the limit | CURRENT_RESULT | `flow/check/current_density.py` on each run's segment currents |
+| Grid current density | technology LEF limits | pass | pass, worst 0.22 of the limit | pass, worst 0.25 of the limit | `flow/check/current_density.py` on each run's segment currents |
 | DRC and LVS | clean | pass (main rules) | pass (main rules) | pass (main rules) | sign-off runs |
 | Kit's extra DRC rules and density | clean, or stated for the SoC | extra rules pass (862 rules, no marker); density left to the SoC's fill | extra rules pass (862 rules, no marker, 12,329 s on one core); density left to the SoC's fill | not run on `eco_ab_spare` or `eco_abc` | `runs/decks.rst` |
 | Equivalence | routed netlist equal to synthesis and RTL | `equiv`, `rtl` pass | `equiv` against the patched RTL's synthesis, `rtl` against the patched RTL, pass | `equiv` against the patched RTL's synthesis onto the spare types, `rtl` against the patched RTL, pass | sign-off runs |
@@ -43,12 +43,12 @@ Release 1.0.1 is the commit that adds this sentence. From a clean checkout of co
 | Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | 500 | testbench `workload` run, `goals` |
 | Testbench | every run passes | 12 of 12, also on both netlists from random starts | 12 of 12 with the ECO checks, also on both netlists | 12 of 12 with the ECO checks and the `late_start` scan, also on both netlists | sign-off runs |
 | Coverage | 90% of lines and branches | 97.96%, 96.47% | 98.07%, 96.56% | 98.08%, 96.57% | sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 80% | 86.7%, 85% | 86.7%, 80% | sign-off runs; each survivor's outcome in `runs/mutants.rst` (not yet for `eco_abc`) |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 80% | 86.7%, 85% | 86.7%, 80% | sign-off runs; each survivor's outcome in `runs/mutants.rst` |
 | Power | | 20.4 mW on the workload run | 20.5 mW | 20.5 mW | sign-off runs |
 
 ## Status
 
-Closed: the full RTL at its planned function, frozen at commit d40826b; the testbench and reference model for all three revisions; the base rebuilt at 46% with one cell Liberty, tree targets and a derived power grid (`runs/base_closure.rst`); both ECOs as scripted stages with their patches, configurations and run records; the hand-off views of `base` and `eco_ab`.
+Closed: the full RTL at its planned function, frozen at commit d40826b; the testbench and reference model for every revision; the base rebuilt at 46% with one cell Liberty, tree targets and a derived power grid (`runs/base_closure.rst`); both ECOs as scripted stages with their patches, configurations and run records; the hand-off views of `base` and `eco_ab`.
 
 Closed in release 1.0.1, with the commit of each figure:
 
@@ -66,13 +66,15 @@ Closed in release 1.1, with the commit of each figure:
 - ECO C sized in the reference model, with its patch, directed scan, fault and specification (75efea4); its RTL change moved from the start load to the store of the peak position, where a whole cycle is free, with the same value at every output (31d04d5),
 - the spare-cell stage and `eco_ab_spare`, recorded and signed off as the table above gives (4d5392c, a6fa0b5, c98b7df),
 - the metal-only stage and `eco_abc`: 39 spare gates and 4 spare buffers chosen by a timing-driven assignment, every net held to the fanout limit, no cell added, removed or moved, signed off with the base layers of `eco_ab_spare` (`runs/eco_abc.rst`, picture `runs/drm_scanner_eco_abc_spares.png`; stage of c3931ae, records of 9401f6c),
-- `make signoff` loops over all five revisions. In a clean checkout at c98b7df, with the build of the release 1.0.1 run, it signed off `base`, `eco_a` and `eco_ab` again (without the release bars) and built `eco_ab_spare` through `make`, byte for byte the delivered database, which then signed off (32 checks).
+- `make signoff` loops over all five revisions. In a clean checkout at c98b7df, with the build of the release 1.0.1 run, it signed off `base`, `eco_a` and `eco_ab` again (without the release bars) and built `eco_ab_spare` through `make`, byte for byte the delivered database, which then signed off (32 checks). Moved to c3931ae, `make signoff REVISION=eco_abc` there rebuilt `eco_a` and `eco_ab` byte for byte (a stage script had changed), kept `eco_ab_spare`, and built `eco_abc` byte for byte the database signed off above; its sign-off passed 31 checks and failed only `record`, since that commit comes before the revision's rows of `runs/signoff.csv` (9401f6c), so the project's own checks did not run there,
+- CI in a clean clone with an empty HOME at 9401f6c: 15 of 15 steps passed.
 
 Open:
 
-- REL_ABC
+- the kit's extra DRC rules and its density deck were not run on `eco_ab_spare` or `eco_abc`; the extra rules took 3.4 hours on one core for `eco_ab` (`runs/decks.rst`),
+- the `low_snr` bench run ends at 14.75 ms of its 16 ms watchdog in `eco_abc`,
 - the spare flip-flop path of the metal-only stage ran once, on a trial change in a scratch folder (`runs/eco_abc.rst`), and no delivered revision uses it,
-- the `eco_abc` survivors of sign-off's mutants check (4 of 30) have no entry in `runs/mutants.rst` yet,
+- in `eco_abc` mutant 93 survives, which the replay in `low_snr` catches in `eco_ab`; it was not examined (`runs/mutants.rst`),
 - the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4), measured in `doc/spec.rst` (Acquisition margin),
 - the block has no metal fill, and the kit's density rules fail on the block alone; `doc/integration.rst` states what the SoC's fill must bring (`runs/decks.rst`),
 - the `deint_ram` clock lead (0.72 ns) misses its 1.0 ns aim, because its earliest tap lies behind the demapper's clock gate,
@@ -98,7 +100,7 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 | `make ci-flow` | synthesis through global placement with the flow's own checks |
 | `make gds finish` | clock trees, routing, the timing ECO stage, the final database, SPEF and GDS under `build/drm_scanner/base/` |
 | `make views check-views` | LEF, Liberty and SPEF of each corner, netlists and SDC under `build/drm_scanner/base/views/`, read back |
-| `make signoff` | for `base`, `eco_a`, `eco_ab` and `eco_ab_spare` in turn, the GDS and views, then the whole sign-off run and the project's own checks (four-state run, scan shift, view read-back, current density, floorplan targets on the final layout); `REVISION=` picks one, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | for `base`, `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` in turn, the GDS and views, then the whole sign-off run and the project's own checks (four-state run, scan shift, view read-back, current density, floorplan targets on the final layout); `REVISION=` picks one, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-src` | the patched sources of `eco_a`, `eco_ab` and `eco_abc` under `build/src/` |
 | `make finish gds views REVISION=eco_a` | ECO A on the routed base under `build/drm_scanner/eco_a/`; `REVISION=eco_ab` applies ECO B on `eco_a`, `REVISION=eco_ab_spare` adds the spare islands to `eco_ab`, and `REVISION=eco_abc` makes ECO C in metal only on `eco_ab_spare` |
 | `make check-current` | current density of every grid segment of the last sign-off run |
@@ -108,7 +110,7 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 | `sh tb/units/run_*.sh` | unit testbenches |
 | `sh tests/fourstate/run.sh` | four-state simulation of the control outputs after reset |
 
-Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. The Makefile pins each stage's thread count to the one the delivered layouts were built with, 8 for the base and 6 for the ECO stages. The count does not change a database: global placement, placement, the clock tree stage and global routing of the base gave byte-identical databases at 6 threads and at 8, and detailed routing always runs at 8 threads (`route_threads` in `flow/config.tcl`). A stage fails when its log holds an ERROR line (`flow/check/log_errors.sh`). A clean `make signoff` therefore reproduces the delivered databases of all three revisions exactly, whatever `THREADS` is given.
+Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. The Makefile pins each stage's thread count to the one the delivered layouts were built with, 8 for the base and 6 for the ECO stages. The count does not change a database: global placement, placement, the clock tree stage and global routing of the base gave byte-identical databases at 6 threads and at 8, and detailed routing always runs at 8 threads (`route_threads` in `flow/config.tcl`). A stage fails when its log holds an ERROR line (`flow/check/log_errors.sh`). A clean `make signoff` therefore reproduces the delivered databases of all five revisions exactly, whatever `THREADS` is given: the base came out byte for byte from an empty build at cb60200, and `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` through `make` in a clean checkout at c98b7df and c3931ae.
 
 ## Repository
 
@@ -119,9 +121,9 @@ Every stage saves a database under `build/drm_scanner/` and reruns only when the
 | `model/` | reference model and test case generator |
 | `tests/cases/` | test cases written by the model |
 | `tests/` | four-state run, scan shift simulation, view read-back and planted faults |
-| `eco/` | RTL and test changes of ECO A and ECO B as patches, and the script that applies them to a copy |
+| `eco/` | RTL and test changes of ECO A, ECO B and ECO C as patches, and the script that applies them to a copy |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, timing and functional ECO, and view scripts |
-| `signoff/` | sign-off configurations of the three revisions, the specification's limits and the pending list |
+| `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, timing and functional ECO, spare-cell and metal-only ECO, and view scripts |
+| `signoff/` | sign-off configurations of the five revisions, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and the layout picture |
