@@ -66,7 +66,7 @@ Closed in release 1.1, with the commit of each figure:
 - ECO C sized in the reference model, with its patch, directed scan, fault and specification (75efea4); its RTL change moved from the start load to the store of the peak position, where a whole cycle is free, with the same value at every output (31d04d5),
 - the spare-cell stage and `eco_ab_spare`, recorded and signed off as the table above gives (4d5392c, a6fa0b5, c98b7df),
 - the metal-only stage and `eco_abc`: 39 spare gates and 4 spare buffers chosen by a timing-driven assignment, every net held to the fanout limit, no cell added, removed or moved, signed off with the base layers of `eco_ab_spare` (`runs/eco_abc.rst`, picture `runs/drm_scanner_eco_abc_spares.png`; stage of c3931ae, records of 9401f6c),
-- `make signoff` loops over all five revisions. In a clean checkout at c98b7df, with the build of the release 1.0.1 run, it signed off `base`, `eco_a` and `eco_ab` again (without the release bars) and built `eco_ab_spare` through `make`, byte for byte the delivered database, which then signed off (32 checks). Moved to c3931ae, `make signoff REVISION=eco_abc` there rebuilt `eco_a` and `eco_ab` byte for byte (a stage script had changed), kept `eco_ab_spare`, and built `eco_abc` byte for byte the database signed off above; its sign-off passed 31 checks and failed only `record`, since that commit comes before the revision's rows of `runs/signoff.csv` (9401f6c), so the project's own checks did not run there,
+- `make signoff` loops over all five revisions. In a clean checkout at c98b7df, with the build of the release 1.0.1 run, it signed off `base`, `eco_a` and `eco_ab` again (without the release bars) and built `eco_ab_spare` through `make`, byte for byte the delivered database, which then signed off (32 checks). Moved to c3931ae, `make signoff REVISION=eco_abc` there rebuilt `eco_a` and `eco_ab` byte for byte (a stage script had changed), kept `eco_ab_spare`, and built `eco_abc` byte for byte the database signed off above; its sign-off passed 31 checks and failed only `record`, since that commit comes before the revision's rows of `runs/signoff.csv` (9401f6c). Moved to 4b31e98, the same command rebuilt nothing, and sign-off gave SIGNOFF PASS with 32 checks, record 17 of 17, and the project's own checks passed,
 - CI in a clean clone with an empty HOME at 9401f6c: 15 of 15 steps passed.
 
 Open:
