@@ -44,7 +44,7 @@ define stage
 	  $(LOG_CHECK) $(BUILD_DIR)/$(1).log; echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan check-current ci-flow early power-sources scan-sim signoff clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan check-current ci-flow early power-sources scan-sim signoff signoff-checks clean FORCE
 
 all: place report
 
@@ -245,14 +245,33 @@ check-current: $(FINAL_DIR)/final.odb
 	  VDD=$(IR_DIR)/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv | tee $(BUILD_DIR)/check_current.log
 
 # Whole sign-off of the final layout and the project's own checks
-# Without a revision on the command line, every delivered revision is built and signed off in turn.
+# Without a revision on the command line, every delivered revision is built in turn, since each ECO starts from the
+# layout before it, and the five sign-off runs then go side by side on RELEASE_SIGNOFF_CORES cores each.
+REVISIONS := base eco_a eco_ab eco_ab_spare eco_abc
+RELEASE_SIGNOFF_CORES ?= 3
+
 ifeq ($(origin REVISION),file)
 signoff:
-	@for revision in base eco_a eco_ab eco_ab_spare eco_abc; do \
-	  $(MAKE) --no-print-directory signoff REVISION=$$revision || exit 1; \
+	@for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory gds finish views REVISION=$$revision || exit 1; \
 	done
+	@mkdir -p build/signoff; pids=""; \
+	for revision in $(REVISIONS); do \
+	  echo "signoff: $$revision started, log in build/signoff/make_$$revision.log"; \
+	  $(MAKE) --no-print-directory signoff-checks REVISION=$$revision SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) \
+	    > build/signoff/make_$$revision.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; set -- $(REVISIONS); \
+	for pid in $$pids; do \
+	  if wait $$pid; then echo "signoff: $$1 passed"; else echo "signoff: $$1 FAILED"; status=1; fi; \
+	  grep -h '^SIGNOFF' build/signoff/make_$$1.log || echo "signoff: $$1 gave no verdict"; shift; \
+	done; \
+	exit $$status
 else
 signoff: gds finish views
+	@$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
 	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	sh tests/fourstate/run.sh
 	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
