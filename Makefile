@@ -44,7 +44,7 @@ define stage
 	  $(LOG_CHECK) $(BUILD_DIR)/$(1).log; echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan check-current ci-flow early power-sources scan-sim signoff signoff-checks clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan check-current ci-flow early power-sources power-breakdown scan-sim signoff signoff-checks clean FORCE
 
 all: place report
 
@@ -228,6 +228,17 @@ ci-flow: $(BUILD_DIR)/global_place.odb
 
 early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.odb --out build/signoff_early
+
+# Power by group, clock gate and clock on the final layout, from a sign-off run's parasitics and workload activity
+SIGNOFF_RUN ?= build/signoff/release_$(REVISION)
+POWER_DIR ?= build/power/$(REVISION)
+power-breakdown:
+	@mkdir -p $(POWER_DIR); for step in power:typ arrival:typ arrival:slow; do \
+	  STEP=$${step%:*} CORNER=$${step#*:} SIGNOFF_RUN=$(SIGNOFF_RUN) POWER_DIR=$(POWER_DIR) \
+	    openroad -no_init -no_splash -exit -threads 1 flow/drm_scanner/power_breakdown.tcl \
+	    > $(POWER_DIR).$${step/:/_}.log 2>&1 || { tail -20 $(POWER_DIR).$${step/:/_}.log; exit 1; }; \
+	done
+	python3 flow/lib/power_breakdown.py --power-dir $(POWER_DIR) --signoff-run $(SIGNOFF_RUN)
 
 # Feed points of the drop analysis, from the power grid
 power-sources: $(BUILD_DIR)/pdn.odb
