@@ -128,9 +128,9 @@ diff -ruN a/rtl/viterbi_trellis.sv b/rtl/viterbi_trellis.sv
    always_ff @(posedge clk) begin
      if (step) begin
 diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
---- a/tb/drm_scanner_tb.sv	2026-12-25 12:07:05.277965190 +0000
-+++ b/tb/drm_scanner_tb.sv	2026-12-25 12:07:05.324409574 +0000
-@@ -460,8 +460,15 @@
+--- a/tb/drm_scanner_tb.sv	2026-12-26 06:33:24.647300406 +0000
++++ b/tb/drm_scanner_tb.sv	2026-12-26 06:33:24.648011239 +0000
+@@ -460,8 +460,18 @@
    task automatic test_low_snr();
      scan("low_snr");
  
@@ -144,15 +144,18 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
 +
 +    // Noise at the start of the FAC, where only the advantage of state 0 keeps the path
 +    scan("start_advantage");
++
++    // Weak fine symbols at shift 0 and 3 dB, where a soft value off by 512 LSB loses the FAC
++    scan("low_scale");
    endtask
  
    task automatic test_ring_regs();
-@@ -831,7 +838,7 @@
+@@ -834,7 +844,7 @@
        "ecc":          watchdog_us = 6000.0;
        "reset_core":   watchdog_us = 4500.0;
        "reset_min":    watchdog_us = 13000.0;
 -      "low_snr":      watchdog_us = 6500.0;
-+      "low_snr":      watchdog_us = 13000.0;
++      "low_snr":      watchdog_us = 15500.0;
        default:        watchdog_us = 3500.0;
      endcase
      $display("[%0.0f ns] run %s, core clock %0.3f ns", $realtime, test_name, core_period);

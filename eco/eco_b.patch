@@ -124,9 +124,9 @@ diff -ruN a/rtl/scorer.sv b/rtl/scorer.sv
    function automatic logic [7:0] log_fraction(logic [4:0] index);
      case (index)
 diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
---- a/tb/drm_scanner_tb.sv	2026-12-25 09:43:24.831621948 +0000
-+++ b/tb/drm_scanner_tb.sv	2026-12-25 09:43:24.846489942 +0000
-@@ -790,6 +790,176 @@
+--- a/tb/drm_scanner_tb.sv	2026-12-26 06:33:26.463669691 +0000
++++ b/tb/drm_scanner_tb.sv	2026-12-26 06:33:26.463967609 +0000
+@@ -815,6 +815,176 @@
      scan("mode_c");
    endtask
  
@@ -303,7 +303,7 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
    // Watchdog
    initial begin
      logic [31:0] status;
-@@ -816,7 +986,7 @@
+@@ -841,7 +1011,7 @@
        "workload":     watchdog_us = 7000.0;
        "nosignal":     watchdog_us = 2500.0;
        "ring_regs":    watchdog_us = 500.0;
@@ -311,8 +311,8 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
 +      "ecc":          watchdog_us = 13000.0;
        "reset_core":   watchdog_us = 4500.0;
        "reset_min":    watchdog_us = 13000.0;
-       "low_snr":      watchdog_us = 13000.0;
-@@ -839,7 +1009,10 @@
+       "low_snr":      watchdog_us = 15500.0;
+@@ -867,7 +1037,10 @@
        "mode_d":       test_mode("mode_d");
        "nosignal":     test_nosignal();
        "ring_regs":    test_ring_regs();

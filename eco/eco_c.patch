@@ -44,12 +44,12 @@ diff -ruN a/rtl/acquisition.sv b/rtl/acquisition.sv
      if (decision == TIMING_LOAD) begin
        symbol_start <= best_n[best_index] - symbol_length + 12'd1;
 diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
---- a/tb/drm_scanner_tb.sv	2026-12-26 00:33:35.188424847 +0000
-+++ b/tb/drm_scanner_tb.sv	2026-12-26 00:33:35.206095568 +0000
-@@ -469,6 +469,10 @@
+--- a/tb/drm_scanner_tb.sv	2026-12-26 06:33:28.624201887 +0000
++++ b/tb/drm_scanner_tb.sv	2026-12-26 06:33:28.624513081 +0000
+@@ -472,6 +472,10 @@
  
-     // Noise at the start of the FAC, where only the advantage of state 0 keeps the path
-     scan("start_advantage");
+     // Weak fine symbols at shift 0 and 3 dB, where a soft value off by 512 LSB loses the FAC
+     scan("low_scale");
 +
 +    // A weaker path ahead of the main one puts the start estimate late, so only the backoff keeps the window off
 +    // the next symbol of that path

@@ -51,7 +51,9 @@ MODE_NAMES = "ABCD"
 
 # Cases: mode, occupancy, offset in carriers, symbol start, SNR in dB, channel paths. Optional keys:
 # level (raw RMS), symbol_level (RMS of the corrected symbols), fine_snr, first_position (of the first fine symbol),
-# data_gain (amplitude of the data cells against the pilots), tail (the six tail bits sent)
+# data_gain (amplitude of the data cells against the pilots), full_carriers (carriers whose data cells keep full
+# level), tail (the six tail bits sent), advance (samples by which the bench's replay places the fine window early),
+# faults (equalizer faults, each with the revisions in which it must lose a block), scale_limit (largest cell scale)
 CASES = {
     "mode_a": dict(mode=0, occupancy=5, offset=7.23, start=517, snr=25.0, channel=0x21,
                    service=0x5A1234, paths=[(0.0, 1.0), (2.5, 0.12 * np.exp(5.6j)), (6.0, 0.05 * np.exp(1.4j))],
@@ -101,6 +103,21 @@ CASES = {
     "late_start": dict(mode=2, occupancy=3, offset=2.3, start=377, snr=25.0, channel=0x4C, service=0x1A2B3C,
                        start_error=34, missed=("base", "eco_a", "eco_ab"),
                        paths=[(0.0, 0.7), (28.0, np.exp(2.0j))], seed=409),
+
+    # Replayed by the bench with the window 85 samples early, which turns carriers -3 and 3 about 179 degrees
+    # apart. Only the cells on carrier 3 are at full level among data cells 18 dB below the pilots, so an
+    # update that writes carrier -3's gain into carrier 3's entry (mirrored) inverts the only strong soft values.
+    "carrier_three": dict(mode=3, occupancy=3, offset=-1.7, start=523, snr=25.0, fine_snr=30.0, data_gain=0.125,
+                          full_carriers=(3,), advance=85, faults={"mirrored": ("base", "eco_a", "eco_ab", "eco_abc")},
+                          channel=0x25, service=0x51C0DE,
+                          paths=[(0.0, 1.0), (3.0, 0.1 * np.exp(2.3j)), (9.0, 0.05 * np.exp(0.4j))], seed=500),
+
+    # Fine symbols weak enough for a cell scale below 1,500 at shift 0 and 3 dB on them. ECO A decodes both
+    # blocks, and a demapper that reads every non-negative component with bit 9 set (raised) loses one.
+    "low_scale": dict(mode=3, occupancy=3, offset=1.6, start=287, snr=25.0, fine_snr=3.0, symbol_level=340.0,
+                      scale_limit=1500, lost={"base": ("FAC",)}, faults={"raised": ("eco_a", "eco_ab", "eco_abc")},
+                      channel=0x1E, service=0x2468AC,
+                      paths=[(0.0, 1.0), (4.0, 0.12 * np.exp(0.7j)), (20.0, 0.05 * np.exp(1.4j))], seed=661),
 }
 
 TARGET_RMS = 6000.0
@@ -257,6 +274,7 @@ class Band:
         self.data_gain = case.get("data_gain", 1.0)
         self.full_cells = (last_step_cells(2 * FAC_CELLS, len(FAC_PUNCTURE[-1]))
                            | {FAC_CELLS + c for c in last_step_cells(2 * SDC_CELLS, len(SDC_PUNCTURE[-1]))})
+        self.full_carriers = case.get("full_carriers")
         self.cells = {}
 
     def symbol_cells(self, index):
@@ -276,7 +294,8 @@ class Band:
             else:
                 bits = self.random_cell_bits(index, k)
                 values[lookup[k]] = complex(1 - 2 * bits[0], 1 - 2 * bits[1]) / SQRT2
-            if cell not in self.full_cells:
+            full = k in self.full_carriers if self.full_carriers is not None else cell in self.full_cells
+            if not full:
                 values[lookup[k]] *= self.data_gain
         self.cells[index] = values
         return values
@@ -435,8 +454,21 @@ def pilot_search(mode, symbol):
                 occupancy_ratios=ratios)
 
 
-def soft_value(component, scale):
+def scale_shift(scale):
+    # least shift that leaves the cell scale below 8,192
+    shift = 0
+    while int(scale) >> shift >= 8192:
+        shift += 1
+    return shift
+
+
+def soft_value(component, scale, raised=False):
     threshold = scale / (4 * SQRT2)
+
+    # A raised component reads with bit 9 set after the cell scaling when it is not negative
+    if raised and component >= 0:
+        shift = scale_shift(scale)
+        component = (int(np.floor(component / 2 ** shift)) | 512) * 2 ** shift
     level = sum(abs(component) >= k * threshold for k in (1, 2, 3))
     return 4 + level if component < 0 else 3 - level
 
@@ -450,7 +482,7 @@ def interpolate(estimates, entries, k):
     return (1 - weight) * estimates[below] + weight * estimates[above]
 
 
-def equalize(mode, occupancy, symbols):
+def equalize(mode, occupancy, symbols, mirrored=False, raised=False):
     entries = pilot_entries(mode, occupancy)
     period = PERIOD[mode]
     spectra = [spectrum(s) for s in symbols]
@@ -462,10 +494,15 @@ def equalize(mode, occupancy, symbols):
     soft = []
     streaming = False
     used = 0
+    scales = []
     for bins in spectra:
         complete_before = len(estimates) == len(entries)
         references = gain_carriers(mode, occupancy, position)
         gains = {k: bins[k % FFT_SIZE] / SQRT2 for k in references}
+
+        # A mirrored update writes carrier -3's gain into carrier 3's entry and counts it twice
+        if mirrored and mode == 3 and 3 in gains:
+            gains[3] = gains[-3]
         for k, value in gains.items():
             if k in estimates:
                 signal_sum += abs(value) ** 2
@@ -475,14 +512,15 @@ def equalize(mode, occupancy, symbols):
             streaming = True
             used += 1
             scale = np.mean([abs(v) ** 2 for v in gains.values()])
+            scales.append(scale)
             for k in data_carriers(mode, occupancy, position):
                 if len(soft) == 2 * (FAC_CELLS + SDC_CELLS):
                     break
                 z = bins[k % FFT_SIZE] * np.conj(interpolate(estimates, entries, k))
-                soft += [soft_value(z.real, scale), soft_value(z.imag, scale)]
+                soft += [soft_value(z.real, scale, raised), soft_value(z.imag, scale, raised)]
         position = (position + 1) % period
     return dict(soft=soft, signal_sum=signal_sum, error_sum=error_sum, first_position=int(np.argmax(sums)),
-                data_symbols=used)
+                data_symbols=used, scales=scales)
 
 
 def deinterleave(soft, steps, puncture):
@@ -557,6 +595,11 @@ def decode(soft, data_bits, width, poly, puncture, revision):
     crc_ok = crc(data, width, poly) == bits[data_bits:data_bits + width]
     trace["start_decides"] = trace.pop("neighbour_bits")[:data_bits + width] != bits[:data_bits + width]
     return data, crc_ok, trace
+
+
+def decode_blocks(soft, revision):
+    return (decode(soft[:2 * FAC_CELLS], FAC_DATA_BITS, 8, CRC8_POLY, FAC_PUNCTURE, revision),
+            decode(soft[2 * FAC_CELLS:], SDC_DATA_BITS, 16, CRC16_POLY, SDC_PUNCTURE, revision))
 
 
 def snr_db(signal_sum, error_sum):
@@ -662,15 +705,23 @@ def build(name, revision="base"):
     fine_count = first_data + data_symbols + 1
     fine = make_corrected(band, band.fine_first, fine_count, fine_mixer, acquisition["timing"],
                           case.get("fine_snr", case["snr"]), backoff)
-    symbols = [fine[i * FFT_SIZE:(i + 1) * FFT_SIZE] for i in range(fine_count)]
+
+    # A replayed case has its window placed early in the guard interval by the bench, which turns every symbol
+    advance = case.get("advance", 0)
+    symbols = [np.roll(fine[i * FFT_SIZE:(i + 1) * FFT_SIZE], advance) for i in range(fine_count)]
     equalized = equalize(mode, occupancy, symbols)
-    soft = equalized["soft"]
-    fac, fac_ok, fac_trace = decode(soft[:2 * FAC_CELLS], FAC_DATA_BITS, 8, CRC8_POLY, FAC_PUNCTURE, revision)
-    sdc, sdc_ok, sdc_trace = decode(soft[2 * FAC_CELLS:], SDC_DATA_BITS, 16, CRC16_POLY, SDC_PUNCTURE, revision)
+    (fac, fac_ok, fac_trace), (sdc, sdc_ok, sdc_trace) = decode_blocks(equalized["soft"], revision)
+
+    # Decode again with the faults that the case must show up
+    faults = {}
+    for fault in case.get("faults", {}):
+        soft = equalize(mode, occupancy, symbols, **{fault: True})["soft"]
+        faults[fault] = [ok and data == sent for (data, ok, _), sent in zip(decode_blocks(soft, revision),
+                                                                             (band.fac, band.sdc))]
     result.update(coarse=coarse, fine=fine, search=search, coarse_mixer=coarse_mixer, fine_mixer=fine_mixer,
                   equalized=equalized, fac=fac, fac_ok=fac_ok, sdc=sdc, sdc_ok=sdc_ok,
                   spread=max(fac_trace["spread"], sdc_trace["spread"]), traces=(fac_trace, sdc_trace),
-                  fine_count=fine_count, data_symbols=data_symbols,
+                  fine_count=fine_count, data_symbols=data_symbols, faults=faults,
                   snr=snr_db(equalized["signal_sum"], equalized["error_sum"]))
     return result
 
@@ -706,7 +757,8 @@ def check(result):
     equalized = result["equalized"]
     print(f"{name}: first position {equalized['first_position']} data symbols {equalized['data_symbols']} "
           f"SNR {result['snr']} dB, FAC CRC {int(result['fac_ok'])}, SDC CRC {int(result['sdc_ok'])}, "
-          f"metric spread {result['spread']}")
+          f"metric spread {result['spread']}, cell scale {max(equalized['scales']):.0f} at shift "
+          f"{scale_shift(max(equalized['scales']))}")
     for block, trace in zip(("FAC", "SDC"), result["traces"]):
         best = f", best final state {trace['best']}" if trace["best"] != trace["start"] else ""
         print(f"{name}: {block} traceback from state {trace['start']}{best}, lowest final metric {trace['floor']}, "
@@ -747,13 +799,25 @@ def check(result):
 
     # weak data must carry every metric past 256 and leave the last CRC bit to the traceback start, which
     # must be the state other than 0 that the tail sent leaves in the base revision
-    if "data_gain" in case and result["revision"] == "base":
+    if "tail" in case and result["revision"] == "base":
         end_state = bits_value(list(result["band"].tail))
         for block, trace in zip(("FAC", "SDC"), result["traces"]):
             if (trace["floor"] < 256 or not trace["start_decides"] or trace["start"] != end_state
                     or end_state == 0):
                 failures.append(f"{block} metrics end at {trace['floor']}, traceback from state {trace['start']} "
                                 f"(tail ends in {end_state}), start decides {trace['start_decides']}")
+
+    # a fault that the case lists for this revision must lose a block
+    for fault, revisions in case.get("faults", {}).items():
+        recovered = result["faults"][fault]
+        print(f"{name}: {fault} soft values, FAC {'recovered' if recovered[0] else 'lost'}, "
+              f"SDC {'recovered' if recovered[1] else 'lost'}")
+        if result["revision"] in revisions and all(recovered):
+            failures.append(f"both blocks recovered with {fault} soft values")
+
+    scale = max(equalized["scales"])
+    if scale > case.get("scale_limit", scale):
+        failures.append(f"cell scale {scale:.0f} above {case['scale_limit']}")
     return failures
 
 

@@ -589,6 +589,9 @@ module drm_scanner_tb;
   // moves the cell scaling by one step.
   task automatic test_replay();
     scan_replay("start_advantage", 85, 0.7071);
+
+    // Full-level cells on carrier 3 among weak ones, so that only carrier 3's own gain reference decodes the FAC
+    scan_replay("carrier_three", 85, 1.0);
   endtask
 
   task automatic test_reset_core();
@@ -836,8 +839,8 @@ module drm_scanner_tb;
     endcase
     $display("[%0.0f ns] run %s, core clock %0.3f ns", $realtime, test_name, core_period);
 
-    // Allow for the replay after the low_snr cases
-    if (test_name == "low_snr") watchdog_us += 3000.0;
+    // Allow for the replays after the low_snr cases
+    if (test_name == "low_snr") watchdog_us += 5500.0;
 
     #(CORE_RESET_MIN + 100.0);
     fork
