@@ -197,7 +197,7 @@ The signed-off base at 2,560 x 1,600 um was reviewed against the specification a
      - medium
      - Both decks run once on the final base GDS with their own output folders. The integration notes state which layers and windows the SoC's fill must bring to density.
      - Run record *DRC decks beyond the sign-off run*
-     - The extra rules pass with no marker, and density fails on the block alone and is stated for the SoC. Both ran at 63439af (``build/decks2/extra`` and ``build/decks2/density``) on the rebuilt base's GDS as the flow first wrote it, which lacks the SRAM output buffer of row C8. Neither deck was run on the signed-off base or on ``eco_a`` or ``eco_ab``.
+     - The extra rules pass with no marker, and density fails on the block alone and is stated for the SoC. Both ran at 63439af (``build/decks2/extra`` and ``build/decks2/density``) on the rebuilt base's GDS as the flow first wrote it, which lacks the SRAM output buffer of row C8, again on the final GDS of ``eco_ab`` (``build/decks3``), and at 60df557 on the final GDS of ``eco_abc`` (``build/decks4``), with the same outcome. Neither deck was run on the signed-off base, ``eco_a`` or ``eco_ab_spare``.
    * - C8
      - The sign-off run's drop analysis fed the grid at points of the old straps after the re-floorplan, and an SRAM output read 65.3 fF against its 64 fF limit with sign-off's extraction.
      - high

@@ -83,7 +83,7 @@ The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, which ru
 Fill and density
 ----------------
 
-The block's GDS contains no metal or Activ fill, and the kit's density rules are judged on the whole chip, so your fill must bring the layers below to density. The figures are those of the block alone, from the kit's density deck on the GDS of ``eco_ab`` with the block's outline taken as the chip (``runs/decks.rst``). The base's figures differ by at most 0.13 points. Local windows are 800 x 800 um at a step of 400 um.
+The block's GDS contains no metal or Activ fill, and the kit's density rules are judged on the whole chip, so your fill must bring the layers below to density. The figures are those of the block alone, from the kit's density deck on the GDS of ``eco_abc`` with the block's outline taken as the chip (``runs/decks.rst``). The figures of the base and ``eco_ab`` differ by at most 0.15 points. Local windows are 800 x 800 um at a step of 400 um.
 
 .. list-table::
    :header-rows: 1
@@ -93,13 +93,13 @@ The block's GDS contains no metal or Activ fill, and the kit's density rules are
      - Block alone
    * - Activ
      - AFil.g, at least 35% over the chip, and AFil.g2, at least 25% in every window
-     - 28.1%, and 12.0 to 23.5% in the 6 windows that take in the keep-out corner
+     - 28.2%, and 12.0 to 23.5% in the 6 windows that take in the keep-out corner
    * - Metal1
      - M1.j, at least 35% over the chip, and M1Fil.h, at least 25% in every window
-     - 21.7%, and 8.3 to 21.3% in the 12 windows east of 1,200 um
+     - 21.9%, and 8.4 to 21.4% in the 12 windows east of 1,200 um
    * - Metal2 to Metal5
      - M2.j to M5.j, at least 35% over the chip, and M2Fil.h to M5Fil.h, at least 25% in every window
-     - 11.7, 14.4, 10.9 and 5.2%, and under 25% in all 24 windows (Metal5 1.9 to 9.5%)
+     - 11.8, 14.5, 10.9 and 5.2%, and under 25% in all 24 windows (Metal5 1.9 to 9.5%)
    * - TopMetal1
      - TM1.c, at least 25% over the chip
      - 3.3% (the block's straps only)

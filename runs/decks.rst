@@ -105,3 +105,49 @@ The density run failed on the same 14 rules with the same number of markers as o
      - 3.28%
 
 The integration notes now give the figures of ``eco_ab``.
+
+Final GDS of ``eco_abc``
+------------------------
+
+``eco_abc`` adds 1,848 spare cells with their tie cells and diodes to ``eco_ab`` and reroutes 98 nets, so both decks ran again on ``build/drm_scanner/eco_abc/final.gds``, from copies of ``signoff/drm_scanner-eco_abc.toml`` with the same single changes:
+
+.. code-block:: text
+
+   signoff run <copy with decks.density = true> --only drc -j 1 --out build/decks4/density
+   signoff run <copy with decks.extra_rules = true, patience = 3> --only drc -j 2 --out build/decks4/extra
+
+The extra rules passed: 862 KLayout rules with no marker, together with the main rules, and the GDS matched the database. The run took 9,085 s with two cores, one deck on each, beside the flow and other runs, so ``eco_abc`` needs no metal fix.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9085 s
+      pass deck ran 862 KLayout rules; markers in build/decks4/extra/drc
+
+The density run failed on the same 14 rules with the same 122 markers as on ``eco_ab``, in 3,801 s. The spare cells raise Activ and Metal1 a little, and no figure moved by more than 0.15 points. The window figures come from ``flow/lib/density_windows.py``, which places the deck's 800 x 800 um windows at its 400 um step, plus one row and column flush with the far edges, and reproduces the deck's window figures of ``eco_ab`` to the hundredth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - ``eco_ab``
+     - ``eco_abc``
+   * - AFil.g, global Activ
+     - 28.12%
+     - 28.20%
+   * - AFil.g2, Activ windows under 25%
+     - 6, 12.00 to 23.47%
+     - 6, 12.03 to 23.54%
+   * - M1.j to M5.j, global metal
+     - 21.70, 11.73, 14.42, 10.85 and 5.23%
+     - 21.85, 11.76, 14.48, 10.88 and 5.23%
+   * - M1Fil.h, Metal1 windows under 25%
+     - 12, 8.32 to 21.28%
+     - 12, 8.38 to 21.43%
+   * - M2Fil.h to M5Fil.h, every window
+     - Metal2 5.39 to 19.24%, Metal3 6.11 to 22.85%, Metal4 2.44 to 20.02%, Metal5 1.86 to 9.47%
+     - Metal2 5.40 to 19.26%, Metal3 6.12 to 22.89%, Metal4 2.45 to 20.03%, Metal5 1.88 to 9.47%
+   * - TM1.c, global TopMetal1
+     - 3.28%
+     - 3.28%
+
+GatPoly (20.75%), every maximum and the slit rule pass. The integration notes now give the figures of ``eco_abc``.
