@@ -135,7 +135,7 @@ $(STAMPS)/route.sum: $(BUILD_DIR)/cts.odb FORCE
 $(STAMPS)/finish.sum: $(BUILD_DIR)/global_route.odb FORCE
 	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/finish.tcl)
 
-$(STAMPS)/gds.sum: $(FINAL_DIR)/final.odb FORCE
+$(STAMPS)/$(REVISION)_gds.sum: $(FINAL_DIR)/final.odb FORCE
 	$(call digest,$(FINAL_DIR)/final.def flow/lib/stream_gds.py)
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sum
@@ -167,7 +167,7 @@ $(BUILD_DIR)/reports/final.done: $(FINAL_DIR)/final.odb $(STAGE_DIR)/clock_repor
 	$(call clock_reports,final)
 
 # Stream the GDS from the final DEF with the kit's cell and SRAM layouts
-$(FINAL_DIR)/final.gds: $(STAMPS)/gds.sum
+$(FINAL_DIR)/final.gds: $(STAMPS)/$(REVISION)_gds.sum
 	@echo "== gds"
 	@start=$$(date +%s); klayout -zz -r flow/lib/stream_gds.py -rd def_file=$(FINAL_DIR)/final.def -rd gds_file=$@ \
 	  -rd design=$(DESIGN) > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }; \
@@ -182,12 +182,12 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
 views: $(VIEWS_DIR)/views.done
 
-$(STAMPS)/views.sum: $(FINAL_DIR)/final.odb FORCE
+$(STAMPS)/$(REVISION)_views.sum: $(FINAL_DIR)/final.odb FORCE
 	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/views.tcl)
 
 # Write the abstract and netlists, each mode's constraints, then each corner's parasitics and timing model in a session
 # that loads only that corner
-$(VIEWS_DIR)/views.done: $(STAMPS)/views.sum
+$(VIEWS_DIR)/views.done: $(STAMPS)/$(REVISION)_views.sum
 	@echo "== views"
 	@mkdir -p $(VIEWS_DIR)
 	@start=$$(date +%s); export VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS); \
