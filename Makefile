@@ -230,7 +230,8 @@ early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.odb --out build/signoff_early
 
 # Power by group, clock gate and clock on the final layout, from a sign-off run's parasitics and workload activity
-SIGNOFF_RUN ?= build/signoff/release_$(REVISION)
+# The run defaults to the one that make signoff writes.
+SIGNOFF_RUN ?= build/signoff/$(if $(filter base,$(REVISION)),$(DESIGN),$(DESIGN)-$(REVISION))
 POWER_DIR ?= build/power/$(REVISION)
 power-breakdown:
 	@mkdir -p $(POWER_DIR); for step in power:typ arrival:typ arrival:slow; do \

@@ -8,7 +8,7 @@ The figures in the tables are measured unless the table or row says estimate. No
 Commands
 --------
 
-``make power-breakdown REVISION=eco_abc`` runs the four commands below, with ``SIGNOFF_RUN`` and ``POWER_DIR`` as shown. The script times with one thread, and each step is a separate OpenROAD session, so the three can run side by side. The summary reads the three sessions' tables and sign-off's ``power/instances.tsv``.
+``make power-breakdown REVISION=eco_abc SIGNOFF_RUN=build/signoff/release_eco_abc`` runs the four commands below. Without ``SIGNOFF_RUN`` it reads the run that ``make signoff`` writes for the revision. The script times with one thread, and each step is a separate OpenROAD session, so the three can run side by side. The summary reads the three sessions' tables and sign-off's ``power/instances.tsv``.
 
 .. code-block:: text
 
