@@ -191,13 +191,13 @@ The signed-off base at 2,560 x 1,600 um was reviewed against the specification a
      - low
      - Width and pitch are derived from a 50 mA design current, the 3% budget and the technology LEF's current limits (2.2 um at 113.4 um). The specification says that Metal5 straps lie over the SRAMs only, and why.
      - ``ir`` and ``grid`` checks, ``flow/check/current_density.py``, which fails on a scaled or truncated file
-     - ``ir`` and ``grid`` pass in the release runs of all three revisions, with 0.11% drop. The current density passes on the base with the currents of ``make signoff`` at 1d08cb7, and on ``eco_a`` and ``eco_ab`` with the currents of their release runs (ECO A record at 97d03b3, ECO B record at 5cafe9c, worst segment 0.22 of its limit in ``eco_ab``).
+     - ``ir`` and ``grid`` pass in the release runs of all three revisions, with 0.11% drop. The current density passes on the base with the currents of ``make signoff`` at 1d08cb7, and on ``eco_a`` and ``eco_ab`` with the currents of their release runs (ECO A record at 97d03b3, ECO B record at 5cafe9c, worst segment 0.22 of its limit in ``eco_ab``). In the release 1.1.1 run (``make signoff SIGNOFF_FLAGS=--release`` at 6f201a2) ``ir`` and ``grid`` pass on all five revisions with 0.11% drop, and the current density passes on each with that run's currents, worst segment 0.25 of its limit.
    * - C7
      - Sign-off leaves out the kit's extra DRC rules on this block, and the density rules were never run. The block has no metal fill.
      - medium
      - Both decks run once on the final base GDS with their own output folders. The integration notes state which layers and windows the SoC's fill must bring to density.
      - Run record *DRC decks beyond the sign-off run*
-     - The extra rules pass with no marker, and density fails on the block alone and is stated for the SoC. Both ran at 63439af (``build/decks2/extra`` and ``build/decks2/density``) on the rebuilt base's GDS as the flow first wrote it, which lacks the SRAM output buffer of row C8, again on the final GDS of ``eco_ab`` (``build/decks3``), and at 60df557 on the final GDS of ``eco_abc`` (``build/decks4``), with the same outcome. Neither deck was run on the signed-off base, ``eco_a`` or ``eco_ab_spare``.
+     - The extra rules pass with no marker, and density fails on the block alone and is stated for the SoC. Both ran at 63439af (``build/decks2/extra`` and ``build/decks2/density``) on the rebuilt base's GDS as the flow first wrote it, which lacks the SRAM output buffer of row C8, again on the final GDS of ``eco_ab`` (``build/decks3``), and on the final GDS of ``eco_abc`` from a checkout of 6cd883f (``build/decks4``), with the same outcome. Neither deck was run on the signed-off base, ``eco_a`` or ``eco_ab_spare``.
    * - C8
      - The sign-off run's drop analysis fed the grid at points of the old straps after the re-floorplan, and an SRAM output read 65.3 fF against its 64 fF limit with sign-off's extraction.
      - high

@@ -304,3 +304,44 @@ The survivors are now 17, 25 and 28 over all modules and 90, 108 and 109 in cont
 The release runs timed their bench beside the other checks, so their bench times are no baseline. On local builds of the bench, run outside sign-off one at a time, the ``low_snr`` run took 4.8 s before the new cases and 5.4 s after them in the base, and 7.7 s and 10.7 s in ``eco_abc``.
 
 Both bars are met in every revision.
+
+Release 1.1.1 runs
+~~~~~~~~~~~~~~~~~~
+
+The release run of all five revisions (``make signoff SIGNOFF_FLAGS=--release`` at 6f201a2, folders ``build/signoff/drm_scanner`` and ``build/signoff/drm_scanner-<revision>``) drew the same mutants and gave the scores and survivors of the runs above. Bench time is sign-off's sum over the 12 runs, with the five sign-off runs side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - All modules
+     - Control logic
+     - Survivors
+     - Bench time
+   * - Base
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 17, 25, 28, 90, 108, 109
+     - 25.4 s
+   * - ``eco_a``
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 16, 24, 27, 108, 110
+     - 27.9 s
+   * - ``eco_ab``
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 16, 24, 27, 108, 109, 110
+     - 28.7 s
+   * - ``eco_ab_spare``
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 16, 24, 27, 108, 109, 110
+     - 28.7 s
+   * - ``eco_abc``
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 16, 24, 27, 90, 108, 109
+     - 32.2 s
+
+Every survivor has the verdict that the table of survivors gives.

@@ -41,3 +41,4 @@ eco_abc_slack,eco_metal.tcl in a scratch folder,final,0.162,,0.053,0,0,1020535,"
 eco_abc_buffer,eco_metal.tcl in a scratch folder,final,0.334,,0.053,0,0,1020535,"one spare buffer on a decode net"
 eco_abc_buffers,eco_metal.tcl in a scratch folder,final,0.726,,0.053,0,0,1020535,"four spare buffers; sign-off electrical failed on a fanout of 9 against 8"
 eco_abc,eco_metal.tcl (environment of flow/eco.mk),final,0.693,,0.053,0,0,1020535,"every net held to the fanout limit; 43 spares, 0 cells added or moved, 85 nets rerouted (c3931ae)"
+release_1.1.1,make signoff SIGNOFF_FLAGS=--release (empty build),final,0.693,0.000,0.053,0,0,1020535,"eco_abc row; all five revisions built byte for byte and signed off side by side, SIGNOFF PASS with release bars and record 17 of 17 each; 6f201a2"

@@ -12,20 +12,23 @@ Five revisions are delivered. `base` is the frozen RTL, built by `make` from syn
 
 Two revisions for a metal-only change after tapeout follow release 1.0.1. `eco_ab_spare` is `eco_ab` with 88 islands of tied-off spare cells in its base layers, 2.34% of the standard-cell area, placed by a scripted stage that moves no cell (`runs/eco_ab_spare.rst`, `doc/spec.rst`, Spare cells). `eco_abc` adds ECO C, which reports the symbol start early in modes B to D (`doc/spec.rst`, ECO C), in metal only on those spares: 39 spare gates and 4 spare buffers, no cell added, removed or moved, and base layers that sign-off finds unchanged from `eco_ab_spare` (`runs/eco_abc.rst`). Take `eco_abc` for the SoC; `eco_ab_spare` has the same base layers without ECO C (`doc/integration.rst`).
 
-Release 1.1 is the commit that adds this sentence to the README, with every figure of `eco_abc` in place. It adds `eco_ab_spare` and `eco_abc` to the revisions of release 1.0.1, whose layouts it leaves as they were. The `eco_abc` column of the main table below comes from `signoff run --record` and `--release` on the layout of the stage at c3931ae, with the records of 9401f6c (`build/signoff/record_eco_abc`, `release_eco_abc`), and from the project's own checks on it. `eco_ab_spare`, which has the same base layers:
+Release 1.1.1 is the commit that adds this sentence to the README. It changes no layout. It adds the kit's extra DRC rules and density deck on the final GDS of `eco_abc` (`runs/decks.rst`), the `carrier_three` and `low_scale` cases, which catch mutants 93 and 23 in every revision (`runs/mutants.rst`), and a breakdown of `eco_abc`'s power (`runs/power.rst`). Its figures come from one build of all five revisions in a clean checkout with an empty build folder. The checkout began at 6cd883f, where `make gds finish views` built the revisions in turn, each database, DEF and netlist byte for byte the delivered one and each GDS equal to it by `strmcmp`. While they were built it moved to d72d7c3 and 60df557, and for the sign-off to 6f201a2. These commits change the testbench, the model's cases, the sign-off loop of the Makefile and documents, none of them an input of a stage. `make signoff SIGNOFF_FLAGS=--release` at 6f201a2 built nothing new (it streamed the GDS and wrote the views of each revision again, which dbc7f27 stops) and signed off all five side by side (`build/signoff/make_<revision>.log`). Every revision gave SIGNOFF PASS with the release bars and record 17 of 17, and every own check passed. The command took 1 h 50 min, 1 h 25 min of it in the sign-off phase at 3 cores a revision. The tables below give that run's figures.
 
-| Target | Specification | `eco_ab_spare` | Run |
+The figures of that run for `eco_a` and `eco_ab_spare`, whose layouts are not taken by the SoC:
+
+| Target | Specification | `eco_a` | `eco_ab_spare` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | `--release` PASS, 32 checks, record 17 of 17 | `build/signoff/release_eco_ab_spare`, stage and configuration of 4d5392c |
-| Setup at slow, hold at fast | no negative slack | +0.997 ns, +0.053 ns | same run |
-| Cells added, moved | moved at most 1% | 2,025 added by the stage (1,848 as sign-off counts them), 0 moved | same run |
-| Own checks | four-state, scan shift, views, current density, floorplan targets | pass | run at a6fa0b5 and c98b7df |
+| Sign-off | SIGNOFF PASS | `--release` PASS, 32 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17 |
+| Setup at slow, hold at fast | no negative slack | +0.999 ns, +0.050 ns | +0.997 ns, +0.053 ns |
+| Cells added, moved | moved at most 1% of 61,861 | 19 added, 922 removed, 0 moved | 1,848 added as sign-off counts them (2,025 by the stage), 0 moved |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 90% | 90%, 85% |
+| Own checks | four-state, scan shift, views, current density, floorplan targets | pass | pass |
 
-Release 1.0.1 is commit db68c60. From a clean checkout of commit cb60200 with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the base from synthesis, and its databases and DEF came out byte for byte those of release 1.0 and its GDS equal to them by `strmcmp` (only the time stamps differ). The ECO revisions' databases came out byte for byte the same as well. The checkout then moved to 2005813, which changes only the testbench and records, and `make signoff REVISION=base`, `REVISION=eco_a` and `REVISION=eco_ab` with `SIGNOFF_FLAGS=--release` built the ECO revisions and signed off all three. The `base` and `eco_ab` figures below come from those runs and the `eco_abc` figures from the runs named above, unless the last column names another.
+Release 1.1 is commit 4b31e98 and release 1.0.1 is commit db68c60; the Status section lists what each closed.
 
 | Target | Specification | `base` | `eco_ab` | `eco_abc` | Run |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17; `--record` PASS, 31 checks | `make signoff SIGNOFF_FLAGS=--release` at 2005813; `eco_abc` as stated above |
+| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17 | `--release` PASS, 32 checks, record 17 of 17 | the release 1.1.1 run above |
 | Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.877 ns | +0.999 ns | +0.693 ns | same runs |
 | Hold, worst mode and corner | no negative slack | +0.050 ns at fast | +0.054 ns at fast | +0.053 ns at fast | same runs |
 | Sample and ring clocks, scan shift at 25 MHz | met in both modes | met at every corner | met at every corner | met at every corner | same runs |
@@ -34,16 +37,16 @@ Release 1.0.1 is commit db68c60. From a clean checkout of commit cb60200 with an
 | Outline | 1.6:1, 46% at placement start | 2,580 x 1,612 um, 46.06% | same outline | same outline | `flow/check/floorplan_targets.tcl`, `goals` on `die_area_um2` |
 | PLL keep-out, pin edges, macro orientation, supply layers | specification | pass | pass | pass | `flow/check/floorplan_targets.tcl` on each final layout |
 | Static IR drop | 3% per rail | 0.11% | 0.11% | 0.11% | sign-off runs, fed only at the SoC's TopMetal2 crossings |
-| Grid current density | technology LEF limits | pass | pass, worst 0.22 of the limit | pass, worst 0.25 of the limit | `flow/check/current_density.py` on each run's segment currents |
+| Grid current density | technology LEF limits | pass, worst 0.25 of the limit | pass, worst 0.25 of the limit | pass, worst 0.25 of the limit | `flow/check/current_density.py` on each run's segment currents |
 | DRC and LVS | clean | pass (main rules) | pass (main rules) | pass (main rules) | sign-off runs |
-| Kit's extra DRC rules and density | clean, or stated for the SoC | extra rules pass (862 rules, no marker); density left to the SoC's fill | extra rules pass (862 rules, no marker, 12,329 s on one core); density left to the SoC's fill | not run on `eco_ab_spare` or `eco_abc` | `runs/decks.rst` |
+| Kit's extra DRC rules and density | clean, or stated for the SoC | extra rules pass (862 rules, no marker); density left to the SoC's fill | extra rules pass (862 rules, no marker, 12,329 s on one core); density left to the SoC's fill | extra rules pass (862 rules, no marker, 9,085 s on two cores); density left to the SoC's fill | `runs/decks.rst` |
 | Equivalence | routed netlist equal to synthesis and RTL | `equiv`, `rtl` pass | `equiv` against the patched RTL's synthesis, `rtl` against the patched RTL, pass | `equiv` against the patched RTL's synthesis onto the spare types, `rtl` against the patched RTL, pass | sign-off runs |
 | Frozen layout of the ECOs | at most 1% of 61,861 placed cells moved; none added or moved in `eco_abc` | not applicable | `frozen` passes; 0 cells moved in each ECO, 19 and 105 added, 922 and 44 removed | `frozen` keeps the base layers of `eco_ab_spare`; 0 cells added, removed or moved, 98 nets rerouted | `frozen`, `goals` |
 | Size | about 32,000 cells | 45,885 logic cells at `ACS_UNITS` = 32, planned size corrected | 45,160 logic cells | 45,114 logic cells; 48,917 mapped onto the spare types, the netlist that `equiv` compares | `make synth`; the `eco_abc` synthesis of `flow/eco.mk` |
 | Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | 500 | testbench `workload` run, `goals` |
 | Testbench | every run passes | 12 of 12, also on both netlists from random starts | 12 of 12 with the ECO checks, also on both netlists | 12 of 12 with the ECO checks and the `late_start` scan, also on both netlists | sign-off runs |
-| Coverage | 90% of lines and branches | 97.96%, 96.47% | 98.07%, 96.56% | 98.08%, 96.57% | sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 80% | 86.7%, 85% | 86.7%, 80% | sign-off runs; each survivor's outcome in `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | 97.96%, 96.47% | 98.07%, 96.56% | 98.08%, 96.64% | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 85% | 90%, 85% | 90%, 85% | sign-off runs; each survivor's outcome in `runs/mutants.rst` |
 | Power | | 20.4 mW on the workload run | 20.5 mW | 20.5 mW | sign-off runs |
 
 ## Status
@@ -69,16 +72,24 @@ Closed in release 1.1, with the commit of each figure:
 - `make signoff` loops over all five revisions. In a clean checkout at c98b7df, with the build of the release 1.0.1 run, it signed off `base`, `eco_a` and `eco_ab` again (without the release bars) and built `eco_ab_spare` through `make`, byte for byte the delivered database, which then signed off (32 checks). Moved to c3931ae, `make signoff REVISION=eco_abc` there rebuilt `eco_a` and `eco_ab` byte for byte (a stage script had changed), kept `eco_ab_spare`, and built `eco_abc` byte for byte the database signed off above; its sign-off passed 31 checks and failed only `record`, since that commit comes before the revision's rows of `runs/signoff.csv` (9401f6c). Moved to 4b31e98, the same command rebuilt nothing, and sign-off gave SIGNOFF PASS with 32 checks, record 17 of 17, and the project's own checks passed,
 - CI in a clean clone with an empty HOME at 9401f6c: 15 of 15 steps passed.
 
+Closed in release 1.1.1, with the commit of each figure:
+
+- the kit's extra DRC rules on the final GDS of `eco_abc`: 862 rules, no marker, 9,085 s on two cores, so no metal fix was needed; its density deck fails the same 14 rules with the same 122 markers as `eco_ab`, every figure within 0.15 points, and `doc/integration.rst` gives `eco_abc`'s figures (`runs/decks.rst`, runs from a checkout of 6cd883f, 6f201a2),
+- mutants 93 and 23 caught in every revision by the `carrier_three` and `low_scale` cases of the model, scanned in the `low_snr` run; why ECO C's backoff let 93 through the `start_advantage` replay (carriers −3 and 3 turned 218 degrees apart, so only one strong soft value inverts); each check seen to fail on the mutant's copy and to pass on the RTL of every revision (`runs/mutants.rst`, 60df557),
+- the power of `eco_abc` broken down by group, clock, clock gate, leaf, balance chain and holding bank on the workload activity of its release run, equal to sign-off's 20.477 mW; the clock takes 65.3% with the register clock pins, and the balance chains 3.34 mW; savings are estimated for the next change, none built (`runs/power.rst`, `make power-breakdown`, d573c9d); `make power-breakdown REVISION=eco_abc` on the release 1.1.1 run gave the same figures,
+- `make signoff` builds the revisions in turn and then signs them off side by side, with a log for each (d72d7c3), and keeps a GDS and views digest for each revision (dbc7f27),
+- CI in a clean clone with an empty HOME at ebfa09b: 15 of 15 steps passed in 813 s.
+
 Open:
 
-- the kit's extra DRC rules and its density deck were not run on `eco_ab_spare` or `eco_abc`; the extra rules took 3.4 hours on one core for `eco_ab` (`runs/decks.rst`),
-- the `low_snr` bench run ends at 14.75 ms of its 16 ms watchdog in `eco_abc`,
+- the kit's extra DRC rules and its density deck were not run on `eco_ab_spare`, which has the base layers of `eco_abc` without ECO C's wires (`runs/decks.rst`),
+- the `low_snr` bench run ends at 19.63 ms of its 21 ms watchdog in `eco_abc`, since it scans `carrier_three` and `low_scale` as well (`runs/mutants.rst`),
+- power: 20.5 mW on the workload run, 65% of it in the clock with the register clock pins; `runs/power.rst` estimates what each change would save, and none is built,
 - the spare flip-flop path of the metal-only stage ran once, on a trial change in a scratch folder (`runs/eco_abc.rst`), and no delivered revision uses it,
-- in `eco_abc` mutant 93 survives, which the replay in `low_snr` catches in `eco_ab`; it was not examined (`runs/mutants.rst`),
 - the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4), measured in `doc/spec.rst` (Acquisition margin),
 - the block has no metal fill, and the kit's density rules fail on the block alone; `doc/integration.rst` states what the SoC's fill must bring (`runs/decks.rst`),
 - the `deint_ram` clock lead (0.72 ns) misses its 1.0 ns aim, because its earliest tap lies behind the demapper's clock gate,
-- surviving mutants: base 93 and `eco_ab` 23 need new model cases, 17 and 28 are caught only by unit benches, which sign-off's `mutants` check does not run, and 25, 90, 108, 109 and 110 are equivalent at the block's ports (`runs/mutants.rst`),
+- surviving mutants: 17 and 28 of the base (16 and 27 in the ECO revisions) are caught only by unit benches, which sign-off's `mutants` check does not run, and 25, 90, 108, 109 and 110 of the base (24, 90, 108, 109 and 110 in the ECO revisions) are equivalent at the block's ports (`runs/mutants.rst`),
 - in each revision the checks of its ECO run inside an existing bench run (`low_snr`, `ecc`), since the bench allows 12 runs and the base uses 12.
 
 Sign-off's release run leaves out the kit's extra DRC rules on a block of over 10,000 cells, and the density rules are not part of sign-off, so both were run on their own (`runs/decks.rst`). The SDC sets no slew limit on clock paths, so no own clock-slew measurement is needed. Nothing of the block lies on TopMetal2, which sign-off's `routing` and `grid` checks and `flow/check/floorplan_targets.tcl` hold.
@@ -100,17 +111,18 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 | `make ci-flow` | synthesis through global placement with the flow's own checks |
 | `make gds finish` | clock trees, routing, the timing ECO stage, the final database, SPEF and GDS under `build/drm_scanner/base/` |
 | `make views check-views` | LEF, Liberty and SPEF of each corner, netlists and SDC under `build/drm_scanner/base/views/`, read back |
-| `make signoff` | for `base`, `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` in turn, the GDS and views, then the whole sign-off run and the project's own checks (four-state run, scan shift, view read-back, current density, floorplan targets on the final layout); `REVISION=` picks one, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the GDS and views of `base`, `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` in turn, then for all five side by side, on `RELEASE_SIGNOFF_CORES` (3) cores each, the whole sign-off run and the project's own checks (four-state run, scan shift, view read-back, current density, floorplan targets on the final layout), with a log for each in `build/signoff/make_<revision>.log`; `REVISION=` picks one, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-src` | the patched sources of `eco_a`, `eco_ab` and `eco_abc` under `build/src/` |
 | `make finish gds views REVISION=eco_a` | ECO A on the routed base under `build/drm_scanner/eco_a/`; `REVISION=eco_ab` applies ECO B on `eco_a`, `REVISION=eco_ab_spare` adds the spare islands to `eco_ab`, and `REVISION=eco_abc` makes ECO C in metal only on `eco_ab_spare` |
 | `make check-current` | current density of every grid segment of the last sign-off run |
+| `make power-breakdown REVISION=eco_abc` | power by group, clock, clock gate and balance chain, and clock arrivals, from the revision's `make signoff` run or the run that `SIGNOFF_RUN=` names, in `build/power/` |
 | `signoff run signoff/drm_scanner.toml --only design,bench --out build/so` | the testbench on the RTL |
 | `python3 model/drm_model.py --check` | the reference model's self-check |
 | `python3 model/drm_model.py --write` | regenerates `tests/cases/` |
 | `sh tb/units/run_*.sh` | unit testbenches |
 | `sh tests/fourstate/run.sh` | four-state simulation of the control outputs after reset |
 
-Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. The Makefile pins each stage's thread count to the one the delivered layouts were built with, 8 for the base and 6 for the ECO stages. The count does not change a database: global placement, placement, the clock tree stage and global routing of the base gave byte-identical databases at 6 threads and at 8, and detailed routing always runs at 8 threads (`route_threads` in `flow/config.tcl`). A stage fails when its log holds an ERROR line (`flow/check/log_errors.sh`). A clean `make signoff` therefore reproduces the delivered databases of all five revisions exactly, whatever `THREADS` is given: the base came out byte for byte from an empty build at cb60200, and `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` through `make` in a clean checkout at c98b7df and c3931ae.
+Every stage saves a database under `build/drm_scanner/` and reruns only when the content of its inputs changes. `build/` is not committed. The Makefile pins each stage's thread count to the one the delivered layouts were built with, 8 for the base and 6 for the ECO stages. The count does not change a database: global placement, placement, the clock tree stage and global routing of the base gave byte-identical databases at 6 threads and at 8, and detailed routing always runs at 8 threads (`route_threads` in `flow/config.tcl`). A stage fails when its log holds an ERROR line (`flow/check/log_errors.sh`). A clean `make signoff` therefore reproduces the delivered databases of all five revisions exactly, whatever `THREADS` is given: the base came out byte for byte from an empty build at cb60200, `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` through `make` in a clean checkout at c98b7df and c3931ae, and all five from an empty build in the run of release 1.1.1.
 
 ## Repository
 
