@@ -12,7 +12,7 @@ Five revisions are delivered. `base` is the frozen RTL, built by `make` from syn
 
 Two revisions for a metal-only change after tapeout follow release 1.0.1. `eco_ab_spare` is `eco_ab` with 88 islands of tied-off spare cells in its base layers, 2.34% of the standard-cell area, placed by a scripted stage that moves no cell (`runs/eco_ab_spare.rst`, `doc/spec.rst`, Spare cells). `eco_abc` adds ECO C, which reports the symbol start early in modes B to D (`doc/spec.rst`, ECO C), in metal only on those spares: 39 spare gates and 4 spare buffers, no cell added, removed or moved, and base layers that sign-off finds unchanged from `eco_ab_spare` (`runs/eco_abc.rst`). Take `eco_abc` for the SoC; `eco_ab_spare` has the same base layers without ECO C (`doc/integration.rst`).
 
-Release 1.1.1 is the commit that adds this sentence to the README. It changes no layout. It adds the kit's extra DRC rules and density deck on the final GDS of `eco_abc` (`runs/decks.rst`), the `carrier_three` and `low_scale` cases, which catch mutants 93 and 23 in every revision (`runs/mutants.rst`), and a breakdown of `eco_abc`'s power (`runs/power.rst`). Its figures come from one build of all five revisions in a clean checkout with an empty build folder. The checkout began at 6cd883f, where `make gds finish views` built the revisions in turn, each database, DEF and netlist byte for byte the delivered one and each GDS equal to it by `strmcmp`. While they were built it moved to d72d7c3 and 60df557, and for the sign-off to 6f201a2. These commits change the testbench, the model's cases, the sign-off loop of the Makefile and documents, none of them an input of a stage. `make signoff SIGNOFF_FLAGS=--release` at 6f201a2 built nothing new (it streamed the GDS and wrote the views of each revision again, which dbc7f27 stops) and signed off all five side by side (`build/signoff/make_<revision>.log`). Every revision gave SIGNOFF PASS with the release bars and record 17 of 17, and every own check passed. The command took 1 h 50 min, 1 h 25 min of it in the sign-off phase at 3 cores a revision. The tables below give that run's figures.
+Release 1.1.1 is the commit that adds this sentence to the README. It changes no layout. It adds the kit's extra DRC rules and density deck on the final GDS of `eco_abc` (`runs/decks.rst`), the `carrier_three` and `low_scale` cases, which catch mutants 93 and 23 in every revision (`runs/mutants.rst`), and a breakdown of `eco_abc`'s power (`runs/power.rst`). Its figures come from one build of all five revisions in a clean checkout with an empty build folder. The checkout began at 6cd883f, where `make gds finish views` built the revisions in turn, each database, DEF and netlist byte for byte the delivered one and each GDS equal to it by `strmcmp`. While they were built it moved to d72d7c3 and 60df557, and for the sign-off to 6f201a2. These commits change the testbench, the model's cases, the sign-off loop of the Makefile and documents, none of them an input of a stage. `make signoff SIGNOFF_FLAGS=--release` at 6f201a2 built nothing new (it streamed the GDS and wrote the views of each revision again, which dbc7f27 stops) and signed off all five side by side (`build/signoff/make_<revision>.log`). Every revision gave SIGNOFF PASS with the release bars and record 17 of 17, and every own check passed. The command took 1 h 50 min, 1 h 25 min of it in the sign-off phase at 3 cores a revision. The tables below give that run's figures. A second clean checkout, of 60df557, ran `make signoff SIGNOFF_FLAGS=--release` as one command from an empty build folder in 4 h 41 min: it built all five revisions byte for byte as delivered (GDS equal by `strmcmp`) and signed them off with the same verdicts, checks and figures, with every own check passing.
 
 The figures of that run for `eco_a` and `eco_ab_spare`, whose layouts are not taken by the SoC:
 
