@@ -5,6 +5,12 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := drm_scanner
+REVISION ?= base
+# The low-power revision is built from synthesis in a folder of its own
+ifeq ($(REVISION),low_power)
+BUILD_DIR ?= build/$(DESIGN)/low_power
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("build/src/low_power/design.json"))["files"]))')
+endif
 BUILD_DIR ?= build/$(DESIGN)
 STAMPS := $(BUILD_DIR)/stamps
 # Thread counts of the delivered layouts
@@ -13,7 +19,6 @@ STAMPS := $(BUILD_DIR)/stamps
 BASE_THREADS := 8
 ECO_THREADS := 6
 THREADS := $(BASE_THREADS)
-REVISION ?= base
 FINAL_DIR := $(BUILD_DIR)/$(REVISION)
 export REVISION
 export BUILD_DIR THREADS
@@ -40,7 +45,7 @@ endef
 # Run one OpenROAD stage script with its own log and time
 define stage
 	@echo "== $(1)"
-	@start=$$(date +%s); $(OPENROAD) -log $(BUILD_DIR)/$(1).log $(STAGE_DIR)/$(1).tcl | { grep --line-buffered -E '^($(1):|\[ERROR|Error)' || true; }; \
+	@start=$$(date +%s); $(OPENROAD) -log $(BUILD_DIR)/$(1).log $(or $(SCRIPT_$(1)),$(STAGE_DIR)/$(1).tcl) | { grep --line-buffered -E '^($(1):|\[ERROR|Error)' || true; }; \
 	  $(LOG_CHECK) $(BUILD_DIR)/$(1).log; echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
@@ -127,7 +132,7 @@ define clock_reports
 endef
 
 $(STAMPS)/cts.sum: $(BUILD_DIR)/placed.odb FORCE
-	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(SDC) $(STAGE_DIR)/cts.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(SDC) $(or $(SCRIPT_cts),$(STAGE_DIR)/cts.tcl) $(CTS_INPUTS))
 
 $(STAMPS)/route.sum: $(BUILD_DIR)/cts.odb FORCE
 	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/route.tcl)
@@ -257,42 +262,44 @@ check-current: $(FINAL_DIR)/final.odb
 	  VDD=$(IR_DIR)/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv | tee $(BUILD_DIR)/check_current.log
 
 # Whole sign-off of the final layout and the project's own checks
-# Without a revision on the command line, every delivered revision is built in turn, since each ECO starts from the
-# layout before it, and the five sign-off runs then go side by side on RELEASE_SIGNOFF_CORES cores each.
-REVISIONS := base eco_a eco_ab eco_ab_spare eco_abc
+# Without a revision on the command line, every delivered revision is built: the ECO chain in turn, since each ECO
+# starts from the layout before it, and low_power beside it, since it starts from synthesis. The six sign-off runs
+# then go RELEASE_SIGNOFF_JOBS at a time on RELEASE_SIGNOFF_CORES cores each, and each writes its verdict and the
+# project's own checks to build/signoff/make_<revision>.log.
+ECO_CHAIN := base eco_a eco_ab eco_ab_spare eco_abc
+REVISIONS := $(ECO_CHAIN) low_power
 RELEASE_SIGNOFF_CORES ?= 3
+RELEASE_SIGNOFF_JOBS ?= 4
 
 ifeq ($(origin REVISION),file)
 signoff:
-	@for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory gds finish views REVISION=$$revision || exit 1; \
-	done
-	@mkdir -p build/signoff; pids=""; \
-	for revision in $(REVISIONS); do \
-	  echo "signoff: $$revision started, log in build/signoff/make_$$revision.log"; \
-	  $(MAKE) --no-print-directory signoff-checks REVISION=$$revision SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) \
-	    > build/signoff/make_$$revision.log 2>&1 & pids="$$pids $$!"; \
+	@mkdir -p build/signoff
+	@echo "signoff: low_power build started, log in build/signoff/build_low_power.log"; \
+	$(MAKE) --no-print-directory gds finish views REVISION=low_power > build/signoff/build_low_power.log 2>&1 & \
+	low_power=$$!; status=0; \
+	for revision in $(ECO_CHAIN); do \
+	  $(MAKE) --no-print-directory gds finish views REVISION=$$revision || { status=1; break; }; \
 	done; \
-	status=0; set -- $(REVISIONS); \
-	for pid in $$pids; do \
-	  if wait $$pid; then echo "signoff: $$1 passed"; else echo "signoff: $$1 FAILED"; status=1; fi; \
-	  grep -h '^SIGNOFF' build/signoff/make_$$1.log || echo "signoff: $$1 gave no verdict"; shift; \
+	if wait $$low_power; then echo "signoff: low_power built"; \
+	else echo "signoff: low_power build FAILED"; tail -20 build/signoff/build_low_power.log; status=1; fi; \
+	exit $$status
+	@for revision in $(REVISIONS); do \
+	  while [ "$$(jobs -rp | wc -l)" -ge $(RELEASE_SIGNOFF_JOBS) ]; do wait -n || true; done; \
+	  echo "signoff: $$revision started, log in build/signoff/make_$$revision.log"; \
+	  { $(MAKE) --no-print-directory signoff-checks REVISION=$$revision SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) \
+	      > build/signoff/make_$$revision.log 2>&1; echo $$? > build/signoff/make_$$revision.status; } & \
+	done; \
+	wait; status=0; \
+	for revision in $(REVISIONS); do \
+	  if [ "$$(cat build/signoff/make_$$revision.status 2>/dev/null)" = 0 ]; then echo "signoff: $$revision passed"; \
+	  else echo "signoff: $$revision FAILED"; status=1; fi; \
+	  grep -h '^SIGNOFF' build/signoff/make_$$revision.log || echo "signoff: $$revision gave no verdict"; \
 	done; \
 	exit $$status
 else
 signoff: gds finish views
 	@$(MAKE) --no-print-directory signoff-checks
 
-signoff-checks:
-	signoff run signoff/$(DESIGN).toml -D revision=$(REVISION) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
-	sh tests/fourstate/run.sh
-	sh tests/scan/run.sh $(FINAL_DIR)/final.odb
-	sh tests/views/run.sh $(VIEWS_DIR)
-	openroad -python -no_splash -threads 1 -exit flow/check/current_density.py $(FINAL_DIR)/final.odb \
-	  VDD=build/signoff/$(DESIGN)/ir/VDD.current.csv VSS=build/signoff/$(DESIGN)/ir/VSS.current.csv
-	STAGE=global_place $(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check/floorplan_targets.tcl
-	STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final.log flow/check/floorplan_targets.tcl
-	$(LOG_CHECK) $(BUILD_DIR)/check_floorplan.log $(BUILD_DIR)/check_final.log
 endif
 
 clean:
@@ -301,3 +308,5 @@ clean:
 FORCE:
 
 include flow/eco.mk
+include flow/low_power.mk
+include flow/signoff.mk

@@ -8,7 +8,8 @@ case "$revision" in
   eco_a) patches="eco/eco_a.patch" ;;
   eco_ab) patches="eco/eco_a.patch eco/eco_b.patch" ;;
   eco_abc) patches="eco/eco_a.patch eco/eco_b.patch eco/eco_c.patch" ;;
-  *) echo "usage: eco/make_copy.sh eco_a|eco_ab|eco_abc" >&2; exit 1 ;;
+  low_power) patches="eco/eco_a.patch eco/eco_b.patch eco/eco_c.patch eco/low_power.patch" ;;
+  *) echo "usage: eco/make_copy.sh eco_a|eco_ab|eco_abc|low_power" >&2; exit 1 ;;
 esac
 copy=build/src/$revision
 

@@ -1,0 +1,38 @@
+# drm_scanner sign-off of one revision
+
+# Configuration, run folder and sources of the revision
+ifeq ($(REVISION),base)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml -D revision=$(REVISION)
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+CHECK_ENV :=
+else
+SIGNOFF_CONFIG := signoff/$(DESIGN)-$(REVISION).toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)-$(REVISION)
+CHECK_LOGIC := $(if $(filter low_power,$(REVISION)),low_power,$(ECO_LOGIC_$(REVISION)))
+CHECK_ENV := RTL_DIR=$(SRC_DIR)/$(CHECK_LOGIC)/rtl OUT=$(CURDIR)/build/fourstate/$(REVISION)
+SCAN_ENV := OUT=$(CURDIR)/build/scan/$(REVISION)
+endif
+
+# Checks of the revision's own beyond sign-off
+OWN_CHECKS := \
+  "$(CHECK_ENV) sh tests/fourstate/run.sh" \
+  "$(SCAN_ENV) sh tests/scan/run.sh $(FINAL_DIR)/final.odb" \
+  "sh tests/views/run.sh $(VIEWS_DIR)" \
+  "openroad -python -no_splash -threads 1 -exit flow/check/current_density.py $(FINAL_DIR)/final.odb \
+    VDD=$(SIGNOFF_OUT)/ir/VDD.current.csv VSS=$(SIGNOFF_OUT)/ir/VSS.current.csv" \
+  "STAGE=global_place $(OPENROAD) -log $(BUILD_DIR)/check_floorplan_$(REVISION).log flow/check/floorplan_targets.tcl \
+    && $(LOG_CHECK) $(BUILD_DIR)/check_floorplan_$(REVISION).log" \
+  "STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final_$(REVISION).log flow/check/floorplan_targets.tcl \
+    && $(LOG_CHECK) $(BUILD_DIR)/check_final_$(REVISION).log" \
+  $(if $(filter low_power,$(REVISION)),"sh eco/low_power/compare.sh")
+
+# Sign off the revision, then run every own check whatever the verdict, and fail if anything failed
+signoff-checks:
+	@status=0; \
+	echo "signoff-checks: signoff run $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff-checks: $$check"; \
+	  if sh -c "$$check"; then echo "signoff-checks: passed"; else echo "signoff-checks: FAILED"; status=1; fi; \
+	done; \
+	exit $$status
