@@ -24,7 +24,7 @@ OWN_CHECKS := \
     && $(LOG_CHECK) $(BUILD_DIR)/check_floorplan_$(REVISION).log" \
   "STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final_$(REVISION).log flow/check/floorplan_targets.tcl \
     && $(LOG_CHECK) $(BUILD_DIR)/check_final_$(REVISION).log" \
-  $(if $(filter low_power,$(REVISION)),"sh eco/low_power/compare.sh")
+  $(if $(filter low_power,$(REVISION)),"sh eco/low_power/prove.sh" "sh eco/low_power/trace.sh")
 
 # Sign off the revision, then run every own check whatever the verdict, and fail if anything failed
 signoff-checks:

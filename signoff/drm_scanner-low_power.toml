@@ -1,0 +1,119 @@
+include = ["signoff/drm_scanner-low_power.limits.toml", "signoff/drm_scanner_power.toml"]
+name = "drm_scanner-low_power"
+
+# The copy that eco/make_copy.sh low_power builds
+design = "build/src/low_power/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drm_scanner_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drm_scanner_shift.sdc"]
+
+# Budgets for ports that the specification leaves free in a mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.774]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.245]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 18.0]
+
+# The extra rules run on one core for over an hour on this die; a release run leaves them out as well
+[decks]
+extra_rules = false
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the flow after synthesis; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.read_gray", "u_capture.u_write_pointer_sync.async_in", "u_corrections.acknowledge", "u_corrections.request", "u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "Gray pointers of the sample FIFO and the four-phase request and acknowledge of the corrections and register handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.fifo_entry"]
+reason = "FIFO words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_corrections.held_*", "u_ring_node.held_*", "u_ring_node.read_value"]
+reason = "held words are taken only after the synchronized request or acknowledge rises, and stay stable until the handshake has returned to idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "sample_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset is asserted asynchronously and released through a two-stage synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "sample_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the port reset straight through, and the tester holds it released during shift"
+
+# Throughput of the trellis over the bench's workload run
+[[goal]]
+figure = "bench_min_trellis_steps_per_kcycle"
+min = 495
+
+# Faults special to this design
+[[fault]]
+patch = "tests/faults/low_power_ecc_wrong_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/low_power_count_wraps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/low_power_no_backoff.patch"
+fails = "bench"
+
+[[fault]]
+name = "event_last_unreset"
+patch = "tests/faults/low_power_event_last_unreset.patch"
+command = "RTL_DIR=build/src/low_power/rtl sh tests/fourstate/run.sh"
+says = "FAIL m_axis_event_tlast"
+
+# Synthesis of the patched RTL and layout of the revision, built from synthesis in a folder of its own
+[files]
+synth = "build/drm_scanner/low_power/synth.v"
+odb = "build/drm_scanner/low_power/low_power/final.odb"
+gds = "build/drm_scanner/low_power/low_power/final.gds"
+
+# Outline and pins held from eco_abc, so that the SoC can take either revision in the same place
+[frozen]
+start = "build/drm_scanner/eco_abc/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a drop-in replacement for eco_abc: same ports, pin shapes and places, pin order and outline"
