@@ -9,7 +9,7 @@ REVISION ?= base
 # The low-power revision is built from synthesis in a folder of its own
 ifeq ($(REVISION),low_power)
 BUILD_DIR ?= build/$(DESIGN)/low_power
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("build/src/low_power/design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("build/src/low_power/design.json"))["files"]))' 2>/dev/null)
 endif
 BUILD_DIR ?= build/$(DESIGN)
 STAMPS := $(BUILD_DIR)/stamps

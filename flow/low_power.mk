@@ -9,6 +9,7 @@ ifeq ($(REVISION),low_power)
 LOW_POWER_THREADS := 4
 THREADS := $(LOW_POWER_THREADS)
 LOW_POWER_DIR := flow/low_power
+export CHAIN_LIST := $(FINAL_DIR)/scan_chains.txt
 
 # Synthesize the patched RTL with the base flow's script
 $(STAMPS)/synth.sum: $(SRC_DIR)/low_power/design.json

@@ -111,9 +111,11 @@ def main():
     loads = collections.defaultdict(list)
     outputs = collections.defaultdict(dict)
     activity = {}
+    net_of = {}
     for row in pins:
         key = (row["instance"], row["pin"])
         activity[key] = (float(row["density"]), float(row["duty"]))
+        net_of[key] = row["net"]
         if row["net"] == "-":
             continue
         if row["instance"] == "-":
@@ -597,11 +599,13 @@ def main():
                 r'\s*\{\s*values\s*\(\s*"?([\d.eE+-]+)', block)]
     rows = []
     idle_all = write_read_all = 0.0
+    tied_measured = tied_model = 0.0
+    tied_macros = []
     for name, (clock, gate, net) in sorted(sinks.items()):
         cell = cell_of[name]
         if kind_of(cell) != "macro":
             continue
-        modelled = idle = write_read = 0.0
+        modelled = idle = write_read = tied = 0.0
         for port in ("A", "B"):
             if (cell, f"{port}_CLK") not in energies:
                 continue
@@ -620,11 +624,25 @@ def main():
                     idle += rises * chance * rise * 1e-12
             both = states[(True, True, True)]
             write_read += rises * both[0] * (both[1] - states[(True, True, False)][1]) * 1e-12
+
+            # Count the states again with REN equal to MEN where both pins are on one net, which the timer's
+            # independent weighting cannot see
+            if net_of.get((name, f"{port}_REN")) == net_of.get((name, f"{port}_MEN")) != "-":
+                for (select, write, read), (chance, rise) in states.items():
+                    if read != select:
+                        continue
+                    men = duty["MEN"] if select else 1.0 - duty["MEN"]
+                    wen = duty["WEN"] if write else 1.0 - duty["WEN"]
+                    tied += rises * men * wen * rise * 1e-12
+                tied_measured += clock_only[name][1] if port == "A" else 0.0
+                if name not in tied_macros:
+                    tied_macros.append(name)
             rows.append([name if port == "A" else "", port,
                          f"{activity[(name, f'{port}_CLK')][0] / clock_rate[clock]:.3f}",
                          f"{duty['MEN']:.4f}", f"{duty['WEN']:.4f}", f"{duty['REN']:.4f}", "", "", "", "", ""])
         idle_all += idle
         write_read_all += write_read
+        tied_model += tied
         first = max(index for index, row in enumerate(rows) if row[0] == name)
         rows[first][6:] = [mw(power[name][4]), mw(clock_only[name][1]), mw(modelled), mw(idle), mw(write_read)]
     print_table("SRAM macros (mW): clocked cycles, enable duties, power, clock-pin power as measured and as modelled, "
@@ -633,6 +651,11 @@ def main():
                  "read in writes"], rows)
     print(f"power_breakdown: SRAM clocks while not selected {mw(idle_all)} mW, reads enabled during writes "
           f"{mw(write_read_all)} mW (estimate from the Liberty states, enables independent)")
+
+    if tied_macros:
+        print(f"power_breakdown: {len(tied_macros)} macros have REN on MEN's net; their clock pins take "
+              f"{mw(tied_measured)} mW as the timer weights the states and {mw(tied_model)} mW with REN counted equal "
+              f"to MEN, so the total would be {mw(total - tied_measured + tied_model)} mW (estimate)")
 
     if failed:
         print("power_breakdown: FAILED, the breakdown does not reproduce sign-off's power")
