@@ -244,3 +244,85 @@ The two late changes were reviewed against the specification before their patche
      - The specification states it, and ``weak_cells`` has its own expected result for ``eco_a``.
      - Run ``low_snr`` on ``eco_a``
      - Passes in the release runs of ``eco_a`` and ``eco_ab``, where ``low_snr`` decodes ``weak_cells`` against its ``eco_a`` result.
+
+Low-power review
+----------------
+
+The plan of revision ``low_power`` (``doc/low_power.rst``) was reviewed against the specification before the revision was built. The cases were worked with the platform's Liberty at slow and fast and with OpenSTA on small netlists of the tree structures in question.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 24 15 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - Moving a balance chain behind its clock gate makes the gate's clock pin arrive earlier by the chain's delay, and the gate's enable loses that time. A 20-cell ``buf_2`` chain (2.14 ns at slow) took an enable check from +0.74 to −1.20 ns on a test netlist.
+     - high
+     - Chains stay in front of their gates. Only their cells are shrunk, which keeps the gate's clock arrival within a few picoseconds.
+     - Setup of every clock-gating check at the tree stage and in sign-off's ``timing``
+     - Chains stay in front of their gates in ``flow/low_power/cts.tcl``. OpenSTA times each gate's enable as a setup check, and the worst on ``core_clk`` has +1.86 ns at slow on ``low_power``'s final layout with its SPEF. Sign-off's ``slack`` passes (setup +0.597 ns at slow, hold +0.045 ns at fast) in the run of 24795a3 in a clean checkout.
+   * - L2
+     - The RTL rule allowed any enable that is true whenever the next value differs, such as the OR of ``d ^ q``. That enable arrives about 0.7 ns after the data and is checked at the gate's earlier clock, so it misses by 0.12 ns even with the chain in front of the gate.
+     - medium
+     - Each new enable comes from control signals that exist before the data (a state, a start or a read strobe), never from the register's own next value.
+     - Review of ``eco/low_power.patch`` and the clock-gating checks
+     - Every enable of ``eco/low_power.patch`` is a state, a start, a count step, a write strobe or the last cycle's SRAM select. The new gates' enable checks pass with the rest (row L1).
+   * - L3
+     - With chains behind gates, the point of a tree that gives an SRAM its 1.0 ns lead can lie behind a gate. An SRAM clocked behind a unit gate would finish an access only when the gate opens again.
+     - high
+     - Chains stay in front of their gates (row L1), and each SRAM is hung only on buffers of its own net's tree, which no gate separates from it.
+     - The list of gates on each SRAM clock path in ``eco_abc`` and ``low_power``
+     - Pass. Each SRAM clock pin of ``low_power``'s tree-stage and final databases sits behind the same gates as in ``eco_abc`` (``runs/low_power.rst``).
+   * - L4
+     - The load-enable row counted only the leaves and gate of a new bank gate. With its root buffer, a closed gate's clock pin and any balance cells, an 8-flop bank breaks even at an open share of 0.4 to 0.6, not 0.78.
+     - medium
+     - Each new gate is costed with its whole tree in the tree-stage estimate, and banks that are open in most cycles get no enable.
+     - Tree-stage estimate, tree behind each gate
+     - The ten new bank gates measured open shares of 0.14 and 0.15 (``ring_rdata``) and below 0.06 for the rest in sign-off's workload run, and the register clock pins fell from 3.70 to 2.78 mW (``runs/low_power.rst``).
+   * - L5
+     - A gate that did not exist in ``eco_abc`` has no open share in ``eco_abc``'s workload run, and its registers were clocked in every cycle there.
+     - medium
+     - The estimate gives such a gate its parent's share, an upper bound, and says which gates took it. Sign-off's power check on the workload run of ``low_power`` is the measurement.
+     - ``flow/low_power/tree_power.tcl`` report, sign-off ``power``
+     - The tree-stage report named the new gates that took their parent's share. Sign-off measured 11.686 mW in the run of 24795a3.
+   * - L6
+     - A leaf sized to its present load leaves no room for a flop that a metal-only change joins to it. A ``buf_2`` leaf at 47 fF moves its registers by 0.06 to 0.10 ns when a flop 300 um away is added.
+     - medium
+     - Each leaf is sized for its load plus one flop 300 um away (46 fF).
+     - Leaf sizes at the tree stage
+     - Leaves sized with a 46 fF reserve: 1,160 ``buf_2``, 682 ``buf_4`` and 10 ``buf_8`` leaves in ``low_power``.
+   * - L7
+     - A register without reset that ``eco_abc`` loads in every cycle holds a known value from the first cycle, but stays unknown with an enable that is low after reset. An assertion written with ``!=`` passes on unknown values.
+     - medium
+     - Enables are added only where the register's value is equal in every cycle from reset in both revisions, which the comparison checks with case equality on four-state values.
+     - Register comparison of ``eco_abc`` and ``low_power``, four-state run
+     - Pass. ``eco/low_power/prove.sh`` proves every register and output of the twelve changed modules equal from equal arbitrary states by k-induction, and ``eco/low_power/trace.sh`` compares four-state traces of all twelve bench runs as text. Both fail on ``eco/low_power/planted_wrong_enable.patch``.
+   * - L8
+     - The budget took ``buf_4`` leaves, while the rule picks ``buf_2``. ``buf_2`` leaf delay spreads from 0.175 to 0.268 ns over 20 to 60 fF, against 0.012 ns for ``buf_16``, and the balance step aligns only branch means.
+     - low
+     - The budget and the skew figures are measured on the built tree.
+     - ``clock_report.tcl`` skew at the tree stage
+     - Skew at slow 0.994 ns by ``clock_report.tcl`` on the final layout (1.016 ns by sign-off's ``clock_skew_ns``, which has no limit), against 1.0 ns. The balance step stopped after six rounds with 25 branches still moving, so the margin is small.
+   * - L9
+     - The balance step could not change the ungated registers' branch, which has no gate. A 24-cell ``buf_2`` chain is about 0.26 ns slower at slow than the ``buf_16`` chain that it replaces.
+     - low
+     - The balance step adds or takes off cells in front of the top buffer of the ungated tree as well.
+     - Balance step log at the tree stage
+     - The balance step took 3 cells off the ungated branch in ``low_power``'s tree stage.
+   * - L10
+     - The delay figures per cell were slow-corner figures given as typical, the saving of the chain row applied the cell ratio to the nets' switching too (2.8 mW, not 2.9), and 16.4 mW is 19.9% below 20.477 mW.
+     - low
+     - The plan gives the corrected figures, and 16.4 mW is the limit.
+     - ``doc/low_power.rst``
+     - Done in ``doc/low_power.rst``.
+   * - L11
+     - The estimate was calibrated on ``eco_abc``, whose leaves are mostly ``buf_16``. In a ``buf_2`` leaf the wire carries 42% of the energy instead of 16%, so an error in the placement wire capacitance weighs more.
+     - low
+     - The estimate is calibrated again on the first routed sign-off of ``low_power``.
+     - Sign-off ``power`` of ``low_power`` against the tree-stage estimate
+     - Sign-off measured 6.61 mW for the clock network with the register clock pins against 7.98 mW estimated at the tree stage (0.83), with the new gates at their parent's share in the estimate.

@@ -6,7 +6,7 @@ This page is for the SoC team that places ``drm_scanner``. The block is delivere
 Revisions
 ---------
 
-Five revisions of the block share one outline, pin placement, power grid and clock tree.
+Six revisions of the block share one outline, pin placement and power grid. The first five also share one clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,18 @@ Five revisions of the block share one outline, pin placement, power grid and clo
    * - ``eco_abc``
      - ECO A, ECO B and ECO C: the symbol start is reported 56, 48 and 8 samples early in modes B to D
      - Metal-only stage on the routed ``eco_ab_spare``: 39 spare gates and 4 spare buffers used, no cell added or moved
+   * - ``low_power``
+     - As ``eco_abc``
+     - Built from synthesis with a clock tree of small cells and the RTL change of ``eco/low_power.patch``, with spare islands as in ``eco_ab_spare``
 
 Take ``eco_abc``. Its base layers are those of ``eco_ab_spare``, cell for cell (sign-off's ``frozen`` check keeps them), and it makes ECO C in metal only on the spare cells placed there, so its function is that of ``eco_ab`` with the symbol start reported 56, 48 and 8 samples early in modes B to D. Its views are built by ``make views REVISION=eco_abc`` into ``build/drm_scanner/eco_abc/views``, and its GDS is ``build/drm_scanner/eco_abc/final.gds``. Ports, pins, abstract and supply are those of the base. ``eco_ab_spare`` has the same base layers without ECO C, so the SoC may tape out the base layers first and choose the metal of either revision after. In the base and ``eco_a`` the two ECC registers read 0, and ``eco_a`` decodes a block whose tail does not return to state 0 differently from the base (``interface.rst`` and ``spec.rst``). The timing figures of each revision are in ``README.md``.
+
+``low_power`` can take the place of ``eco_abc`` in the SoC. It has the same ports, pin shapes and places, pin order, outline, keep-out and supply straps (sign-off's ``frozen`` check holds them against ``eco_abc``), the same function at its ports and in every register of ``eco_abc``, and the same port budgets. What differs for you:
+
+- Its layout is new from synthesis, so the masks of every layer differ from ``eco_abc``'s, and its spare islands lie where the spare-cell stage placed them in this layout. Its spare table is ``build/drm_scanner/low_power/low_power/spare_cells.txt``.
+- Its views are built by ``make views REVISION=low_power`` into ``build/drm_scanner/low_power/low_power/views``, and its GDS is ``build/drm_scanner/low_power/low_power/final.gds``. Time it with its own Liberty and SPEF, since its clock insertion and clock-to-output differ from ``eco_abc``'s (``runs/low_power.rst``).
+- The SRAMs' read enables follow their selects, so an SRAM is never read in a cycle without an access. Six new flops, one in each single-port SRAM wrapper, sit on the scan chains (7,027 flops against 7,021 in the synthesis of ``eco_abc``). Chain lengths are in the revision's scan chain list ``build/drm_scanner/low_power/scan_chains.txt``.
+- Its power on the workload run is given in ``README.md``. Its leaves are sized to their load with room for one more flop, so a metal-only change can still join a spare flop to a leaf.
 
 Spare cells and metal-only changes
 ----------------------------------

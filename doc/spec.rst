@@ -590,6 +590,36 @@ The trees are built to the targets below, which ``flow/drm_scanner/clock_report.
      - 6 sinks from the tree builder, 7 after port-register moves
      - The kit's fanout limit is 8, and flops added by an ECO join existing leaves.
 
+Revision ``low_power`` builds its trees from ``sg13g2_buf_2`` and ``buf_4`` cells below a ``buf_8`` root, with a buffer every 300 um, leaves sized to their load and no dummy loads (``doc/low_power.rst``). Its targets are those above, with the same derivations, and two more bound the power of the tree. ``flow/low_power/tree_power.tcl`` measures those two at the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Reason
+   * - ``core_clk`` insertion at slow, mean over the registers
+     - at most 4.3 ns
+     - As for the base: the 5% derates cost at most 0.4 ns of setup on the unshared part of a 4.0 ns path.
+   * - ``core_clk`` skew at slow, latest less earliest register
+     - at most 1.0 ns
+     - As for the base: skew between branches comes out of the setup slack of about 1 ns on paths that cross them.
+   * - Registers on port paths, distance from the clock's mean arrival
+     - as for the base
+     - The specification's limits less 0.1 ns.
+   * - SRAM clock lead over the registers that drive the macro, at slow
+     - at least 0.70 ns, aiming at 1.0 ns
+     - As for the base.
+   * - Leaf fanout
+     - at most 6 sinks from the tree builder, 7 after port-register moves
+     - Flops added by a metal-only ECO can join an existing leaf under the kit's limit of 8.
+   * - Delay cells on the ungated part of each tree
+     - at most 0.1 mW at typical
+     - Full-rate delay is the cost that the revision removes.
+   * - Clock-tree and register clock-pin power at the tree stage, calibrated
+     - at most 9.0 mW
+     - The limit of 16.4 mW less the SRAMs (3.7 mW), the registers' data side (1.4 mW), logic (1.8 mW) and 0.5 mW for routing.
+
 Scan replaces every flop. Chains are stitched by placement within one clock domain, eight on ``core_clk`` and one each on ``sample_clk`` and ``ring_clk``, so no chain needs a lockup latch. In test mode the reset synchronizers pass the port reset straight through. No chain ends on a synchronizer's first stage.
 
 Spare cells
