@@ -42,3 +42,5 @@ eco_abc_buffer,eco_metal.tcl in a scratch folder,final,0.334,,0.053,0,0,1020535,
 eco_abc_buffers,eco_metal.tcl in a scratch folder,final,0.726,,0.053,0,0,1020535,"four spare buffers; sign-off electrical failed on a fanout of 9 against 8"
 eco_abc,eco_metal.tcl (environment of flow/eco.mk),final,0.693,,0.053,0,0,1020535,"every net held to the fanout limit; 43 spares, 0 cells added or moved, 85 nets rerouted (c3931ae)"
 release_1.1.1,make signoff SIGNOFF_FLAGS=--release (empty build),final,0.693,0.000,0.053,0,0,1020535,"eco_abc row; all five revisions built byte for byte and signed off side by side, SIGNOFF PASS with release bars and record 17 of 17 each; 6f201a2"
+low_power_tree_trial_9,flow/low_power/cts.tcl on the base placement,cts,0.182,0.000,0.091,,,,"insertion 4.16 ns and skew 0.76 ns at slow; tree-stage estimate 14.82 mW uncalibrated; chains in front of gates, leaves sized, every gate balanced"
+low_power_1,make gds finish views REVISION=low_power,final,0.597,0.000,0.045,0,,,"built from synthesis at 24795a3; tree targets met (insertion 3.970, skew 0.994 ns); sign-off 11.686 mW, about 13.56 mW with SRAM reads counted with their selects (estimate); floorplan check at global placement fails on one repair buffer in the keep-out; port registers 0.426 ns"
