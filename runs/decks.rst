@@ -151,3 +151,16 @@ The density run failed on the same 14 rules with the same 122 markers as on ``ec
      - 3.28%
 
 GatPoly (20.75%), every maximum and the slit rule pass. The integration notes now give the figures of ``eco_abc``.
+
+Extra rules on eco_ab_spare
+---------------------------
+
+The GDS of ``eco_ab_spare`` had not met the extra rules. They ran on ``build/drm_scanner/eco_ab_spare/final.gds`` of the release 1.1.1 build, from a copy of ``signoff/drm_scanner-eco_ab_spare.toml`` with ``decks.extra_rules = true`` and ``patience = 3``:
+
+.. code-block:: text
+
+   signoff run <copy> --only drc -j 2 --out build/decks5/extra
+   PASS  drc          3 of 3 items passed, 10287 s
+      pass deck ran 862 KLayout rules; markers in build/decks5/extra/drc
+
+The GDS matched the database, and no marker was found. Its density deck was not run, since its base layers are those of ``eco_abc``, whose figures are above.

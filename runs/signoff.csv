@@ -74,3 +74,18 @@ drm_scanner-eco_abc,setup_slack_ns,0.692578
 drm_scanner-eco_abc,synth_cells,48926
 drm_scanner-eco_abc,timed_endpoints,33200
 drm_scanner-eco_abc,wire_length_um,2.64081e+06
+drm_scanner-low_power,bench_cycles,254796
+drm_scanner-low_power,bench_trellis_steps_per_kcycle,500
+drm_scanner-low_power,cell_area_um2,954409
+drm_scanner-low_power,core_area_um2,3.94025e+06
+drm_scanner-low_power,die_area_um2,4.15896e+06
+drm_scanner-low_power,excepted_endpoints,4812
+drm_scanner-low_power,exceptions,24
+drm_scanner-low_power,hold_slack_ns,0.045109
+drm_scanner-low_power,max_delays_ns,49.434
+drm_scanner-low_power,period_ns,9.434
+drm_scanner-low_power,power_mw,11.6856
+drm_scanner-low_power,setup_slack_ns,0.59691
+drm_scanner-low_power,synth_cells,45135
+drm_scanner-low_power,timed_endpoints,33267
+drm_scanner-low_power,wire_length_um,2.58402e+06
