@@ -93,7 +93,7 @@ The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, which ru
 Fill and density
 ----------------
 
-The block's GDS contains no metal or Activ fill, and the kit's density rules are judged on the whole chip, so your fill must bring the layers below to density. The figures are those of the block alone, from the kit's density deck on the GDS of ``eco_abc`` with the block's outline taken as the chip (``runs/decks.rst``). The figures of the base and ``eco_ab`` differ by at most 0.15 points. Local windows are 800 x 800 um at a step of 400 um.
+The block's GDS contains no metal or Activ fill, and the kit's density rules are judged on the whole chip, so your fill must bring the layers below to density. The figures are those of the block alone, from the kit's density deck on the GDS of ``eco_abc`` with the block's outline taken as the chip (``runs/decks.rst``). The figures of the base and ``eco_ab`` differ by at most 0.15 points. ``low_power`` lies within 0.6 points of ``eco_abc`` globally, and four more of its Metal1 windows fall under 25% (16 of 24, from 8.41 to 24.79%). Local windows are 800 x 800 um at a step of 400 um.
 
 .. list-table::
    :header-rows: 1

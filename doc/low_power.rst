@@ -3,7 +3,7 @@ Low-power revision
 
 Revision ``low_power`` has the function, outline, pins and pin order of ``eco_abc``, so that the SoC can take it in place of ``eco_abc``. It is built again from synthesis with the floorplan, macro placement, pin placement and power grid of the base, and it must stay at or below 16.4 mW on sign-off's workload run, 20% below the 20.477 mW that ``eco_abc`` measured (``runs/power.rst``). Every other limit of the block applies to it unchanged.
 
-The revision saves power in two places. The clock tree is rebuilt with small cells and without delay on the full-rate trunk, and a short RTL change stops the clock of register banks and the read of SRAMs in the cycles where they hold their value.
+The revision saves power in two places. The clock tree is rebuilt from small cells, its balance delay included, and a short RTL change stops the clock of register banks and the read of SRAMs in the cycles where they hold their value.
 
 Power budget
 ------------
@@ -55,7 +55,7 @@ Each clock keeps its own tree rooted at its port, and every unit and bank gate o
 
 #. Every balance-chain cell is resized to ``sg13g2_buf_2``. The chains stay where the builder put them, in front of the gates, so that each gate's enable keeps its time and each SRAM tap keeps its side of every gate.
 #. Every leaf buffer is resized to the smallest of ``buf_2``, ``buf_4`` and ``buf_8`` that drives the leaf's load and 46 fF more, one flop 300 um away, within 0.25 ns at slow. Tree buffers keep the builder's size, because a smaller tree buffer adds its delay to every register below it. With every clock buffer at ``buf_2``, a trial on the base's placement reached 5.2 ns of insertion at slow.
-#. Arrivals are timed again on placement parasitics, and each branch behind a root gate, and the ungated branch, whose mean arrival lies more than 0.15 ns from the clock's mean gets ``buf_2`` cells added at its head, or taken off where its head holds one.
+#. Arrivals are timed again on placement parasitics. The registers of each gate, counted for the gate nearest above them, and the ungated registers whose mean arrival lies more than 0.10 ns from the clock's mean get ``buf_2`` cells added at the head of their branch, or taken off where the head or the chain in front of the gate holds one, in up to six rounds.
 #. The SRAM clock taps, the port-register moves and the timing repair follow as in the base flow.
 
 Gates stay at the middle of the registers that they gate, because the enables of bank gates come from logic next to those registers and a gate near the clock root would take the time for that logic away.

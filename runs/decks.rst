@@ -164,3 +164,42 @@ The GDS of ``eco_ab_spare`` had not met the extra rules. They ran on ``build/drm
       pass deck ran 862 KLayout rules; markers in build/decks5/extra/drc
 
 The GDS matched the database, and no marker was found. Its density deck was not run, since its base layers are those of ``eco_abc``, whose figures are above.
+
+Decks on low_power
+------------------
+
+``low_power`` is a new layout from synthesis, so both decks ran on ``build/drm_scanner/low_power/low_power/final.gds`` of its first build (commit 24795a3), from copies of ``signoff/drm_scanner-low_power.toml`` with the same single changes:
+
+.. code-block:: text
+
+   signoff run <copy with decks.density = true> --only drc -j 1 --out build/decks6/density
+   signoff run <copy with decks.extra_rules = true, patience = 3> --only drc -j 2 --out build/decks6/extra
+
+The density run failed on the same 14 rules as ``eco_abc``, in 4,351 s, with 126 markers in place of 122: four more Metal1 windows fall under 25%, because the smaller clock cells draw less Metal1. Activ and Metal1 to Metal5 are within 0.6 points of ``eco_abc`` globally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - ``eco_abc``
+     - ``low_power``
+   * - AFil.g, global Activ
+     - 28.20%
+     - 27.74%
+   * - AFil.g2, Activ windows under 25%
+     - 6, 12.03 to 23.54%
+     - 6, 12.04 to 23.38%
+   * - M1.j to M5.j, global metal
+     - 21.85, 11.76, 14.48, 10.88 and 5.23%
+     - 21.31, 11.68, 14.23, 10.83 and 5.31%
+   * - M1Fil.h, Metal1 windows under 25%
+     - 12, 8.38 to 21.43%
+     - 16, 8.41 to 24.79%
+   * - M2Fil.h to M5Fil.h, every window
+     - Metal2 5.40 to 19.26%, Metal3 6.12 to 22.89%, Metal4 2.45 to 20.03%, Metal5 1.88 to 9.47%
+     - Metal2 5.55 to 19.09%, Metal3 6.38 to 22.58%, Metal4 2.50 to 20.13%, Metal5 2.15 to 9.68%
+   * - TM1.c, global TopMetal1
+     - 3.28%
+     - 3.28%
+
+GatPoly (20.89%), every maximum and the slit rule pass. The window figures come from ``flow/lib/density_windows.py``. The extra rules had not finished when this record was written, and their run is in ``build/decks6/extra``.

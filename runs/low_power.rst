@@ -244,3 +244,23 @@ The project's own checks after that sign-off run:
      - FAIL: one repair buffer of global placement, ``place8658``, has its centre 1.6 um inside the keep-out's lower edge. Detailed placement moves it out, and the final layout passes.
    * - Register proof and bench traces against ``eco_abc``
      - pass: every output and register of the twelve changed units equals ``eco_abc``'s in every cycle (k-induction, about 6 min), and the traces of ``workload`` and ``low_snr`` are equal
+
+Sign-off with the record and the release bars
+---------------------------------------------
+
+With ``SIGNOFF_FLAGS=--record`` the same layout gave SIGNOFF PASS (31 checks, ``record`` not applicable), and its 15 figures went into ``runs/signoff.csv`` (``build/signoff/record_low_power``). With those rows and ``--release`` it gave SIGNOFF PASS with the release bars: 32 checks passed and ``record`` 17 of 17 (``build/signoff/release_low_power``, 27 min at 12 cores). The extra DRC rules are left out of the release run, as for every revision of over 10,000 cells, and ran on their own (``runs/decks.rst``).
+
+Stage digests of the released revisions
+---------------------------------------
+
+The low-power flow lives in its own settings, stage scripts and make file, and the Makefile names a stage's script through a variable. The digests of the five released revisions were checked in the checkout of the release 1.1.1 build, moved to d66384e: ``make gds finish views`` for ``base``, ``eco_a``, ``eco_ab``, ``eco_ab_spare`` and ``eco_abc`` in turn ran no stage, and the 23 stage digests of that build came out byte for byte unchanged. Make wrote the GDS and views of ``eco_ab``, ``eco_ab_spare`` and ``eco_abc`` again, because that build predates their per-revision GDS and view digests (dbc7f27). The patched sources of the ECO revisions were copied again, since the new fault patches under ``tests/`` change the copy's digest, and their synthesis digests did not change.
+
+What the next build changes
+---------------------------
+
+The first build meets the power limit and every limit of the specification, and misses three of its own targets. Each fix below changes the layout, so they go together into one new build of the revision, which release 1.2 then rebuilds from an empty build folder.
+
+- The port registers behind the new ``ring_rdata`` gates arrive late: ``u_capture.ring_rdata[52]`` lies 0.426 ns after the mean at slow, and the timing ECO stage found no leaf within reach. The tree stage will balance port registers within 0.10 ns in place of 0.15 ns, and give the new bank gates of port registers their own balance pass before the port-register moves.
+- The chains in front of the 70 root bank gates run at the full clock rate (0.67 mW). OpenSTA gives every gate's enable at least 1.86 ns of setup slack at slow on ``core_clk`` in this layout, so the stage can move the part of each chain that keeps 0.5 ns of that slack behind its gate (review row L1 asks for exactly this bound). Chains that carry an SRAM tap stay where they are (row L3).
+- A repair buffer of global placement lies 1.6 um inside the keep-out. The revision's placement stage will keep buffers that repair inserts out of the keep-out before it saves the database.
+- The balance loop will halve each correction after the third round, since it ended with 25 branches still moving and 0.006 ns of skew to spare.
