@@ -286,8 +286,8 @@ signoff:
 	@for revision in $(REVISIONS); do \
 	  while [ "$$(jobs -rp | wc -l)" -ge $(RELEASE_SIGNOFF_JOBS) ]; do wait -n || true; done; \
 	  echo "signoff: $$revision started, log in build/signoff/make_$$revision.log"; \
-	  { $(MAKE) --no-print-directory signoff-checks REVISION=$$revision SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) \
-	      > build/signoff/make_$$revision.log 2>&1; echo $$? > build/signoff/make_$$revision.status; } & \
+	  { if $(MAKE) --no-print-directory signoff-checks REVISION=$$revision SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) \
+	      > build/signoff/make_$$revision.log 2>&1; then echo 0; else echo 1; fi > build/signoff/make_$$revision.status; } & \
 	done; \
 	wait; status=0; \
 	for revision in $(REVISIONS); do \
