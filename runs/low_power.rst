@@ -253,7 +253,7 @@ With ``SIGNOFF_FLAGS=--record`` the same layout gave SIGNOFF PASS (31 checks, ``
 Stage digests of the released revisions
 ---------------------------------------
 
-The low-power flow lives in its own settings, stage scripts and make file, and the Makefile names a stage's script through a variable. The digests of the five released revisions were checked in the checkout of the release 1.1.1 build, moved to d66384e: ``make gds finish views`` for ``base``, ``eco_a``, ``eco_ab``, ``eco_ab_spare`` and ``eco_abc`` in turn ran no stage, and the 23 stage digests of that build came out byte for byte unchanged. Make wrote the GDS and views of ``eco_ab``, ``eco_ab_spare`` and ``eco_abc`` again, because that build predates their per-revision GDS and view digests (dbc7f27). The patched sources of the ECO revisions were copied again, since the new fault patches under ``tests/`` change the copy's digest, and their synthesis digests did not change.
+The low-power flow lives in its own settings, stage scripts and make file, and the Makefile names a stage's script through a variable. The digests of the five released revisions were checked in the checkout of the release 1.1.1 build, moved to d66384e: ``make gds finish views`` for ``base``, ``eco_a``, ``eco_ab``, ``eco_ab_spare`` and ``eco_abc`` in turn ran no stage, and the 23 digests of that build (its stages, GDS and views) came out byte for byte unchanged. Make wrote the GDS and views of ``eco_ab``, ``eco_ab_spare`` and ``eco_abc`` again, because that build predates their per-revision GDS and view digests (dbc7f27). The patched sources of the ECO revisions were copied again, since the new fault patches under ``tests/`` change the copy's digest, and their synthesis digests did not change.
 
 CI in a clean clone with an empty HOME at c1a96df, which runs the bench and four-state checks of ``low_power``'s RTL as well, passed 18 of 18 steps in 840 s.
 
