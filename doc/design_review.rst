@@ -325,4 +325,4 @@ The plan of revision ``low_power`` (``doc/low_power.rst``) was reviewed against 
      - low
      - The estimate is calibrated again on the first routed sign-off of ``low_power``.
      - Sign-off ``power`` of ``low_power`` against the tree-stage estimate
-     - Sign-off measured 6.61 mW for the clock network with the register clock pins against 7.98 mW estimated at the tree stage (0.83), with the new gates at their parent's share in the estimate.
+     - On ``low_power``'s final database with its own workload activity the estimate reads 3.5% high on the clock-network cells (3.964 against 3.829 mW) and 2.1% high in total, against 1.2% and 1.1% on ``eco_abc`` (``runs/low_power.rst``). At the tree stage, with ``eco_abc``'s activity and the new gates at their parent's share, it gave 7.98 mW for the clock network with the register clock pins, where sign-off measured 6.61 mW.

@@ -257,12 +257,19 @@ The low-power flow lives in its own settings, stage scripts and make file, and t
 
 CI in a clean clone with an empty HOME at c1a96df, which runs the bench and four-state checks of ``low_power``'s RTL as well, passed 18 of 18 steps in 840 s.
 
+Calibration and a tenth trial
+-----------------------------
+
+On ``low_power``'s own final database, with the workload activity of its own sign-off run, the estimate reads 11.934 mW against sign-off's 11.686 mW (2.1% high), 3.964 against 3.829 mW for the clock-network cells (3.5% high) and 6.743 against 6.611 mW with the register clock pins (2.0% high). On ``eco_abc`` it read 1.2% high on the clock network, so the larger share of wire in small leaves shows, as review row L11 expected. A tree-stage estimate of this kind is to be taken about 3% high on the clock network.
+
+A tenth trial ran the tree stage alone on ``low_power``'s placed database with three changes for the next build: chain cells move behind a gate as far as its enable keeps 0.5 ns of setup slack, port registers are balanced within 0.10 ns, and the balance loop halves its corrections after the third round. Only 23 chain cells moved, behind 17 gates, because most chains in front of the root bank gates feed a buffer that drives several gates, and the loop then ended with 3 branches moving in place of 25. Insertion 4.106 ns, skew 0.939 ns and port registers 0.302 ns at slow on placement parasitics, setup +0.191 ns and hold +0.075 ns after repair. The estimate of the clock network with the register clock pins was 6.71 mW, no lower than the first build's, so the full-rate chains need a copy of the chain behind each gate of a shared cluster, not a move.
+
 What the next build changes
 ---------------------------
 
 The first build meets the power limit and every limit of the specification, and misses three of its own targets. Each fix below changes the layout, so they go together into one new build of the revision, which release 1.2 then rebuilds from an empty build folder.
 
 - The port registers behind the new ``ring_rdata`` gates arrive late: ``u_capture.ring_rdata[52]`` lies 0.426 ns after the mean at slow, and the timing ECO stage found no leaf within reach. The tree stage will balance port registers within 0.10 ns in place of 0.15 ns, and give the new bank gates of port registers their own balance pass before the port-register moves.
-- The chains in front of the 70 root bank gates run at the full clock rate (0.67 mW). OpenSTA gives every gate's enable at least 1.86 ns of setup slack at slow on ``core_clk`` in this layout, so the stage can move the part of each chain that keeps 0.5 ns of that slack behind its gate (review row L1 asks for exactly this bound). Chains that carry an SRAM tap stay where they are (row L3).
+- The chains in front of the 70 root bank gates run at the full clock rate (0.67 mW). OpenSTA gives every gate's enable at least 1.86 ns of setup slack at slow on ``core_clk`` in this layout, so the delay that keeps 0.5 ns of that slack can sit behind each gate (review row L1 asks for exactly this bound). Where one chain feeds a cluster of gates, each gate gets its own copy of that delay behind it, since the tenth trial showed that moving only the chains that feed one gate moves too few cells. Chains that carry an SRAM tap stay where they are (row L3).
 - A repair buffer of global placement lies 1.6 um inside the keep-out. The revision's placement stage will keep buffers that repair inserts out of the keep-out before it saves the database.
 - The balance loop will halve each correction after the third round, since it ended with 25 branches still moving and 0.006 ns of skew to spare.
