@@ -202,4 +202,9 @@ The density run failed on the same 14 rules as ``eco_abc``, in 4,351 s, with 126
      - 3.28%
      - 3.28%
 
-GatPoly (20.89%), every maximum and the slit rule pass. The window figures come from ``flow/lib/density_windows.py``. The extra rules had not finished when this record was written, and their run is in ``build/decks6/extra``.
+GatPoly (20.89%), every maximum and the slit rule pass. The window figures come from ``flow/lib/density_windows.py``. The extra rules passed: 862 KLayout rules with no marker, and the GDS matched the database, in 9,501 s on two cores.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9501 s
+      pass deck ran 862 KLayout rules; markers in build/decks6/extra/drc

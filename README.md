@@ -24,7 +24,7 @@ The figures of `base`, `eco_ab` and `eco_abc` come from the release 1.1.1 run, w
 | Outline, keep-out, pins, macros, supply layers | specification | 2,580 x 1,612 um, pass | pass | pass | pass on the final layout and `frozen` to `eco_abc`; fails at global placement on one buffer in the keep-out |
 | Static IR drop, grid current density | 3% per rail, LEF limits | 0.11%, worst 0.25 of the limit | 0.11%, 0.25 | 0.11%, 0.25 | 0.06%, 0.08 |
 | DRC, LVS | clean | pass | pass | pass | pass |
-| Kit's extra DRC rules | clean | pass | pass | pass | running on the first build's GDS (`runs/decks.rst`) |
+| Kit's extra DRC rules | clean | pass | pass | pass | pass (862 rules, no marker, 9,501 s on two cores, `runs/decks.rst`) |
 | Equivalence | routed netlist equal to synthesis and RTL | pass | pass | pass | pass; every register equal to `eco_abc`'s by proof and traces |
 | Size | about 32,000 cells (corrected to about 44,000) | 45,885 logic cells | 45,160 | 45,114 | 45,126 |
 | Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | 500 | 500 |
