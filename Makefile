@@ -86,7 +86,7 @@ $(STAMPS)/pdn.sum: $(BUILD_DIR)/scan.odb FORCE
 	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/pdn.tcl)
 
 $(STAMPS)/global_place.sum: $(BUILD_DIR)/pdn.odb FORCE
-	$(call digest,$< $(CONFIG) $(SETUP) flow/lib/scan_chains.tcl $(SDC) $(STAGE_DIR)/global_place.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) flow/lib/scan_chains.tcl $(SDC) $(or $(SCRIPT_global_place),$(STAGE_DIR)/global_place.tcl))
 
 $(STAMPS)/place.sum: $(BUILD_DIR)/global_place.odb FORCE
 	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/place.tcl)
