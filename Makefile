@@ -262,10 +262,11 @@ check-current: $(FINAL_DIR)/final.odb
 	  VDD=$(IR_DIR)/VDD.current.csv VSS=$(IR_DIR)/VSS.current.csv | tee $(BUILD_DIR)/check_current.log
 
 # Whole sign-off of the final layout and the project's own checks
-# Without a revision on the command line, every delivered revision is built: the ECO chain in turn, since each ECO
-# starts from the layout before it, and low_power beside it, since it starts from synthesis. The six sign-off runs
-# then go RELEASE_SIGNOFF_JOBS at a time on RELEASE_SIGNOFF_CORES cores each, and each writes its verdict and the
-# project's own checks to build/signoff/make_<revision>.log.
+# Without a revision on the command line, every delivered revision is built and signed off by flow/signoff_all.sh:
+# the ECO chain in turn, since each ECO starts from the layout before it, and low_power beside it, since it starts
+# from synthesis. Each revision's sign-off starts once it is built, RELEASE_SIGNOFF_JOBS at a time on
+# RELEASE_SIGNOFF_CORES cores each, and writes its verdict and the project's own checks to
+# build/signoff/make_<revision>.log.
 ECO_CHAIN := base eco_a eco_ab eco_ab_spare eco_abc
 REVISIONS := $(ECO_CHAIN) low_power
 RELEASE_SIGNOFF_CORES ?= 3
@@ -273,29 +274,8 @@ RELEASE_SIGNOFF_JOBS ?= 4
 
 ifeq ($(origin REVISION),file)
 signoff:
-	@mkdir -p build/signoff
-	@echo "signoff: low_power build started, log in build/signoff/build_low_power.log"; \
-	$(MAKE) --no-print-directory gds finish views REVISION=low_power > build/signoff/build_low_power.log 2>&1 & \
-	low_power=$$!; status=0; \
-	for revision in $(ECO_CHAIN); do \
-	  $(MAKE) --no-print-directory gds finish views REVISION=$$revision || { status=1; break; }; \
-	done; \
-	if wait $$low_power; then echo "signoff: low_power built"; \
-	else echo "signoff: low_power build FAILED"; tail -20 build/signoff/build_low_power.log; status=1; fi; \
-	exit $$status
-	@for revision in $(REVISIONS); do \
-	  while [ "$$(jobs -rp | wc -l)" -ge $(RELEASE_SIGNOFF_JOBS) ]; do wait -n || true; done; \
-	  echo "signoff: $$revision started, log in build/signoff/make_$$revision.log"; \
-	  { if $(MAKE) --no-print-directory signoff-checks REVISION=$$revision SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) \
-	      > build/signoff/make_$$revision.log 2>&1; then echo 0; else echo 1; fi > build/signoff/make_$$revision.status; } & \
-	done; \
-	wait; status=0; \
-	for revision in $(REVISIONS); do \
-	  if [ "$$(cat build/signoff/make_$$revision.status 2>/dev/null)" = 0 ]; then echo "signoff: $$revision passed"; \
-	  else echo "signoff: $$revision FAILED"; status=1; fi; \
-	  grep -h '^SIGNOFF' build/signoff/make_$$revision.log || echo "signoff: $$revision gave no verdict"; \
-	done; \
-	exit $$status
+	@MAKE="$(MAKE)" ECO_CHAIN="$(ECO_CHAIN)" RELEASE_SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS) RELEASE_SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) \
+	  bash flow/signoff_all.sh
 else
 signoff: gds finish views
 	@$(MAKE) --no-print-directory signoff-checks
