@@ -148,8 +148,8 @@ proc nearest_gate {inst} {
 
 # Add or take off delay cells at the head of each gate's branch whose registers' mean arrival lies outside the window
 # Each register counts for the gate nearest above it, so that nested gates are balanced as well as root gates. The
-# target is the clock's mean over all its registers.
-proc balance_gate_branches {clock_name delay_cell window} {
+# target is the clock's mean over all its registers. A damping below 1 corrects only that share of each offset.
+proc balance_gate_branches {clock_name delay_cell window {damping 1.0}} {
   set block [ord::get_db_block]
   set arrivals [dict create]
   set all {}
@@ -168,7 +168,7 @@ proc balance_gate_branches {clock_name delay_cell window} {
     set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
     set offset [expr {$mean - $target}]
     if {abs($offset) <= $window} continue
-    set count [expr {int(round(abs($offset) / $cell_delay))}]
+    set count [expr {int(round(abs($offset) * $damping / $cell_delay))}]
     if {$count == 0} continue
     if {$gate eq ""} {
       set head [ungated_top $clock_name]
@@ -298,4 +298,113 @@ proc remove_delay_cell {head} {
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $output
   return 1
+}
+
+# Give each late port register a clock buffer of its own from a net higher up its branch
+# balance_port_registers moves a late register up one buffer only where the net above has room, and otherwise leaves
+# it. Here such a register takes a buffer of its own from the lowest net above its leaf that has room and arrives
+# early enough, with the buffer's delay counted, never above the nearest clock gate, so that the register keeps its
+# gate. The buffer stands beside the net's driver and drives the wire to the register. Returns the number of
+# registers moved.
+proc lift_late_port_registers {clock_name window leaf_limit buffer_cell buffer_delay} {
+  global case_analysis_ports lift_index
+  if {![info exists lift_index]} {
+    set lift_index 0
+  }
+  set block [ord::get_db_block]
+  foreach port $case_analysis_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+  set registers [port_path_registers $clock_name]
+  foreach port $case_analysis_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set mean [clock_mean_arrival $clock_name]
+  set moved 0
+  foreach name $registers {
+    set offset [expr {[pin_arrival $name CLK] - $mean}]
+    if {$offset <= $window} continue
+    set iterm [[$block findInst $name] findITerm CLK]
+    set net [$iterm getNet]
+    set chosen ""
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+      set above [net_driver $net]
+      if {$above eq ""} break
+      foreach term [$above getITerms] {
+        if {[$term isOutputSignal]} {
+          set output $term
+          break
+        }
+      }
+      set arrival [get_property [get_pins [$above getName]/[[$output getMTerm] getName]] arrival_max_rise]
+      if {[llength [net_loads $net]] < $leaf_limit && $arrival + $buffer_delay - $mean <= $window} {
+        set chosen $net
+        break
+      }
+      if {[string match *lgcp* [[$above getMaster] getName]]} break
+    }
+    if {$chosen eq ""} {
+      puts [format "cts: %s/CLK at %+.3f ns from the %s mean has no net above it with room" $name $offset $clock_name]
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_lift_buffer_$lift_index]
+    set branch [odb::dbNet_create $block port_lift_clock_$lift_index]
+    incr lift_index
+    $branch setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm X] connect $branch
+    lassign [$above getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/CLK at %+.3f ns from the %s mean gets a buffer of its own from %s" $name $offset \
+      $clock_name [$chosen getName]]
+    incr moved
+  }
+  return $moved
+}
+
+# Take off clock buffers whose output drives nothing, and the nets that they drive
+# Moving a port register can leave a buffer without a load. Returns the number removed.
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [net_loads $output]] > 0} continue
+      if {[llength [$output getBTerms]] > 0} continue
+      puts "cts: [$inst getName] drives no load and is removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+
+# Farthest arrival of a clock's port registers from the mean of all its registers, latest arrival at this corner
+proc port_register_spread {clock_name} {
+  global case_analysis_ports
+  foreach port $case_analysis_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+  set registers [port_path_registers $clock_name]
+  foreach port $case_analysis_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set mean [clock_mean_arrival $clock_name]
+  set farthest 0.0
+  foreach name $registers {
+    set farthest [expr {max($farthest, abs([pin_arrival $name CLK] - $mean))}]
+  }
+  return $farthest
 }

@@ -143,10 +143,12 @@ foreach {master count} [dict get $sized masters] {
 estimate_parasitics -placement
 
 # Balance the branches behind every gate and the ungated branch
+# Corrections are halved after the third round: in the first build a full correction overshot and swung back, and
+# the loop ended after six rounds with the skew at 0.994 ns.
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
   foreach clock_name {core_clk sample_clk ring_clk} {
-    incr changed [balance_gate_branches $clock_name $cts_delay_cell $cts_branch_window]
+    incr changed [balance_gate_branches $clock_name $cts_delay_cell $cts_branch_window [expr {$round < 3 ? 1.0 : 0.5}]]
   }
   puts "cts: round $round changed $changed gate branches"
   if {$changed == 0} break
@@ -266,16 +268,31 @@ foreach pin $sram_pins {
 # Bring port registers near their clock's mean arrival
 # Port budgets count from the mean clock arrival over all registers of a clock, and sign-off holds every register on a
 # port path to 0.5 ns from it on core_clk, 1.2 ns on ring_clk and 2.44 ns on sample_clk. Registers that the tree
-# leaves more than about a third of that away are moved nearer the mean, so that routing and the timing ECO have room. A leaf takes at most 7 sinks this way, one under the
-# kit's fanout limit.
+# leaves farther away than the windows of the settings are moved nearer the mean, so that routing and the timing ECO
+# have room: in the first build a register left 0.22 ns late here drifted to 0.45 ns at routing, where no leaf near it
+# had room. A leaf takes at most 7 sinks this way, one under the kit's fanout limit.
 for {set round 0} {$round < 2} {incr round} {
   set moved 0
-  foreach {clock_name window} {core_clk 0.15 sample_clk 0.5 ring_clk 0.3} {
+  foreach {clock_name window} $cts_port_windows {
     incr moved [balance_port_registers $clock_name cts $window 250.0 7 sg13g2_buf_1 0.12]
   }
   puts "cts: round $round moved $moved port registers"
   if {$moved == 0} break
   estimate_parasitics -placement
+}
+
+# Give a late port register that found no leaf a buffer of its own from higher up its branch
+# This runs once, after the moves above: a trial that moved registers again afterwards sent a lifted register back
+# and forth between two such buffers and left buffers without a load.
+set lifted 0
+foreach {clock_name window} $cts_port_windows {
+  incr lifted [lift_late_port_registers $clock_name $window 7 $cts_delay_cell 0.15]
+}
+puts "cts: $lifted port registers got a clock buffer of their own"
+puts "cts: [remove_unloaded_clock_buffers] clock buffers left without a load removed"
+estimate_parasitics -placement
+foreach {clock_name window} $cts_port_windows {
+  puts [format "cts: %s port registers at most %.3f ns from the mean" $clock_name [port_register_spread $clock_name]]
 }
 
 # Read the constraints again with the tree built

@@ -17,3 +17,5 @@ set cts_size_loads {sg13g2_buf_2 0.0755 sg13g2_buf_4 0.1484 sg13g2_buf_8 0.3009}
 set cts_branch_window 0.10
 # Room on each leaf for one more flop 300 um away: 3 fF of clock pin and 43 fF of wire at the platform's 0.145 fF/um
 set cts_leaf_reserve 0.046
+# Window around the mean clock arrival for port registers at the tree stage, by clock
+set cts_port_windows {core_clk 0.10 sample_clk 0.5 ring_clk 0.3}
