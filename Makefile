@@ -274,8 +274,8 @@ RELEASE_SIGNOFF_JOBS ?= 4
 
 ifeq ($(origin REVISION),file)
 signoff:
-	@MAKE="$(MAKE)" ECO_CHAIN="$(ECO_CHAIN)" RELEASE_SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS) RELEASE_SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) \
-	  bash flow/signoff_all.sh
+	@MAKE="$(MAKE)" ECO_CHAIN="$(ECO_CHAIN)" RELEASE_SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS) \
+	  RELEASE_SIGNOFF_CORES=$(RELEASE_SIGNOFF_CORES) bash flow/signoff_all.sh
 else
 signoff: gds finish views
 	@$(MAKE) --no-print-directory signoff-checks

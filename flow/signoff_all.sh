@@ -10,6 +10,9 @@
 # SIGNOFF_FLAGS reaches the sign-offs through make's own command line.
 set -u
 make=${MAKE:-make}
+# The calling make exports its own revision's build folder, thread count and RTL list. Each revision's make must set
+# them afresh: low_power would otherwise build the base RTL in the base's build folder.
+unset BUILD_DIR THREADS RTL_FILES REVISION CHAIN_LIST
 jobs=${RELEASE_SIGNOFF_JOBS:-4}
 cores=${RELEASE_SIGNOFF_CORES:-3}
 chain=${ECO_CHAIN:-"base eco_a eco_ab eco_ab_spare eco_abc"}
@@ -105,7 +108,8 @@ for revision in $chain low_power; do
   grep -h '^SIGNOFF' $out/make_$revision.log 2>/dev/null || echo "signoff: $revision gave no verdict"
 done
 if ! awk 'NF == 3 {if ($2 > peak) {peak = $2; at = $1; total = $3}; count++}
-    END {if (count == 0) exit 1; printf "signoff: memory peak %.1f GB of %.1f GB, %d samples\n", peak / 1048576, total / 1048576, count}' \
+    END {if (count == 0) exit 1
+      printf "signoff: memory peak %.1f GB of %.1f GB, %d samples\n", peak / 1048576, total / 1048576, count}' \
     $out/memory.log; then
   echo "signoff: memory log $out/memory.log has no sample"
   status=1
