@@ -8,6 +8,8 @@ open_stage placed
 read_mode func 1
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $routing_layers
+# Estimate clock wires with the values that match the routed trees (settings.tcl)
+set_wire_rc -clock -resistance [lindex $cts_clock_wire_rc 0] -capacitance [lindex $cts_clock_wire_rc 1]
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 

@@ -19,3 +19,11 @@ set cts_branch_window 0.10
 set cts_leaf_reserve 0.046
 # Window around the mean clock arrival for port registers at the tree stage, by clock
 set cts_port_windows {core_clk 0.10 sample_clk 0.5 ring_clk 0.3}
+# Clock-wire resistance (kOhm/um) and capacitance (pF/um) for the tree stage's placement estimate
+# The platform's clock-wire resistance (2.49e-3) is that of Metal2. With it, the register clock arrivals of the second
+# build at the tree stage differed from those at final by 0.101 ns rms once each set's mean was taken off: the long,
+# wire-bound branches got earlier after routing and the chain-bound ones later, and the skew grew from 0.939 to 1.082
+# ns. These values lie near the kit's Metal4 and Metal5 (0.63e-3 and 0.68e-3 kOhm/um, 1.66e-4 and 0.86e-4 pF/um), and
+# on the same database they left 0.058 ns rms and put the mean arrival 0.015 ns from the extracted one (3.881 ns
+# against 3.896 ns, where the platform's values gave 4.137 ns).
+set cts_clock_wire_rc {0.65e-3 1.3e-4}
