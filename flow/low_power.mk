@@ -21,11 +21,13 @@ SCRIPT_global_place := $(LOW_POWER_DIR)/global_place.tcl
 SCRIPT_cts := $(LOW_POWER_DIR)/cts.tcl
 CTS_INPUTS := $(LOW_POWER_DIR)/settings.tcl $(LOW_POWER_DIR)/clock_tree.tcl
 
-# Close timing on the routed database, then add the spare islands of eco_ab_spare
+# Close timing on the routed database with the revision's own timing ECO, then add the spare islands of eco_ab_spare
 TIMING_DIR := $(BUILD_DIR)/timing
 
+SCRIPT_eco_timing := $(LOW_POWER_DIR)/eco_timing.tcl
+
 $(STAMPS)/eco_timing.sum: $(BUILD_DIR)/routed.odb FORCE
-	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(ECO_MEASURE) $(SDC) $(STAGE_DIR)/eco_timing.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(ECO_MEASURE) $(SDC) $(SCRIPT_eco_timing))
 
 $(TIMING_DIR)/final.odb: export ECO_INPUT := $(BUILD_DIR)/routed.odb
 $(TIMING_DIR)/final.odb: export ECO_OUTPUT := $(TIMING_DIR)
