@@ -55,8 +55,8 @@ Each clock keeps its own tree rooted at its port, and every unit and bank gate o
 
 #. Every balance-chain cell is resized to ``sg13g2_buf_2``. The chains stay where the builder put them, in front of the gates, so that each gate's enable keeps its time and each SRAM tap keeps its side of every gate.
 #. Every leaf buffer is resized to the smallest of ``buf_2``, ``buf_4`` and ``buf_8`` that drives the leaf's load and 46 fF more, one flop 300 um away, within 0.25 ns at slow. Tree buffers keep the builder's size, because a smaller tree buffer adds its delay to every register below it. With every clock buffer at ``buf_2``, a trial on the base's placement reached 5.2 ns of insertion at slow.
-#. Arrivals are timed again on placement parasitics. The registers of each gate, counted for the gate nearest above them, and the ungated registers whose mean arrival lies more than 0.10 ns from the clock's mean get ``buf_2`` cells added at the head of their branch, or taken off where the head or the chain in front of the gate holds one, in up to six rounds.
-#. The SRAM clock taps, the port-register moves and the timing repair follow as in the base flow.
+#. Arrivals are timed again on placement parasitics. The registers of each gate, counted for the gate nearest above them, and the ungated registers whose mean arrival lies more than 0.10 ns from the clock's mean get ``buf_2`` cells added at the head of their branch, or taken off where the head or the chain in front of the gate holds one, in up to six rounds, with each correction halved after the third. Clock wires are estimated at 0.65e-3 kOhm/um and 1.3e-4 pF/um, fitted to the extracted arrivals of the second build (``runs/low_power.rst``), where the platform's Metal2 resistance had balanced the branches on arrivals 0.1 ns rms away from the routed ones.
+#. The SRAM clock taps, the port-register moves and the timing repair follow as in the base flow. Port registers of ``core_clk`` are held within 0.10 ns of the mean, and a late one with no leaf near it that has room gets a ``buf_2`` of its own from higher up its branch, below its gate.
 
 Gates stay at the middle of the registers that they gate, because the enables of bank gates come from logic next to those registers and a gate near the clock root would take the time for that logic away.
 

@@ -208,3 +208,12 @@ GatPoly (20.89%), every maximum and the slit rule pass. The window figures come 
 
    PASS  drc          3 of 3 items passed, 9501 s
       pass deck ran 862 KLayout rules; markers in build/decks6/extra/drc
+
+The second build of ``low_power`` (cd52aa1, ``runs/low_power.rst``) moved its clock cells and port registers, so both decks ran again on its GDS from the same copies (``build/decks7`` of its checkout), the extra rules at ``-j 4``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3612 s
+   FAIL  drc          3 of 17 items passed, 2719 s      (density)
+
+The extra rules passed with no marker and the GDS matched the database. The density deck failed on the same 14 rules as before, with 16 Metal1 windows under 25% as in the first build. The decks have not yet run to the end on the GDS of the third build, whose tree differs again.

@@ -255,7 +255,11 @@ Stage digests of the released revisions
 
 The low-power flow lives in its own settings, stage scripts and make file, and the Makefile names a stage's script through a variable. The digests of the five released revisions were checked in the checkout of the release 1.1.1 build, moved to d66384e: ``make gds finish views`` for ``base``, ``eco_a``, ``eco_ab``, ``eco_ab_spare`` and ``eco_abc`` in turn ran no stage, and the 23 digests of that build (its stages, GDS and views) came out byte for byte unchanged. Make wrote the GDS and views of ``eco_ab``, ``eco_ab_spare`` and ``eco_abc`` again, because that build predates their per-revision GDS and view digests (dbc7f27). The patched sources of the ECO revisions were copied again, since the new fault patches under ``tests/`` change the copy's digest, and their synthesis digests did not change.
 
-CI in a clean clone with an empty HOME at c1a96df, which runs the bench and four-state checks of ``low_power``'s RTL as well, passed 18 of 18 steps in 840 s.
+The revision's own global placement stage came later (48b94ee), and the Makefile now takes that stage's script from a variable as well. The same checkout, moved to 00f1776, ran ``make gds finish views`` for the five released revisions again: no stage ran, and its 29 digest files came out byte for byte unchanged.
+
+``make signoff`` without a revision now starts each revision's sign-off once that revision is built (``flow/signoff_all.sh``), so that the sign-offs of ``base`` and the earlier ECOs run while the later ones are built, and it samples used memory every 15 s. A dry run (``make -n signoff``, which runs the script, whose makes then only print) showed that the old recipe and the first version of the script would have built ``low_power`` from the base RTL in the base's build folder, since the calling make exports its own ``BUILD_DIR``, ``THREADS`` and ``RTL_FILES``; the script now clears them before each revision's make (b4403aa).
+
+CI in a clean clone with an empty HOME at c1a96df, which runs the bench and four-state checks of ``low_power``'s RTL as well, passed 18 of 18 steps in 840 s, and again at f46d738 and at 00f1776 (18 of 18, 1,249 s beside a build, a sign-off and two decks).
 
 Calibration and a tenth trial
 -----------------------------
@@ -264,12 +268,144 @@ On ``low_power``'s own final database, with the workload activity of its own sig
 
 A tenth trial ran the tree stage alone on ``low_power``'s placed database with three changes for the next build: chain cells move behind a gate as far as its enable keeps 0.5 ns of setup slack, port registers are balanced within 0.10 ns, and the balance loop halves its corrections after the third round. Only 23 chain cells moved, behind 17 gates, because most chains in front of the root bank gates feed a buffer that drives several gates, and the loop then ended with 3 branches moving in place of 25. Insertion 4.106 ns, skew 0.939 ns and port registers 0.302 ns at slow on placement parasitics, setup +0.191 ns and hold +0.075 ns after repair. The estimate of the clock network with the register clock pins was 6.71 mW, no lower than the first build's, so the full-rate chains need a copy of the chain behind each gate of a shared cluster, not a move.
 
-What the next build changes
+Second build
+------------
+
+The first build met the power limit and every limit of the specification and missed three of its own targets. The second build (``make gds finish views REVISION=low_power`` from global placement, commits 48b94ee and cd52aa1) changed three things, each from a cause read in the first build:
+
+- Port registers. ``u_capture.ring_rdata[52]``, behind a new bank gate, lay 0.241 ns late at the tree stage with no leaf near it that had room, and routing took it to 0.445 ns, where the timing ECO stage found no leaf either. The tree stage now balances ``core_clk``'s port registers within 0.10 ns (was 0.15 ns) and gives a late one that finds no leaf a clock buffer of its own from the lowest net above its leaf that has room, never above its gate. Clock buffers that such moves leave without a load are taken off (one, a repair buffer of placement on the clock net).
+- Keep-out. The revision's own global placement stage (``flow/low_power/global_place.tcl``) moves any cell whose centre lies in the PLL keep-out across the nearer edge, and detailed placement legalizes it. It moved one buffer, ``place8658``.
+- Balance loop. Corrections are halved after the third round. The loop still ended after six rounds with 3 branches moving, since a gate whose chain also feeds other gates cannot lose a cell of its own.
+
+The copy of a shared chain behind each gate, planned after the tenth trial, was not built: most full-rate chains are tapped delay lines that also feed leaves of ungated registers and SRAM clock taps, whose delay has to stay in front of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Notes
+   * - Tree stage, placement parasitics
+     - +0.167
+     - +0.086
+     - Port registers at most 0.118 ns from the mean; 3 registers got their own buffer
+   * - Global route
+     - +0.058
+     - −0.081
+     - No overflow
+   * - Detailed route, extracted
+     - +0.623
+     - −0.016
+     - Hold at fast only
+   * - Timing ECO stage
+     - +0.623
+     - +0.048
+     - 43 hold cells; ``ring_rdata[52]`` at +0.344 ns moved up to its gate's output net
+   * - Spare islands
+     - +0.614
+     - +0.049
+     - 91 islands, no cell moved
+
+At final, ``clock_report.tcl`` read the port registers of ``core_clk`` at 0.206 ns from the mean (0.396 ns in the first build) and the floorplan check at global placement passed, but the ``core_clk`` skew came to 1.082 ns at slow and missed its target of 1.0 ns (0.939 ns at the tree stage; 0.994 ns in the first build). Insertion was 3.896 ns, the least SRAM lead 0.876 ns (``deint_ram``), the largest leaf 7 sinks. In a clean checkout of cd52aa1 with this build, ``make signoff REVISION=low_power SIGNOFF_FLAGS=--record SIGNOFF_CORES=6`` gave SIGNOFF PASS, 31 checks, power 11.69 mW, setup +0.614 ns, hold +0.049 ns, port registers 0.217 ns in sign-off's measure, and every own check passed, floorplan targets at global placement included (54 min).
+
+Why the skew grew after routing
+-------------------------------
+
+The register clock arrivals of the second build were read at slow on its tree database with placement parasitics, on its global-route database, and on its final database with the extracted SPEF, and grouped by the nearest gate above each register. Relative to each set's mean, the late clusters behind the tapped delay line of gates ``_75318_``, ``_75294_``, ``_75317_``, ``_75319_``, ``_75220_`` and ``_75222_`` moved from +0.46 to +0.51 ns at the tree stage to +0.61 to +0.68 ns at final, and the registers behind ``u_cg_viterbi`` from −0.105 to −0.269 ns on average. The former are bound by cell delay, the latter by long wires, and the placement estimate used the platform's clock-wire resistance, which is that of Metal2. The tree stage had balanced the branches on arrivals 0.101 ns rms away from the extracted ones (each set's mean taken off).
+
+Three changes were tried at the tree stage alone on the second build's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result at the tree stage
+   * - 11
+     - A late gate whose chain feeds other gates takes a cell off the shared chain when every register below it is late
+     - The loop converged in five rounds after 17 shared cells came off, but the mean fell and 33 ungated and gated port registers of ``m_axis_event`` lay 0.36 ns late with no net above them with room: not kept
+   * - 12
+     - As 11, only for clusters without ungated registers whose mean lies over 0.3 ns late
+     - Skew 0.976 ns with a clock slew of 0.769 ns, and port registers 0.327 ns: not kept
+   * - 13
+     - Clock wires estimated at 0.65e-3 kOhm/um and 1.3e-4 pF/um, near the kit's Metal4 and Metal5
+     - Skew 0.890 ns and insertion 3.689 ns read with the same values, port registers 0.136 ns, setup +0.607 ns and hold +0.095 ns after repair: built
+
+The values of trial 13 were fitted on the second build's own tree database: with them its arrivals lie 0.058 ns rms from the extracted ones (0.101 ns with the platform's), and the mean 3.881 ns against 3.896 ns extracted (4.137 ns before). Six pairs were read; the fit is a calibration of the estimate against one routed result, as for the power estimate, and the third build is its check.
+
+Third build
+-----------
+
+``make gds finish views REVISION=low_power`` at 00f1776 rebuilt the revision from the tree stage with the fitted clock-wire values (1 h 44 min at 4 threads, detailed routing at 8). Its tree stage is trial 13, byte for byte the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Notes
+   * - Tree stage, placement parasitics with the fitted clock wires
+     - +0.607
+     - +0.095
+     - 59,354 instances; port registers at most 0.136 ns from the mean, 4 with a buffer of their own
+   * - Global route
+     - +0.281
+     - +0.040
+     - No overflow, Metal2 38% and Metal3 37% used
+   * - Detailed route, extracted
+     - +0.970
+     - +0.029
+     - Hold at fast; no negative slack in any mode or corner
+   * - Timing ECO stage
+     - +0.962
+     - +0.048
+     - 20 hold cells; no port register moved
+   * - Spare islands
+     - +0.961
+     - +0.048
+     - 91 islands, 1,638 spares and 455 tie cells, 24,106 um2 (2.61% of this revision's cell area), no cell moved
+
+The tree of the final layout, from ``flow/drm_scanner/clock_report.tcl`` with its SPEF, meets every target in both modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``eco_abc``
+     - First build
+     - Third build
+   * - ``core_clk`` insertion at slow, mean, at most 4.3 ns
+     - 4.086 ns
+     - 3.970 ns
+     - 3.701 ns
+   * - ``core_clk`` skew at slow, at most 1.0 ns
+     - 0.874 ns
+     - 0.994 ns
+     - 0.769 ns
+   * - ``core_clk`` port registers from the mean, at most 0.4 ns
+     - 0.317 ns
+     - 0.396 ns
+     - 0.212 ns
+   * - Least SRAM clock lead at slow, at least 0.70 ns
+     - 0.721 ns (``deint_ram``)
+     - 0.912 ns (``ring_hi``)
+     - 0.831 ns (``deint_ram``)
+   * - Largest leaf
+     - 8
+     - 7
+     - 6
+   * - ``core_clk`` insertion and skew at fast
+     - 1.803 ns, 0.420 ns
+     - 1.698 ns, 0.377 ns
+     - 1.585 ns, 0.313 ns
+
+At the tree stage the estimate of ``flow/low_power/tree_power.tcl`` (placement parasitics with the platform's wire values, as in the first build) gave 7.92 mW for the clock network with the register clock pins (7.98 mW in the first two builds). The balance cells on the ungated part of the ``core_clk`` tree came to 110 cells and 0.62 mW (125 and 0.67 mW before), still over the tree target of 0.1 mW: the tree builder's tapped delay lines in front of the root bank gates also feed leaves of ungated registers and SRAM clock taps, and trials 10 to 12 found no change that moves their delay behind the gates and keeps the other targets.
+
+Sign-off of the third build
 ---------------------------
 
-The first build meets the power limit and every limit of the specification, and misses three of its own targets. Each fix below changes the layout, so they go together into one new build of the revision, which release 1.2 then rebuilds from an empty build folder.
+``make signoff REVISION=low_power SIGNOFF_FLAGS=--record SIGNOFF_CORES=9`` in a clean checkout of 00f1776 with this build gave SIGNOFF FAIL on ``electrical`` alone: two SRAM inputs exceed their slew limit of 0.5952 ns at slow, ``A_DIN[8]`` of ``u_scorer.u_table_ram`` at 0.622 ns behind the scan flop ``u_scorer.mem_wdata[8]`` and ``A_WEN`` of ``u_demapper.u_deint_ram`` at 0.604 ns behind a ``nor2_1``, both over long wires. Every other check passed; power 11.62 mW, setup +0.961 ns, hold +0.048 ns, port registers 0.239 ns in sign-off's measure. The project's own checks ran after it: four-state, scan shift (10 chains, 7,027 registers), view read-back, current density (worst 0.07 of the limit) and the floorplan targets at global placement and on the final layout passed. With the SRAM reads counted with their selects the power is about 13.49 mW (estimate: the first build's difference of 1.874 mW on the SRAM clock pins added, since the RTL and the workload are the same). The flow's own extraction reads the two pins at 0.561 and 0.548 ns; read as the timing ECO stage reads the design, with sign-off's views and the corner's scaled extraction, they come to 0.622 and 0.603 ns, and ``report_check_types -max_slew`` names exactly these two.
 
-- The port registers behind the new ``ring_rdata`` gates arrive late: ``u_capture.ring_rdata[52]`` lies 0.426 ns after the mean at slow, and the timing ECO stage found no leaf within reach. The tree stage will balance port registers within 0.10 ns in place of 0.15 ns, and give the new bank gates of port registers their own balance pass before the port-register moves.
-- The chains in front of the 70 root bank gates run at the full clock rate (0.67 mW). OpenSTA gives every gate's enable at least 1.86 ns of setup slack at slow on ``core_clk`` in this layout, so the delay that keeps 0.5 ns of that slack can sit behind each gate (review row L1 asks for exactly this bound). Where one chain feeds a cluster of gates, each gate gets its own copy of that delay behind it, since the tenth trial showed that moving only the chains that feed one gate moves too few cells. Chains that carry an SRAM tap stay where they are (row L3).
-- A repair buffer of global placement lies 1.6 um inside the keep-out. The revision's placement stage will keep buffers that repair inserts out of the keep-out before it saves the database.
-- The balance loop will halve each correction after the third round, since it ended with 25 branches still moving and 0.006 ns of skew to spare.
+The timing ECO stage of the released revisions buffers only SRAM outputs over their capacitance limit, and it is a digest input of those revisions, so ``low_power`` now runs its own copy (``flow/low_power/eco_timing.tcl``), which also gives each SRAM input over its slew limit in that reading a ``buf_4`` 5 um from the pin. Run on the third build's routed database (375228e), it buffered exactly the two pins (22 cells added in place of 20), after which the same reading gives them 0.071 and 0.079 ns and names no pin over its slew limit, with setup +0.962 ns and hold +0.048 ns. A fourth build from the timing ECO stage on, with its sign-off, is the next step; until then the revision has no signed-off layout at the current commit. The second build (cd52aa1) is the last that gave SIGNOFF PASS, with the skew target missed.

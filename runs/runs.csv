@@ -44,3 +44,8 @@ eco_abc,eco_metal.tcl (environment of flow/eco.mk),final,0.693,,0.053,0,0,102053
 release_1.1.1,make signoff SIGNOFF_FLAGS=--release (empty build),final,0.693,0.000,0.053,0,0,1020535,"eco_abc row; all five revisions built byte for byte and signed off side by side, SIGNOFF PASS with release bars and record 17 of 17 each; 6f201a2"
 low_power_tree_trial_9,flow/low_power/cts.tcl on the base placement,cts,0.182,0.000,0.091,,,,"insertion 4.16 ns and skew 0.76 ns at slow; tree-stage estimate 14.82 mW uncalibrated; chains in front of gates, leaves sized, every gate balanced"
 low_power_1,make gds finish views REVISION=low_power,final,0.597,0.000,0.045,0,,,"built from synthesis at 24795a3; tree targets met (insertion 3.970, skew 0.994 ns); sign-off 11.686 mW, about 13.56 mW with SRAM reads counted with their selects (estimate); floorplan check at global placement fails on one repair buffer in the keep-out; port registers 0.426 ns"
+low_power_2,make gds finish views REVISION=low_power,final,0.614,0.000,0.049,0,,954510,"second build at cd52aa1 from global placement; port registers 0.206 ns (clock_report) and 0.217 ns (sign-off); floorplan check at global placement passes; core_clk skew 1.082 ns misses 1.0 ns (0.939 ns at the tree stage); sign-off --record PASS at 11.69 mW"
+low_power_tree_trial_11,flow/low_power/cts.tcl on the second build's placement,cts,,,,,,,"late clusters take a cell off their shared chain: loop converged, but 33 port registers 0.36 ns late; not kept"
+low_power_tree_trial_12,flow/low_power/cts.tcl on the second build's placement,cts,,,,,,,"as 11 for gated clusters over 0.3 ns late: skew 0.976 ns, clock slew 0.769 ns, port registers 0.327 ns; not kept"
+low_power_tree_trial_13,flow/low_power/cts.tcl on the second build's placement,cts,0.607,0.000,0.095,,,,"clock wires estimated at 0.65e-3 kOhm/um and 1.3e-4 pF/um, fitted to the second build's extraction: skew 0.890 ns with those values, port registers 0.136 ns; built as the third build"
+low_power_3,make gds finish views REVISION=low_power,final,0.961,0.000,0.048,0,,946322,"third build at 00f1776 from the tree stage with fitted clock wires: skew 0.769 ns, insertion 3.701 ns, port registers 0.212 ns (sign-off 0.239 ns), least SRAM lead 0.831 ns, leaves of 6; sign-off FAIL on two SRAM input slews (0.622 and 0.604 ns over 0.5952 ns) at 11.62 mW; own timing ECO stage buffers them from 375228e"

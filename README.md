@@ -10,21 +10,21 @@ Six revisions are delivered (`doc/integration.rst`). `base` is the frozen RTL bu
 
 ## Targets and results
 
-The figures of `base`, `eco_ab` and `eco_abc` come from the release 1.1.1 run, which built all five earlier revisions from an empty build folder and signed them off with the release bars (`runs/releases.rst`). Those of `low_power` come from its first build and its sign-off runs in a clean checkout of 24795a3. It meets the power limit and every limit of the specification, and misses the own targets listed under Open.
+The figures of `base`, `eco_ab` and `eco_abc` come from the release 1.1.1 run, which built all five earlier revisions from an empty build folder and signed them off with the release bars (`runs/releases.rst`). Those of `low_power` come from its third build and its sign-off run in a clean checkout of 00f1776 (`runs/low_power.rst`). It meets the power limit and the tree targets, and fails sign-off on the slew of two SRAM inputs, which the revision's timing ECO stage now buffers; the build with that stage has not yet been signed off (Open).
 
 | Target | Specification | `base` | `eco_ab` | `eco_abc` | `low_power` |
 |---|---|---|---|---|---|
-| Commit of the run | | 6f201a2, release 1.1.1 run | 6f201a2 | 6f201a2 | 24795a3 |
-| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17 | `--release` PASS, 32 checks | `--release` PASS, 32 checks | `--release` PASS, 32 checks, record 17 of 17 |
-| Power on the workload run | 16.4 mW for `low_power` | 20.4 mW | 20.5 mW | 20.48 mW | 11.69 mW; about 13.56 mW with the SRAM reads counted with their selects (estimate, `runs/low_power.rst`) |
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.877 ns | +0.999 ns | +0.693 ns | +0.597 ns |
-| Hold, worst mode and corner | no negative slack | +0.050 ns | +0.054 ns | +0.053 ns | +0.045 ns |
-| Port registers from their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.292 ns | 0.295 ns | 0.295 ns | 0.426 ns: the limit is met, the 0.1 ns to spare is not |
-| Clock tree (insertion, skew, SRAM lead, leaf fanout) | `doc/spec.rst`, Clock tree and scan | met; `deint_ram` lead 0.72 ns misses its 1.0 ns aim | met | met (the tree of `eco_ab`) | met: 3.97 ns, 0.99 ns, least lead 0.91 ns, leaves of 7; full-rate balance cells 0.67 mW against 0.1 mW |
-| Outline, keep-out, pins, macros, supply layers | specification | 2,580 x 1,612 um, pass | pass | pass | pass on the final layout and `frozen` to `eco_abc`; fails at global placement on one buffer in the keep-out |
-| Static IR drop, grid current density | 3% per rail, LEF limits | 0.11%, worst 0.25 of the limit | 0.11%, 0.25 | 0.11%, 0.25 | 0.06%, 0.08 |
+| Commit of the run | | 6f201a2, release 1.1.1 run | 6f201a2 | 6f201a2 | 00f1776 |
+| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17 | `--release` PASS, 32 checks | `--release` PASS, 32 checks | FAIL on `electrical` alone (two SRAM input slews, Open); 30 checks passed |
+| Power on the workload run | 16.4 mW for `low_power` | 20.4 mW | 20.5 mW | 20.48 mW | 11.62 mW; about 13.49 mW with the SRAM reads counted with their selects (estimate, `runs/low_power.rst`) |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.877 ns | +0.999 ns | +0.693 ns | +0.961 ns |
+| Hold, worst mode and corner | no negative slack | +0.050 ns | +0.054 ns | +0.053 ns | +0.048 ns |
+| Port registers from their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.292 ns | 0.295 ns | 0.295 ns | 0.239 ns |
+| Clock tree (insertion, skew, SRAM lead, leaf fanout) | `doc/spec.rst`, Clock tree and scan | met; `deint_ram` lead 0.72 ns misses its 1.0 ns aim | met | met (the tree of `eco_ab`) | met: 3.70 ns, 0.77 ns, least lead 0.83 ns, leaves of 6; full-rate balance cells 0.62 mW against 0.1 mW (estimate at the tree stage) |
+| Outline, keep-out, pins, macros, supply layers | specification | 2,580 x 1,612 um, pass | pass | pass | pass at global placement and on the final layout, `frozen` to `eco_abc` |
+| Static IR drop, grid current density | 3% per rail, LEF limits | 0.11%, worst 0.25 of the limit | 0.11%, 0.25 | 0.11%, 0.25 | 0.06%, worst 0.07 of the limit (own check on the third build) |
 | DRC, LVS | clean | pass | pass | pass | pass |
-| Kit's extra DRC rules | clean | pass | pass | pass | pass (862 rules, no marker, 9,501 s on two cores, `runs/decks.rst`) |
+| Kit's extra DRC rules | clean | pass | pass | pass | pass on the GDS of the first and second builds (862 rules, no marker, `runs/decks.rst`); not yet run to the end on the third's |
 | Equivalence | routed netlist equal to synthesis and RTL | pass | pass | pass | pass; every register equal to `eco_abc`'s by proof and traces |
 | Size | about 32,000 cells (corrected to about 44,000) | 45,885 logic cells | 45,160 | 45,114 | 45,126 |
 | Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | 500 | 500 |
@@ -33,9 +33,10 @@ The figures of `base`, `eco_ab` and `eco_abc` come from the release 1.1.1 run, w
 
 ## Open
 
-- Release 1.2 is not made: `make signoff SIGNOFF_FLAGS=--release` from an empty build folder has not yet built and signed off all six revisions. The stage digests of the five released revisions are the same with the low-power Makefile (`runs/low_power.rst`).
-- `low_power` (`runs/low_power.rst`): the floorplan check fails at global placement on one repair buffer whose centre lies 1.6 um inside the keep-out (the final layout passes); the port registers of `core_clk` lie 0.426 ns from the mean arrival, inside the 0.5 ns limit but not with 0.1 ns to spare; balance cells on the full-rate tree take 0.67 mW against the tree target of 0.1 mW; the tree stage's balance loop ends after six rounds with branches still moving, and the skew of 0.994 ns leaves little of the 1.0 ns target. Each needs a new build of the revision.
-- Sign-off's power check weights the SRAM clock-pin states by independent pin duties, so it counts too few reads in `low_power`, where the read enable is the select: 11.69 mW as measured, about 13.56 mW with the reads counted (estimate).
+- Release 1.2 is not made: `make signoff SIGNOFF_FLAGS=--release` from an empty build folder has not yet built and signed off all six revisions. At 00f1776, `make gds finish views` for each of the five released revisions in the build of the release 1.1.1 run ran no stage and left its 29 digest files unchanged (`runs/low_power.rst`).
+- `low_power` is not signed off at this commit. Its third build (00f1776) gave SIGNOFF FAIL on `electrical` alone: `A_DIN[8]` of the table SRAM at 0.622 ns and `A_WEN` of the deinterleaver SRAM at 0.604 ns, over the 0.5952 ns slew limit at slow. The revision's own timing ECO stage (`flow/low_power/eco_timing.tcl`) now buffers SRAM inputs over their slew limit as sign-off reads them; it buffered those two pins on the third build's routed database, and the rebuild from that stage and its sign-off are still to run. The second build (cd52aa1) gave SIGNOFF PASS at 11.69 mW with a `core_clk` skew of 1.082 ns over its 1.0 ns target.
+- `low_power` (`runs/low_power.rst`): balance cells on the ungated part of the `core_clk` tree take 0.62 mW at the tree stage against the tree target of 0.1 mW. They are the tree builder's tapped delay lines in front of the root bank gates, which also feed leaves of ungated registers and SRAM clock taps; three trials found no change that moves their delay behind the gates and keeps the other targets. The power limit is met with 4.8 mW to spare.
+- Sign-off's power check weights the SRAM clock-pin states by independent pin duties, so it counts too few reads in `low_power`, where the read enable is the select: 11.62 mW as measured, about 13.49 mW with the reads counted (estimate).
 - The kit's density deck fails on the block alone in every revision, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring (`runs/decks.rst`).
 - The `low_snr` bench run ends at 19.63 ms of its 21 ms watchdog in `eco_abc` and `low_power`, since it scans `carrier_three` and `low_scale` as well (`runs/mutants.rst`).
 - Surviving mutants: 17 and 28 of the base (16 and 27 in the later revisions) are caught only by unit benches, which sign-off's `mutants` check does not run, and 25, 90, 108, 109 and 110 of the base (24, 90, 108, 109 and 110 later) are equivalent at the block's ports (`runs/mutants.rst`).
@@ -50,7 +51,7 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 
 | Command | Result |
 |---|---|
-| `make signoff` | builds the ECO chain in turn and `low_power` beside it, then signs off all six revisions `RELEASE_SIGNOFF_JOBS` (4) at a time on `RELEASE_SIGNOFF_CORES` (3) cores each, with the project's own checks of each whatever its verdict; logs in `build/signoff/make_<revision>.log`. `REVISION=` picks one, `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
+| `make signoff` | builds the ECO chain in turn and `low_power` beside it, and signs off each revision once it is built, `RELEASE_SIGNOFF_JOBS` (4) at a time on `RELEASE_SIGNOFF_CORES` (3) cores each, with the project's own checks of each whatever its verdict (`flow/signoff_all.sh`); logs in `build/signoff/make_<revision>.log`, used memory in `build/signoff/memory.log` with its peak printed. `REVISION=` picks one, `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
 | `make gds finish views REVISION=<revision>` | one revision's final database, GDS and views under `build/drm_scanner/` (`low_power` under `build/drm_scanner/low_power/`) |
 | `make place report`, `make cts` | the base to placement or its tree, with timing and clock reports |
 | `make power-breakdown REVISION=<revision>` | power by group, clock, gate and chain from the revision's sign-off run (`runs/power.rst`) |
