@@ -216,4 +216,4 @@ The second build of ``low_power`` (cd52aa1, ``runs/low_power.rst``) moved its cl
    PASS  drc          3 of 3 items passed, 3612 s
    FAIL  drc          3 of 17 items passed, 2719 s      (density)
 
-The extra rules passed with no marker and the GDS matched the database. The density deck failed on the same 14 rules as before, with 16 Metal1 windows under 25% as in the first build. The decks have not yet run to the end on the GDS of the third build, whose tree differs again.
+The extra rules passed with no marker and the GDS matched the database. The density deck failed on the same 14 rules as before, with 16 Metal1 windows under 25% as in the first build. On the GDS of the third build (00f1776, ``build/decks8`` of its checkout) the density deck failed in 3,834 s on the same rules with the same counts (3 of 17 items passed, 16 Metal1 windows under 25%); its extra-rules run had not ended when this record was written.
