@@ -129,11 +129,11 @@ Second review
      - Run ``stale_tag``
      - Passes in the release runs of all three revisions, on the RTL and in gate simulation of both netlists.
    * - S4
-     - The pilot search sees one symbol. In modes B and D two frequency pilots are a whole number of gain-reference spacings apart, so a wrong shift that puts two pilots on gain references scores 5 against 6 for the true one. The reference model picks the wrong shift in 2 of 8 flat channels at 20 dB in mode B. Over 100 random flat channels per step, at least 90 acquire from 14, 21, 17 and 21 dB in modes A to D in the base, and from 14, 20, 17 and 21 dB in ``eco_abc``. The figure for mode A was 15 dB until the model cut the symbols of a start that wraps past the symbol boundary correctly.
-     - medium
-     - Not fixed. ECO C (revision ``eco_abc``) reports the start 56, 48 and 8 samples early in modes B to D, which removes the misses that came with a late start: from 20 dB on they fall from 48 to 15 in mode B, 34 to 2 in mode C and 26 to 19 in mode D, and no step loses a channel. What remains is the 5 against 6 ambiguity at an exact start. Averaging the pilot power over one pilot pattern, with ``gain_ram`` as the store, removes it. The layout of ``eco_abc`` makes ECO C in metal only and signs off (run record *ECO C in metal only on eco_ab_spare*, record run at 9401f6c).
-     - Reference model self-check (``python3 model/drm_model.py --check``, also with ``--revision eco_abc``), the margin sweeps (``python3 model/pilot_margin.py --revision eco_ab`` and ``--revision eco_abc``), and the ``late_start`` scan in the ``low_snr`` run of ``eco_abc``
-     - open
+     - The pilot search scored a plain sum of the power of the three frequency pilots, which a gain reference matches. In mode D at pattern position 1, shifts of 7 and −14 carriers put two pilots on gain references and the third on a frequency pilot, so they tied with the true shift without noise, and in modes B and D other shifts scored 5 against 6. The margin sweep placed the first fine symbol at pattern position 0 in every channel and never drew the tie. With the position drawn at random, mode D reached 90 of 100 channels only at 30 dB and mode B from 21 dB.
+     - high
+     - Each pilot scores four times its power less the bins a gain-reference spacing either side, so a cell on the comb of gain references scores 4 data-cell powers and a frequency pilot 6 (``spec.rst``, Pilot search). Without noise the true offset leads every other by at least 2 data-cell powers at every pattern position, occupancy and offset. With the pattern position drawn at random, at least 90 of 100 channels acquire from 14, 17, 17 and 21 dB in modes A to D in the base, and from 14, 15, 17 and 21 dB in ``eco_abc``.
+     - Reference model self-check, which also checks the score of every offset, pattern position and occupancy without noise (``python3 model/drm_model.py --check``), the margin sweeps (``python3 model/pilot_margin.py``, also with ``--revision eco_ab`` and ``--revision eco_abc``), and the ``pilot_tie`` scan in the ``mode_d`` run, which fails on the plain sum
+     - fixed in the RTL; no layout with the fix is signed off yet
    * - S5
      - A sample reset that arrives in the cycle after ``fe_valid`` rises cut the strobe short, while the acknowledge had already gone back, so the correction was lost and the next one came with the following tag.
      - medium

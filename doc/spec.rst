@@ -195,52 +195,52 @@ for m from n − Tg + 1 to n. It uses one shared complex multiplier and reads th
 Pilot search
 ~~~~~~~~~~~~
 
-The search takes the FFT power P[k] of the first symbol with the coarse tag. The integer offset d, from −32 to 32, maximizes the sum of P over the mode's three frequency pilots shifted by d. Occupancy o is present if the mean power over its outer carriers (those of its range that lie in no narrower range of the mode) is at least a quarter of the mean power over the mode's narrowest range, both shifted by d. The block takes the widest occupancy present, and the narrowest if none is. If the mean power of the three pilots at the best offset does not exceed 4/3 of the mean power over the narrowest range, no signal is found. Pilots carry twice the power of a data cell, so a reduced-frame signal gives a ratio of 1.45 (mode D, occupancy 3) to 1.9 (mode A, occupancy 5). The search sees one symbol only, and in modes B and D two of the three frequency pilots are a whole number of gain-reference spacings apart, so some wrong shift puts two pilots on gain references and scores 5 against 6 for the true one. Over random channels the reference model finds the wrong shift in 2 of 8 flat channels at 20 dB in mode B, and more often with echoes, so this revision needs about 25 dB and mild echoes. Averaging the power over a whole pilot pattern would remove the ambiguity and is left for a later revision. The found test is a consistency check and cannot reject noise on its own, because the largest of 65 candidate offsets of noise often passes it. Noise is rejected by the acquisition's correlation ratio. The range means count every carrier from the lowest to the highest, unused ones included, and a narrower range is one of a lower occupancy number.
+The search takes the FFT power P[k] of the first symbol with the coarse tag. For each integer offset d from −32 to 32 it scores the mode's three frequency pilots k as the sum of 4 P[k + d] − P[k + d − G] − P[k + d + G], where G is the spacing of the gain references within one symbol (20, 6, 4 and 3 carriers in modes A to D). The offset with the highest score is taken, and of equal scores the first from −32 up. Pilots carry twice the power of a data cell, so a frequency pilot between data cells scores 6 data-cell powers, a cell on the comb of gain references 4 and a data cell 2. A plain sum of P over the three pilots cannot tell a frequency pilot from a gain reference. In mode D at pattern position 1, for example, shifts of 7 and −14 carriers put two pilots on gain references and the third on a frequency pilot, so both tie with the true shift. With the score above, the true offset of a reduced-frame symbol without noise scores at least 2 data-cell powers above every other offset, at every pattern position, occupancy and offset of every mode. The search reads 9 bins for each offset, 585 in all. Occupancy o is present if the mean power over its outer carriers (those of its range that lie in no narrower range of the mode) is at least a quarter of the mean power over the mode's narrowest range, both shifted by d. The block takes the widest occupancy present, and the narrowest if none is. If the mean power of the three pilots at the best offset does not exceed 4/3 of the mean power over the narrowest range, no signal is found. A reduced-frame signal gives a ratio of 1.45 (mode D, occupancy 3) to 1.9 (mode A, occupancy 5). The found test is a consistency check and cannot reject noise on its own, because the largest of 65 candidate offsets of noise often passes it. Noise is rejected by the acquisition's correlation ratio. The range means count every carrier from the lowest to the highest, unused ones included, and a narrower range is one of a lower occupancy number.
 
 Acquisition margin
 ~~~~~~~~~~~~~~~~~~
 
-The margin is measured on the reference model over random flat channels. A scan acquires when the correlator finds a signal in the right mode, the pilot search gives the right integer offset and occupancy and passes its found test, and the FAC and SDC pass their CRCs with exactly the bits that were sent. The symbol start is not compared, because a start far enough from the true one shows up in the decoding. Each channel has one path of random phase, a random occupancy of the mode, an offset of −32 to 32 carriers plus a fraction of up to 0.45 either way, and a random symbol start. The SNR is that of a data cell against the noise in one carrier spacing, and it applies to the raw samples and to both sets of corrected symbols. Every SNR step uses the same 100 channels with new noise, and the seeds are fixed, so a run repeats exactly. The noise of a corrected symbol belongs to the received stream, so a window placed earlier takes the same noise, moved with it. A start that wraps past 0 or Ts cuts the same symbols as one that does not, as a front end takes whichever symbol follows the correction. You run the sweep with
+The margin is measured on the reference model over random flat channels. A scan acquires when the correlator finds a signal in the right mode, the pilot search gives the right integer offset and occupancy and passes its found test, and the FAC and SDC pass their CRCs with exactly the bits that were sent. The symbol start is not compared, because a start far enough from the true one shows up in the decoding. Each channel has one path of random phase, a random occupancy of the mode, a random pattern position of the first fine symbol, an offset of −32 to 32 carriers plus a fraction of up to 0.45 either way, and a random symbol start. The SNR is that of a data cell against the noise in one carrier spacing, and it applies to the raw samples and to both sets of corrected symbols. Every SNR step uses the same 100 channels with new noise, and the seeds are fixed, so a run repeats exactly. The noise of a corrected symbol belongs to the received stream, so a window placed earlier takes the same noise, moved with it. A start that wraps past 0 or Ts cuts the same symbols as one that does not, as a front end takes whichever symbol follows the correction. You run the sweep with
 
   python3 model/pilot_margin.py --output build/pilot/margin.csv
 
-which takes about 25 minutes on four processes and reports each mode and step as it completes. ``--revision`` receives as that revision does (the base revision if not given), and ``--scans`` also writes the outcome and the start error of every scan.
+which takes about 16 minutes on four processes and reports each mode and step as it completes. ``--revision`` receives as that revision does (the base revision if not given), and ``--scans`` also writes the outcome and the start error of every scan.
 
 Scans of the base revision that acquire, out of 100 channels:
 
 ======  ===  ===  ===  ===
 SNR dB   A    B    C    D
 ======  ===  ===  ===  ===
-     4    0    2    1    2
-     5    8    7    5    8
-     6   14   11   11    6
-     7   18   13   22   17
-     8   34   14   23   10
-     9   44   21   34   21
-    10   52   30   37   23
-    11   67   37   36   20
-    12   78   33   60   26
-    13   85   36   74   37
-    14   90   51   76   35
-    15   92   52   84   50
-    16   96   60   81   55
-    17   99   63   96   59
-    18   99   76   96   68
-    19  100   85  100   75
-    20   99   88   96   88
-    21  100   94   99   94
-    22   98   93   96   97
-    23  100   96   95   99
-    24   99   97   99   98
-    25  100   97   97  100
-    26  100   95   97  100
-    27  100   98   98  100
-    28  100   97   97  100
-    29  100   98   93   98
-    30  100   99   99  100
+     4    2    2    3    2
+     5    5    7    3    7
+     6   13    7   10    7
+     7   20   22   17   17
+     8   34   25   21   16
+     9   38   37   32   25
+    10   58   47   33   24
+    11   64   47   33   29
+    12   85   68   53   39
+    13   87   74   65   41
+    14   92   79   69   46
+    15   94   87   78   52
+    16   97   85   83   67
+    17   98   95   91   69
+    18   99   93   96   77
+    19  100   96   99   84
+    20  100   97   97   88
+    21  100   99   99   91
+    22  100   99   95   94
+    23  100  100   99   97
+    24  100   98   97   96
+    25  100  100   98  100
+    26  100   99   97  100
+    27  100   97   97   98
+    28  100   99   98  100
+    29  100   98   94   99
+    30  100   97   99  100
 ======  ===  ===  ===  ===
 
-At least 90 of 100 channels acquire from 14 dB in mode A, 21 dB in mode B, 17 dB in mode C and 21 dB in mode D, and at every higher step up to 30 dB. A count near 90 of 100 has a standard deviation of 3, so each figure holds to about 1 dB. The correlator misses no channel from 12 dB on in mode A, 11 dB in mode B, 7 dB in mode C and 6 dB in mode D, and above those steps almost every miss is a wrong pilot search result. Decoding failed in at most 4 of 100 channels at any step. From 23 dB on, 46 of the 48 misses in modes B and C came with a symbol start reported after the true one, so the FFT window took in samples of the next symbol. ECO C moves the window early to avoid this.
+At least 90 of 100 channels acquire from 14 dB in mode A, 17 dB in mode B, 17 dB in mode C and 21 dB in mode D, and at every higher step up to 30 dB. A count near 90 of 100 has a standard deviation of 3, so each figure holds to about 1 dB. The correlator misses no channel from 12 dB on in mode A, 11 dB in mode B and 7 dB in modes C and D, and above those steps almost every miss is a wrong pilot search result. Decoding failed in at most 4 of 100 channels at any step. From 23 dB on, 32 of the 33 misses in modes B and C came with a symbol start reported after the true one, so the FFT window took in samples of the next symbol. ECO C moves the window early to avoid this. In mode D, 32 of the 37 misses from 20 dB on came with no late start.
 
 FFT
 ~~~
@@ -293,21 +293,21 @@ Revision ``eco_abc`` adds a backoff of the symbol start to ``eco_ab``. The acqui
      - Turn between adjacent estimates at B
    * - A
      - 128
-     - −30 to 31
+     - −52 to 30
      - 0
-     - 30
+     - 52
      - none
    * - B
      - 256
-     - −15 to 50
+     - −29 to 38
      - 56
-     - 71
+     - 85
      - 39 degrees, 2 carriers apart
    * - C
      - 256
-     - −4 to 45
+     - 0 to 45
      - 48
-     - 52
+     - 48
      - 49 degrees, 2 carriers apart
    * - D
      - 352
@@ -316,9 +316,9 @@ Revision ``eco_abc`` adds a backoff of the symbol start to ``eco_ab``. The acqui
      - 8
      - none, every carrier has its own estimate
 
-The start error is the reported start less the true start, in samples, over the scans of the ``eco_ab`` sweep below that found the right mode from 20 to 30 dB (1,100 in each mode). B is the late end of that spread rounded up to a multiple of 8 samples. The earliest window then lies B plus the early end of the spread ahead of the true start, which leaves at least 185 samples of the guard interval to echoes in modes B to D. A window e samples early turns carrier k by 2 pi k e / Tu. The equalizer interpolates linearly between estimates 2 carriers apart in modes B and C, and a turn of t between them reads the gain of the carrier halfway between them low by the factor cos(t/2), 0.94 in mode B and 0.91 in mode C. This scales the soft values of those carriers and adds no noise.
+The start error is the reported start less the true start, in samples, over the scans of the ``eco_ab`` sweep below that found the right mode from 20 to 30 dB (1,100 in each mode). B lies at or beyond the late end of that spread, on a multiple of 8 samples. The earliest window then lies B plus the early end of the spread ahead of the true start, which leaves at least 171 samples of the guard interval to echoes in modes B to D. A window e samples early turns carrier k by 2 pi k e / Tu. The equalizer interpolates linearly between estimates 2 carriers apart in modes B and C, and a turn of t between them reads the gain of the carrier halfway between them low by the factor cos(t/2), 0.94 in mode B and 0.91 in mode C. This scales the soft values of those carriers and adds no noise.
 
-Mode A keeps its start. Its late end gives a backoff of 32, and with 32 the sweep lost its channel 33 at 8 dB, whose pilot search passes at its estimate, 8 samples late, and fails with the window 24 samples early. A backoff of 17 lost the same channel, and one of 65 acquired 2 fewer channels at 8 dB and 1 fewer at 4 dB. Every step must acquire at least as often as in ``eco_ab``, and mode A misses only 4 channels from 20 dB on without a backoff.
+Mode A keeps its start, since it misses no channel from 20 dB on without a backoff.
 
 The acquisition loads the symbol start as the stored peak position less Ts − 1, and reduces it modulo Ts in later steps. In ``eco_abc`` the position is stored with an offset of Ts − 1 − B added, modulo 4096: 0 in mode A, 1,224 in mode B, 912 in mode C and 792 in mode D. The load, which is not changed, then gives the position less B, and the reduction takes it modulo Ts. The stored positions are read by the load alone, so no other output changes. The load gives the same value, bit for bit, as a lead subtracted at the load would, so the reduction takes at most five steps and ends within the 16 rotations of the CORDIC, which runs alongside it, and the block timing is that of ``eco_ab``. The offset is added between the peak position register and the four stored positions, a path of a whole cycle, while the load follows the mode decision and the read of the stored positions and had 2.04 ns to spare at the slow corner in ``eco_ab_spare``: a first placement of the change as a lead subtracted at the load put 15 spare gates on that path and missed by 8.1 ns. The change is combinational logic, with no new register. Synthesized with the settings of the flow, the block takes 45,123 cells against 45,177 in ``eco_ab``, with the same 7,021 flip-flops; mapped onto the spare cell types alone, the addition takes 39 cells.
 
@@ -329,36 +329,36 @@ Scans that acquire, out of 100 channels, in ``eco_ab`` and then in ``eco_abc``, 
 ======  =========  =========  =========  =========
 SNR dB      A          B          C          D
 ======  =========  =========  =========  =========
-     4     1/1        2/3        3/4        2/3
-     5     9/9        9/9        6/6        9/9
-     6    15/15      12/13      11/15       9/9
-     7    19/19      13/15      23/24      17/17
-     8    34/34      14/15      23/26      10/10
-     9    44/44      21/21      34/37      21/21
-    10    52/52      30/33      37/38      23/23
-    11    67/67      37/38      36/40      20/20
-    12    78/78      33/35      60/63      26/26
-    13    85/85      36/38      74/74      37/38
-    14    90/90      51/56      76/79      35/36
-    15    92/92      52/55      84/85      50/51
-    16    96/96      60/64      81/85      55/56
-    17    99/99      63/68      96/97      59/59
-    18    99/99      76/79      96/96      68/69
-    19   100/100     85/87     100/100     75/75
-    20    99/99      88/91      96/99      88/88
-    21   100/100     94/98      99/100     94/96
-    22    98/98      93/97      96/100     97/98
-    23   100/100     96/100     95/99      99/99
-    24    99/99      97/100     99/100     98/100
-    25   100/100     97/100     97/100    100/100
-    26   100/100     95/99      97/100    100/100
-    27   100/100     98/100     98/100    100/100
-    28   100/100     97/100     97/100    100/100
-    29   100/100     98/100     93/100     98/100
-    30   100/100     99/100     99/100    100/100
+     4     3/3        4/4        4/5        2/2
+     5     6/6        7/7        3/5        7/7
+     6    13/13       8/9       10/11       8/8
+     7    21/21      22/21      18/19      17/18
+     8    36/36      25/28      21/26      16/18
+     9    38/38      37/39      32/34      25/26
+    10    59/59      47/52      33/34      24/27
+    11    65/65      47/52      33/34      29/30
+    12    85/85      68/73      53/58      39/39
+    13    87/87      74/77      65/66      41/41
+    14    92/92      79/84      69/70      46/46
+    15    94/94      87/92      78/80      52/53
+    16    97/97      85/91      83/87      67/67
+    17    98/98     95/100      91/93      69/69
+    18    99/99      93/99      96/97      77/77
+    19   100/100    96/100      99/99      84/85
+    20   100/100    97/100      97/99      88/88
+    21   100/100    99/100     99/100      91/92
+    22   100/100    99/100     95/100      94/95
+    23   100/100    100/100    99/100      97/97
+    24   100/100    98/100      97/99      96/98
+    25   100/100    100/100    98/100     100/100
+    26   100/100    99/100     97/100     100/100
+    27   100/100    97/100     97/100      98/98
+    28   100/100    99/100     98/100     100/100
+    29   100/100    98/100     94/100     99/100
+    30   100/100    97/100     99/100     100/100
 ======  =========  =========  =========  =========
 
-No step of any mode acquires less often. From 20 dB on, the misses fall from 48 to 15 in mode B, from 34 to 2 in mode C and from 26 to 19 in mode D, and at least 90 of 100 channels acquire from 20 dB in mode B instead of 21 dB. Every miss that remains from 20 dB on in modes B to D is a wrong pilot search result with the window inside the guard interval, and most of them come from an estimate at the true start (see Pilot search).
+Only mode B at 7 dB acquires less often, 21 channels against 22. From 20 dB on, the misses fall from 17 to 0 in mode B, from 30 to 2 in mode C and from 37 to 32 in mode D, and at least 90 of 100 channels acquire from 15 dB in mode B instead of 17 dB. Every miss that remains from 20 dB on is a wrong pilot search result with the window inside the guard interval.
 
 Units
 -----

@@ -112,6 +112,11 @@ CASES = {
                           channel=0x25, service=0x51C0DE,
                           paths=[(0.0, 1.0), (3.0, 0.1 * np.exp(2.3j)), (9.0, 0.05 * np.exp(0.4j))], seed=500),
 
+    # Noiseless single path with the coarse symbol at pattern position 1, where shifts of 7 and -14 carriers put
+    # two pilots on gain references and the third on a pilot, so the plain pilot sum of three offsets ties
+    "pilot_tie": dict(mode=3, occupancy=5, offset=-18.01, start=474, snr=float("inf"), first_position=2,
+                      channel=0xDE, service=0x4D1E07, paths=[(0.0, 1.0)], seed=702),
+
     # Fine symbols weak enough for a cell scale below 1,500 at shift 0 and 3 dB on them. ECO A decodes both
     # blocks, and a demapper that reads every non-negative component with bit 9 set (raised) loses one.
     "low_scale": dict(mode=3, occupancy=3, offset=1.6, start=287, snr=25.0, fine_snr=3.0, symbol_level=340.0,
@@ -427,7 +432,12 @@ def pilot_search(mode, symbol):
     power = np.abs(spectrum(symbol)) ** 2
     pilots = np.array(FREQUENCY_PILOTS[mode])
     sums = {d: power[(pilots + d) % FFT_SIZE].sum() for d in range(-32, 33)}
-    offset = max(sums, key=lambda d: (sums[d], -abs(d)))
+
+    # Weigh each pilot against the gain references a comb spacing either side, and keep the first best offset
+    comb = GAIN_STEP[mode] * PERIOD[mode]
+    scores = {d: 4 * sums[d] - power[(pilots + d - comb) % FFT_SIZE].sum()
+              - power[(pilots + d + comb) % FFT_SIZE].sum() for d in range(-32, 33)}
+    offset = max(scores, key=lambda d: (scores[d], -d))
     ranges = CARRIER_RANGES[mode]
     width = {o: r[1] - r[0] for o, r in ranges.items()}
     narrowest = min(ranges, key=lambda o: width[o])
@@ -452,6 +462,29 @@ def pilot_search(mode, symbol):
     pilot_ratio = sums[offset] / reference
     return dict(offset=offset, occupancy=occupancy, found=pilot_ratio > 4, pilot_ratio=pilot_ratio,
                 occupancy_ratios=ratios)
+
+
+def pilot_score_margins():
+    # Lead of the true offset's score over every other offset on ideal cell powers (pilot 2, data 1), by mode
+    margins = []
+    for mode in range(4):
+        pilots = np.array(FREQUENCY_PILOTS[mode])
+        comb = GAIN_STEP[mode] * PERIOD[mode]
+        lead = None
+        for occupancy in CARRIER_RANGES[mode]:
+            for position in range(PERIOD[mode]):
+                cells = set(gain_carriers(mode, occupancy, position)) | set(FREQUENCY_PILOTS[mode])
+                for offset in range(-32, 33):
+                    power = np.zeros(FFT_SIZE)
+                    for k in carrier_range(mode, occupancy):
+                        power[(k + offset) % FFT_SIZE] = 2.0 if k in cells else 1.0
+                    scores = [4 * power[(pilots + d) % FFT_SIZE].sum() - power[(pilots + d - comb) % FFT_SIZE].sum()
+                              - power[(pilots + d + comb) % FFT_SIZE].sum() for d in range(-32, 33)]
+                    true_score = scores[offset + 32]
+                    other = max(v for i, v in enumerate(scores) if i != offset + 32)
+                    lead = true_score - other if lead is None else min(lead, true_score - other)
+        margins.append(lead)
+    return margins
 
 
 def scale_shift(scale):
@@ -940,6 +973,12 @@ def main():
         for label, corrected, double in ecc_status_steps():
             print(f"ecc_status: {label}: ECC_CORRECTED {corrected}, ECC_DOUBLE {double}")
     if arguments.check:
+        # The pilot search must find every offset of a noiseless symbol at every pattern position
+        margins = pilot_score_margins()
+        print("pilot score lead of the true offset, modes A to D: " + " ".join(f"{m:g}" for m in margins))
+        if min(margins) <= 0:
+            print("pilot score: FAIL, a wrong offset scores as high as the true one")
+            failed = True
         print("MODEL FAIL" if failed else "MODEL PASS")
     return 1 if failed else 0
 

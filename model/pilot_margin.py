@@ -29,8 +29,9 @@ def channel(mode, trial):
     start = int(random.integers(0, model.USEFUL[mode] + model.GUARD[mode]))
     phase = float(random.uniform(0, 2 * np.pi))
     service = int(random.integers(0, 1 << 24))
+    position = int(random.integers(0, model.PERIOD[mode]))
     return dict(mode=mode, occupancy=occupancy, offset=offset, start=start, channel=trial & 0xFF,
-                service=service, paths=[(0.0, np.exp(1j * phase))])
+                service=service, first_position=position, paths=[(0.0, np.exp(1j * phase))])
 
 
 def run(task):
@@ -58,7 +59,7 @@ def run(task):
 
     # Check the pattern position and both blocks against the bits sent
     band = result["band"]
-    if (result["equalized"]["first_position"] != 0
+    if (result["equalized"]["first_position"] != case["first_position"]
             or not (result["fac_ok"] and result["fac"] == band.fac)
             or not (result["sdc_ok"] and result["sdc"] == band.sdc)):
         return task, "decode", error

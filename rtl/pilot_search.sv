@@ -17,7 +17,7 @@ module pilot_search
 );
 
   localparam int MAX_OFFSET = 32;
-  localparam int PILOT_READS = 3 * (2 * MAX_OFFSET + 1);
+  localparam int PILOT_READS = 9 * (2 * MAX_OFFSET + 1);
 
   // Four times the mean carrier power, scaled to a sum over three pilots
   localparam logic [9:0] FOUND_SCALE = 10'd4;
@@ -25,6 +25,7 @@ module pilot_search
   typedef enum logic [2:0] {
     IDLE,
     PILOTS,
+    PILOT_SUM,
     NARROW,
     FOUND_TEST,
     OUTER,
@@ -36,15 +37,18 @@ module pilot_search
   logic [1:0]        mode_held;
   logic [2:0]        candidate;
   logic [1:0]        issue_pilot;
+  logic [1:0]        issue_tap;
   logic signed [6:0] issue_offset;
   logic [9:0]        issue_count;
   logic [9:0]        result_count;
   logic [1:0]        result_pilot;
+  logic [1:0]        result_tap;
   logic signed [6:0] result_offset;
   logic [1:0]        read_pending;
 
   // Mode constants
   logic signed [9:0] pilot_carrier;
+  logic signed [9:0] comb_spacing;
   logic signed [9:0] narrow_first;
   logic [9:0]        narrow_count;
   logic signed [9:0] outer_first;
@@ -58,6 +62,7 @@ module pilot_search
     .pilot              (issue_pilot),
     .candidate          (candidate),
     .pilot_carrier      (pilot_carrier),
+    .comb_spacing       (comb_spacing),
     .narrow_first       (narrow_first),
     .narrow_count       (narrow_count),
     .outer_first        (outer_first),
@@ -83,8 +88,9 @@ module pilot_search
     .power       (power)
   );
 
-  // Sums, with the range sum holding the pilot triplet during the offset pass
-  logic [33:0]       best_sum;
+  // Sums, with the range sum holding the score of an offset during the offset pass, and the best sum holding the
+  // best score until the pilot sum at the best offset replaces it
+  logic [35:0]       best_sum;
   logic signed [6:0] best_offset;
   logic [39:0]       range_sum;
   logic [39:0]       narrow_sum;
@@ -92,7 +98,29 @@ module pilot_search
   logic              triplet_ready;
   logic              pilots_strong;
 
-  assign power_total = range_sum + 40'(power);
+  // Score each pilot as four times its power less the bins a gain-reference spacing either side. A shift that puts
+  // pilots on the comb of gain references then scores below the true one, which a plain pilot sum can tie.
+  logic        power_negate;
+  logic [39:0] power_addend;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [40:0] power_carry_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign power_negate = (state == PILOTS) && (result_tap != 2'd0);
+
+  always_comb begin
+    if (power_negate) begin
+      power_addend = ~{8'd0, power};
+    end else if (state == PILOTS) begin
+      power_addend = {6'd0, power, 2'b00};
+    end else begin
+      power_addend = {8'd0, power};
+    end
+  end
+
+  // Subtract as the complement plus a carry into the one adder
+  assign power_carry_sum = {range_sum, 1'b1} + {power_addend, power_negate};
+  assign power_total = power_carry_sum[40:1];
 
   // Scaled comparisons
   logic        compare_start;
@@ -130,7 +158,15 @@ module pilot_search
     case (state)
       PILOTS: begin
         pass_length = 10'(PILOT_READS);
-        read_addr = 10'(pilot_carrier + 10'(issue_offset));
+        case (issue_tap)
+          2'd1:    read_addr = 10'(pilot_carrier + 10'(issue_offset) - comb_spacing);
+          2'd2:    read_addr = 10'(pilot_carrier + 10'(issue_offset) + comb_spacing);
+          default: read_addr = 10'(pilot_carrier + 10'(issue_offset));
+        endcase
+      end
+      PILOT_SUM: begin
+        pass_length = 10'd3;
+        read_addr = 10'(pilot_carrier + 10'(best_offset));
       end
       NARROW: begin
         pass_length = narrow_count;
@@ -146,7 +182,7 @@ module pilot_search
   logic reading;
   logic pass_complete;
 
-  assign reading = (state == PILOTS) || (state == NARROW) || (state == OUTER);
+  assign reading = (state == PILOTS) || (state == PILOT_SUM) || (state == NARROW) || (state == OUTER);
   assign pass_complete = reading && (result_count == pass_length);
 
   // Read the next bin once the power of the last one is on its way
@@ -157,6 +193,7 @@ module pilot_search
       read_pending <= '0;
       issue_count <= '0;
       issue_pilot <= '0;
+      issue_tap <= '0;
       issue_offset <= '0;
     end else begin
       read_pending <= start ? 2'b00 : {read_pending[0], bin_rd_en};
@@ -164,17 +201,25 @@ module pilot_search
       if (start || pass_complete) begin
         issue_count <= '0;
         issue_pilot <= '0;
+        issue_tap <= '0;
         issue_offset <= -7'sd32;
       end else if (reading && !bin_rd_en && read_pending == 2'b00 && !power_busy &&
                    issue_count != pass_length) begin
         bin_rd_en <= 1'b1;
         bin_rd_addr <= read_addr;
         issue_count <= issue_count + 10'd1;
-        if (issue_pilot == 2'd2) begin
-          issue_pilot <= '0;
-          issue_offset <= issue_offset + 7'sd1;
+
+        // Step through the three taps of each pilot in the offset pass, then the pilots, then the offsets
+        if (state == PILOTS && issue_tap != 2'd2) begin
+          issue_tap <= issue_tap + 2'd1;
         end else begin
-          issue_pilot <= issue_pilot + 2'd1;
+          issue_tap <= '0;
+          if (issue_pilot == 2'd2) begin
+            issue_pilot <= '0;
+            issue_offset <= issue_offset + 7'sd1;
+          end else begin
+            issue_pilot <= issue_pilot + 2'd1;
+          end
         end
       end
     end
@@ -188,6 +233,7 @@ module pilot_search
       candidate <= '0;
       result_count <= '0;
       result_pilot <= '0;
+      result_tap <= '0;
       result_offset <= '0;
       best_sum <= '0;
       best_offset <= '0;
@@ -212,19 +258,25 @@ module pilot_search
       // Compare a finished triplet a cycle after its last power to keep the adder and comparator apart
       triplet_ready <= 1'b0;
       if (power_valid && state == PILOTS) begin
-        if (result_pilot == 2'd2) begin
-          result_pilot <= '0;
-          triplet_ready <= 1'b1;
+        if (result_tap != 2'd2) begin
+          result_tap <= result_tap + 2'd1;
         end else begin
-          result_pilot <= result_pilot + 2'd1;
+          result_tap <= '0;
+          if (result_pilot == 2'd2) begin
+            result_pilot <= '0;
+            triplet_ready <= 1'b1;
+          end else begin
+            result_pilot <= result_pilot + 2'd1;
+          end
         end
       end
 
+      // Keep the first offset with the highest score
       if (triplet_ready) begin
         result_offset <= result_offset + 7'sd1;
         range_sum <= '0;
-        if (range_sum > 40'(best_sum)) begin
-          best_sum <= 34'(range_sum);
+        if (result_offset == -7'sd32 || $signed(range_sum) > $signed({{4{best_sum[35]}}, best_sum})) begin
+          best_sum <= 36'(range_sum);
           best_offset <= result_offset;
         end
       end
@@ -235,6 +287,7 @@ module pilot_search
         candidate <= '0;
         result_count <= '0;
         result_pilot <= '0;
+        result_tap <= '0;
         result_offset <= -7'sd32;
         triplet_ready <= 1'b0;
         range_sum <= '0;
@@ -244,7 +297,17 @@ module pilot_search
         case (state)
           PILOTS: begin
             if (pass_complete && !triplet_ready) begin
+              state <= PILOT_SUM;
+              result_count <= '0;
+              range_sum <= '0;
+            end
+          end
+
+          // Sum the pilots at the best offset again for the found test
+          PILOT_SUM: begin
+            if (pass_complete) begin
               state <= NARROW;
+              best_sum <= 36'(range_sum);
               result_count <= '0;
               range_sum <= '0;
             end

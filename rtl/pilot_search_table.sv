@@ -7,6 +7,7 @@ module pilot_search_table
   input  logic [1:0]        pilot,
   input  logic [2:0]        candidate,
   output logic signed [9:0] pilot_carrier,
+  output logic signed [9:0] comb_spacing,
   output logic signed [9:0] narrow_first,
   output logic [9:0]        narrow_count,
   output logic signed [9:0] outer_first,
@@ -23,6 +24,16 @@ module pilot_search_table
       MODE_B:  pilot_carrier = (pilot == 2'd0) ? 10'sd16 : (pilot == 2'd1) ? 10'sd48 : 10'sd64;
       MODE_C:  pilot_carrier = (pilot == 2'd0) ? 10'sd11 : (pilot == 2'd1) ? 10'sd33 : 10'sd44;
       default: pilot_carrier = (pilot == 2'd0) ? 10'sd7 : (pilot == 2'd1) ? 10'sd21 : 10'sd28;
+    endcase
+  end
+
+  // Gain-reference spacing within one symbol
+  always_comb begin
+    case (mode)
+      MODE_A:  comb_spacing = 10'sd20;
+      MODE_B:  comb_spacing = 10'sd6;
+      MODE_C:  comb_spacing = 10'sd4;
+      default: comb_spacing = 10'sd3;
     endcase
   end
 

@@ -829,6 +829,7 @@ module drm_scanner_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload":     watchdog_us = 7000.0;
+      "mode_d":       watchdog_us = 5500.0;
       "nosignal":     watchdog_us = 2500.0;
       "ring_regs":    watchdog_us = 500.0;
       "ecc":          watchdog_us = 6000.0;
@@ -854,7 +855,12 @@ module drm_scanner_tb;
     case (test_name)
       "workload":     test_workload();
       "mode_c":       test_mode("mode_c");
-      "mode_d":       test_mode("mode_d");
+      "mode_d": begin
+        test_mode("mode_d");
+
+        // Scan a clean channel whose coarse symbol has pilots that shifts of 7 and -14 carriers tie
+        scan("pilot_tie");
+      end
       "nosignal":     test_nosignal();
       "ring_regs":    test_ring_regs();
       "ecc":          test_ecc();

@@ -47,6 +47,7 @@ module pilot_search_tb;
                               '{0, 0, 0, 69, 0, 213},
                               '{0, 0, 0, 44, 0, 135}};
   int pilots [4][3] = '{'{18, 54, 72}, '{16, 48, 64}, '{11, 33, 44}, '{7, 21, 28}};
+  int comb_spacing [4] = '{20, 6, 4, 3};
 
   function automatic logic [31:0] bin_word(input int re, input int im);
     return {16'(re), 16'(im)};
@@ -102,7 +103,8 @@ module pilot_search_tb;
   // Reference decision for the spectrum now in the model
   task automatic reference(input int signal_mode, output int best_offset, output bit best_found,
                            output int best_occupancy);
-    longint best_sum = -1;
+    longint best_sum;
+    longint best_score;
     longint narrow_sum;
     int     narrow_first;
     int     narrow_last;
@@ -113,11 +115,16 @@ module pilot_search_tb;
 
     for (int offset = -32; offset <= 32; offset++) begin
       longint sum = 0;
+      longint score = 0;
       for (int p = 0; p < 3; p++) begin
-        sum += bin_power(pilots[signal_mode][p] + offset);
+        int carrier = pilots[signal_mode][p] + offset;
+        sum += bin_power(carrier);
+        score += 4 * bin_power(carrier) - bin_power(carrier - comb_spacing[signal_mode])
+                 - bin_power(carrier + comb_spacing[signal_mode]);
       end
-      if (sum > best_sum) begin
+      if (offset == -32 || score > best_score) begin
         best_sum = sum;
+        best_score = score;
         best_offset = offset;
       end
     end
@@ -240,7 +247,7 @@ module pilot_search_tb;
     build_noise(600);
     search("noise only, mode A", 0, 1, 27, 5);
     build_noise(600);
-    search("noise only, mode D", 3, 1, -24, 5);
+    search("noise only, mode D", 3, 1, 12, 5);
 
     if (failures == 0) begin
       $display("PASS pilot_search_tb: 12 searches");
@@ -251,7 +258,7 @@ module pilot_search_tb;
   end
 
   initial begin
-    #2ms;
+    #5ms;
     $display("FAIL pilot_search_tb: timeout");
     $finish;
   end
