@@ -159,8 +159,10 @@ module sequencer (
             scan_state_next = IDLE;
           end
         end
+        // Skip acquisition_done while acquisition_start is high. An abort in the cycle in which acquisition
+        // ends stops the unit's clock with done still set, and only the edge that takes the next start clears it.
         ACQUIRE: begin
-          if (acquisition_done) begin
+          if (acquisition_done && !acquisition_start) begin
             scan_state_next = acquisition_found ? COARSE : EVENT;
           end
         end
@@ -358,12 +360,13 @@ module sequencer (
             feed_state <= FEED_FFT;
           end
         end
+        // Start no unit on the way to DRAIN, because its clock stops before it takes the start
         FEED_FFT: begin
           if (fft_done) begin
-            if (scan_state == PILOT) begin
+            if (scan_state == PILOT && scan_state_next != DRAIN) begin
               pilot_search_start <= 1'b1;
               feed_active        <= 1'b0;
-            end else if (scan_state inside {ESTIMATE, DECODE}) begin
+            end else if (scan_state inside {ESTIMATE, DECODE} && scan_state_next != DRAIN) begin
               equalizer_start_symbol <= 1'b1;
             end
             feed_state <= (scan_state inside {ESTIMATE, DECODE}) ? FEED_UNIT : FEED_SLOT;
@@ -452,10 +455,11 @@ module sequencer (
         fac_seen <= 1'b0;
         sdc_seen <= 1'b0;
       end else begin
-        if (fac_ready) begin
+        // Skip a ready left over from an aborted scan, as with acquisition_done
+        if (fac_ready && !demapper_start) begin
           fac_seen <= 1'b1;
         end
-        if (sdc_ready) begin
+        if (sdc_ready && !demapper_start) begin
           sdc_seen <= 1'b1;
         end
       end
@@ -548,7 +552,7 @@ module sequencer (
         scan_snr_db     <= '0;
       end
 
-      if (scan_state == ACQUIRE && acquisition_done && acquisition_found) begin
+      if (scan_state == ACQUIRE && acquisition_done && !acquisition_start && acquisition_found) begin
         scan_mode <= acquisition_mode;
       end
 

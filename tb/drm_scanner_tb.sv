@@ -442,8 +442,50 @@ module drm_scanner_tb;
     expect_register(REG_STATUS, 32'hF1, 32'h0, "idle after the scan");
   endtask
 
+  // ABORT scans of a silent band in the cycle in which acquisition ends. A write takes effect in the core about 470 ns
+  // after it is sent and SCAN_DONE leaves 6 cycles after acquisition ends, so each ABORT is sent 535 ns before the
+  // expected SCAN_DONE. Each START is 5 ring cycles later than the one before, which moves the end of acquisition
+  // against the ring clock until an ABORT lands in that cycle. The scan after each ABORT, on another channel, must
+  // take its own raw samples.
+  task automatic sweep_abort_acquisition(realtime end_delay);
+    string   name;
+    realtime launch;
+
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      name = attempt % 2 ? "quiet" : "nosignal";
+      ring.idle(5 * attempt);
+      start_scan(name);
+      while (fe.raw_accepted < RAW_SAMPLES && events.events.size() == 0) @(posedge ring_clk);
+      if (events.events.size() != 0) begin
+        fail($sformatf("SCAN_DONE after %0d raw samples of the scan after an ABORT", fe.raw_accepted));
+        fe.flush();
+        return;
+      end
+
+      launch = fe.raw_done_time + end_delay - 535.0;
+      #(launch - $realtime);
+      $display("[%0.0f ns] ABORT %0.0f ns before the expected SCAN_DONE", $realtime,
+               fe.raw_done_time + end_delay - $realtime);
+      write(REG_CONTROL, 32'h2);
+      fe.flush();
+      wait_status(32'hF1, 32'h0, "idle after ABORT");
+
+      // Drop the SCAN_DONE of a scan that ended before the ABORT
+      if (events.events.size() > 1 || (events.events.size() == 1 && events.events[0].kind != EVENT_SCAN_DONE))
+        fail($sformatf("%0d events after an ABORT at the end of acquisition", events.events.size()));
+      events.events.delete();
+    end
+  endtask
+
   task automatic test_nosignal();
-    scan("nosignal");
+    realtime end_delay;
+
+    // Time the end of acquisition from the last raw sample
+    start_scan("nosignal");
+    @(events.event_taken);
+    end_delay = $realtime - fe.raw_done_time;
+    finish_scan("nosignal");
+
     start_scan("mode_a");
     while (!(fe.raw_accepted >= 1000)) @(posedge ring_clk);
     write(REG_CONTROL, 32'h2);
@@ -451,6 +493,7 @@ module drm_scanner_tb;
     wait_status(32'hF1, 32'h0, "idle after ABORT");
     ring.idle(300);
     if (events.events.size() != 0) fail("ABORT sent an event");
+    sweep_abort_acquisition(end_delay);
     scan("nosignal");
 
     // Take weak noise, a few LSB at the correlator's 12 bits, as no signal too
@@ -842,6 +885,9 @@ module drm_scanner_tb;
 
     // Allow for the replays after the low_snr cases
     if (test_name == "low_snr") watchdog_us += 5500.0;
+
+    // Allow for the ABORT sweep of the nosignal run
+    if (test_name == "nosignal") watchdog_us += 4000.0;
 
     #(CORE_RESET_MIN + 100.0);
     fork
