@@ -167,7 +167,7 @@ Scan chains 0 to 7 are clocked by ``core_clk``, chain 8 by ``sample_clk`` and ch
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to each other and must run while any reset is asserted. Each reset is asserted asynchronously and released inside the block through a two-stage synchronizer, so logic leaves reset on the second edge of its own clock after the port rises.
+The three clocks are asynchronous to each other and must run while any reset is asserted. Each reset port passes through a two-stage synchronizer on its own clock, so logic enters reset on the second edge of that clock after the port falls and leaves it on the second edge after the port rises. A reset therefore changes flops and ports only at edges of their own clock.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ The three clocks are asynchronous to each other and must run while any reset is 
      - Why
    * - ``core_rst_n``
      - 400 ns
-     - The sample side must see it (3 ``sample_clk`` cycles) and clear the FIFO write pointer (1 cycle), 326 ns. The ring side must drop a pending request, 160 ns.
+     - The core enters reset within 2 ``core_clk`` cycles, and then the sample side must see it (3 ``sample_clk`` cycles) and clear the FIFO write pointer (1 cycle), 345 ns. The ring side must drop a pending request, 160 ns.
    * - ``sample_rst_n``
      - 400 ns
      - The sample-side synchronizers and the correction handshake must clear, 4 ``sample_clk`` cycles.
@@ -193,13 +193,13 @@ What each reset does alone:
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - All processing stops and a scan in progress ends with no event. ``m_axis_event_tvalid`` falls at once and events not yet taken are lost. ``s_axis_sample_tready`` falls within 3 ``sample_clk`` cycles of assertion and stays low until 2 to 3 ``sample_clk`` cycles after release, and the samples in the FIFO are discarded. Ring packets still pass through the node, but a packet addressed to the node gets the error status. The ``fe_*`` outputs keep their values. A correction that was requested before the reset may still be delivered once. After release the service table is cleared (``TABLE_READY`` is 0 for 260 ``core_clk`` cycles) and every register returns to its reset value.
+     - All processing stops and a scan in progress ends with no event. The core enters reset at the second rising ``core_clk`` edge after the port falls and leaves it at the second edge after the port rises. ``m_axis_event_tvalid``, ``m_axis_event_tlast`` and ``m_axis_event_tdata`` fall to 0 at the next edge, the third after the port falls, and events not yet taken are lost. ``s_axis_sample_tready`` falls at the third rising ``sample_clk`` edge after the port falls and rises at the third edge after the port rises, and the samples in the FIFO are discarded. Ring packets still pass through the node, but a packet addressed to the node gets the error status. The ``fe_*`` outputs keep their values. A correction that was requested before the reset may still be delivered once. After release the service table is cleared (``TABLE_READY`` is 0 for 260 ``core_clk`` cycles) and every register returns to its reset value.
    * - ``sample_rst_n``
-     - ``s_axis_sample_tready`` and ``fe_valid`` are low and the ``fe_*`` words read 0 during reset. Samples already in the FIFO are kept and processed. A correction that was in transfer is delivered after release, so ``fe_valid`` may repeat a correction with its tag unchanged. The core and the ring are not affected.
+     - The sample side enters reset at the second rising ``sample_clk`` edge after the port falls and leaves it at the second edge after the port rises. ``s_axis_sample_tready`` and ``fe_valid`` fall and the ``fe_*`` words change to 0 when it enters reset. ``s_axis_sample_tready`` rises at the third edge after the port rises, and the ``fe_*`` words stay 0 until the next correction. Samples already in the FIFO are kept and processed. A correction that was in transfer is delivered after release, so ``fe_valid`` may repeat a correction with its tag unchanged. The core and the ring are not affected.
    * - ``ring_rst_n``
-     - ``ring_out_frame`` and ``ring_out_data`` are 0 during reset and for the 8 cycles after it, and packets inside the node are lost. A register access that the node had passed to the core completes there, so a write may take effect although its packet was lost. The core is not affected.
+     - The node enters reset at the second rising ``ring_clk`` edge after the port falls and leaves it at the second edge after the port rises. ``ring_out_frame`` and ``ring_out_data`` fall to 0 when it enters reset and stay 0 until the tenth edge after the port rises, and packets inside the node are lost. A register access that the node had passed to the core completes there, so a write may take effect although its packet was lost. The core is not affected.
 
-No port accepts a transfer while the logic behind it is in reset. ``s_axis_sample_tready`` is low while the core or the sample side is in reset, and a packet addressed to the node is not performed while the core or the ring node is in reset.
+No port accepts a transfer while the logic behind it is in reset. ``s_axis_sample_tready`` is low from the second rising ``sample_clk`` edge after ``sample_rst_n`` falls, or the third after ``core_rst_n`` falls, until the third edge after both have risen. A packet addressed to the node is not performed while the core or the ring node is in reset. Every reset effect is launched by the clock edge named, so the other side first sees it at the next edge, and a transfer at the named edge or earlier completes. A count can be one edge longer when the reset port changes within the setup window of the first edge.
 
 Sample stream and corrections
 -----------------------------

@@ -422,10 +422,12 @@ Crossings
      - Held words with a four-phase request and acknowledge
    * - Register accesses, ``ring_clk`` to ``core_clk`` and back
      - Held address, data and read value with a four-phase request and acknowledge
+   * - Each reset port into its own domain
+     - A two-stage synchronizer without a reset on the domain's clock, which asserts and releases the domain's reset at its second edge
    * - Core reset into the sample and ring domains
      - A two-stage synchronizer of the core's reset state, which closes ``tready`` and clears the FIFO write pointer, or drops a pending ring request
 
-The request and acknowledge registers are the only flops of a crossing that a reset clears, and a transfer starts only on a rising request. Clearing either register moves its handshake towards idle, so a reset ends a transfer and never starts one. No reset changes any other flop that another domain samples, and the held words have no reset.
+The request and acknowledge registers are the only flops of a crossing that a reset clears, and a transfer starts only on a rising request. Clearing either register moves its handshake towards idle, so a reset ends a transfer and never starts one. No reset changes any other flop that another domain samples, and the held words have no reset. Because the reset synchronizers have no reset of their own, a reset changes a flop only after an edge of the flop's clock, never inside the sampling window of logic that the reset does not clear. The event stream's output register takes the core reset through its D input, so that sign-off times its clear against the 4.7 ns output budget like any other change. The other ports clear through their flops' reset pins, which sign-off does not time as a path to the port, in the cycle after the synchronizer's edge. On ``sample_clk`` and ``ring_clk`` that cycle leaves 44 ns and 22 ns for the output budgets.
 
 Clocks and timing
 -----------------

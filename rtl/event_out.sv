@@ -2,7 +2,10 @@
 
 module event_out (
   input  logic        clk,
+  // The reset is also sampled as data, by the output register
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [7:0]  channel,
   input  logic        block_valid,
   input  logic        block_sdc,
@@ -112,21 +115,29 @@ module event_out (
       write_pointer <= '0;
       read_pointer  <= '0;
       fill          <= '0;
-      m_axis_tvalid <= 1'b0;
-      m_axis_tdata  <= '0;
-      m_axis_tlast  <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 4'(push_count);
       fill          <= fill + 5'(push_count) - 5'(pop);
-
       if (pop) begin
-        read_pointer  <= read_pointer + 4'd1;
-        m_axis_tvalid <= 1'b1;
-        m_axis_tdata  <= fifo_word[read_pointer][31:0];
-        m_axis_tlast  <= fifo_word[read_pointer][32];
-      end else if (m_axis_tready) begin
-        m_axis_tvalid <= 1'b0;
+        read_pointer <= read_pointer + 4'd1;
       end
+    end
+  end
+
+  // Output register
+  // The reset acts through D, so that a core reset clears the stream within the consumer's timing like any other
+  // change. An asynchronous clear would follow the reset net and miss the output budget.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tdata  <= '0;
+      m_axis_tlast  <= 1'b0;
+    end else if (pop) begin
+      m_axis_tvalid <= 1'b1;
+      m_axis_tdata  <= fifo_word[read_pointer][31:0];
+      m_axis_tlast  <= fifo_word[read_pointer][32];
+    end else if (m_axis_tready) begin
+      m_axis_tvalid <= 1'b0;
     end
   end
 

@@ -10,15 +10,12 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // Assert at once, release on the second edge
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Assert and release on the second edge
+  // The stages have no reset, so that a reset reaches the logic only at a clock edge. Asserted at once, it could
+  // clear a flop or port inside the sampling window of logic that the reset does not clear.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // Pass the port reset straight through in test mode, so that the tester controls every flop's reset

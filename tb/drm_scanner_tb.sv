@@ -364,8 +364,25 @@ module drm_scanner_tb;
     fe.fine_gain = 1.0;
   endtask
 
-  // Assert resets for given lengths, each starting now
+  // Note the rising edges of the three clocks
+  realtime last_rise [3] = '{-100.0, -100.0, -100.0};
+
+  always @(posedge core_clk) last_rise[0] = $realtime;
+  always @(posedge sample_clk) last_rise[1] = $realtime;
+  always @(posedge ring_clk) last_rise[2] = $realtime;
+
+  function automatic bit near_rising_edge();
+    real periods [3];
+    periods = '{core_period, SAMPLE_PERIOD, RING_PERIOD};
+    foreach (periods[i])
+      if ($realtime - last_rise[i] < 0.1 || last_rise[i] + periods[i] - $realtime < 0.1) return 1;
+    return 0;
+  endfunction
+
+  // Assert resets for given lengths, each starting now. A start on a rising clock edge moves just past it, so that
+  // a port that a reset changes between edges shows it.
   task automatic pulse_resets(real core_ns, real sample_ns, real ring_ns);
+    while (near_rising_edge()) #0.25;
     fork
       if (core_ns > 0) begin
         core_rst_n = 1'b0;
@@ -673,6 +690,10 @@ module drm_scanner_tb;
     table_service.delete();
     table_channel.delete();
     scan("mode_c");
+
+    $display("[%0.0f ns] core reset with the last event word on the stream", $realtime);
+    pulse_resets(CORE_RESET_MIN, 0, 0);
+    check_table_clear($realtime);
   endtask
 
   task automatic test_reset_sample();

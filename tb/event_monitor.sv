@@ -28,20 +28,22 @@ module event_monitor
     endcase
   endfunction
 
-  // Check the output at the start of a core reset
-  always @(negedge rst_n) begin
-    #1;
-    if (!rst_n && tvalid) fail("event tvalid high at core reset");
+  // Check that the outputs change only at a rising clk edge
+  realtime edge_time = -1.0;
+
+  always @(posedge clk) edge_time = $realtime;
+
+  always @(tdata or tvalid or tlast) begin
+    if (edge_time >= 0.0 && $realtime != edge_time)
+      fail($sformatf("event output changed %0.3f ns after a rising core_clk edge", $realtime - edge_time));
   end
 
-  realtime reset_time = -1.0;
+  // Take words and check the handshake. A core reset reaches the outputs at the second edge after it falls.
+  int reset_edges = 0;
 
-  always @(negedge rst_n) reset_time = $realtime;
-
-  // Take words and check the handshake
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (tvalid && $realtime != reset_time) fail("event tvalid high during core reset");
+      if (tvalid && reset_edges >= 2) fail("event tvalid high 2 cycles into core reset");
       words.delete();
       stalled = 0;
     end else begin
@@ -71,6 +73,7 @@ module event_monitor
       stalled_value = {tlast, tdata};
     end
     tready <= $urandom_range(99) < ready_percent;
+    reset_edges = rst_n ? 0 : reset_edges + 1;
   end
 
   // Wait for an event of a type and return it with the ones before it

@@ -52,6 +52,8 @@ module front_end
   int      core_low_edges;
   int      core_high_edges = 100;
   int      sample_high_edges = 100;
+  int      sample_low_edges = 0;
+  bit      sample_released = 0;
   bit      last_fe_valid;
   bit      words_held;
   logic [53:0] held_words;
@@ -190,17 +192,17 @@ module front_end
     scan_strobes++;
   endtask
 
-  // Check the outputs at the start of a sample reset
-  always @(negedge sample_rst_n) begin
-    #1;
-    if (!sample_rst_n && (tready || fe_valid)) fail("tready or fe_valid high at sample reset");
-  end
+  always @(negedge sample_rst_n) words_held = 0;
 
-  realtime sample_reset_time = -1.0;
+  // Check that the outputs change only at a rising sample_clk edge
+  realtime sample_edge_time = -1.0;
 
-  always @(negedge sample_rst_n) begin
-    words_held = 0;
-    sample_reset_time = $realtime;
+  always @(posedge sample_clk) sample_edge_time = $realtime;
+
+  always @(tready or fe_valid or fe_tag or fe_mode or fe_timing or fe_mixer_freq or fe_rate) begin
+    if (sample_edge_time >= 0.0 && $realtime != sample_edge_time)
+      fail($sformatf("tready or correction output changed %0.3f ns after a rising sample_clk edge",
+                     $realtime - sample_edge_time));
   end
 
   // Note the correction words when a core reset starts
@@ -212,14 +214,15 @@ module front_end
     flush();
   end
 
-  // Drive the stream and check the sample side
+  // Drive the stream and check the sample side. A sample reset reaches the outputs at the second edge after it
+  // falls, so transfers at the first two edges are complete.
   always @(posedge sample_clk) begin
-    bit reset_edge;
-    reset_edge = $realtime == sample_reset_time;
-    if (!sample_rst_n && !reset_edge) begin
-      if (tready) fail("tready high during sample reset");
-      if (fe_valid) fail("fe_valid high during sample reset");
-      if (strobe_words() != '0) fail("correction words not 0 during sample reset");
+    bit reset_settled;
+    reset_settled = !sample_rst_n && sample_low_edges >= 2;
+    if (reset_settled) begin
+      if (tready) fail("tready high 2 cycles into sample reset");
+      if (fe_valid) fail("fe_valid high 2 cycles into sample reset");
+      if (strobe_words() != '0) fail("correction words not 0 2 cycles into sample reset");
     end
     if (!core_rst_n && core_low_edges >= 3 && tready) fail("tready high 3 cycles into core reset");
     if (core_high_edges == 1 && tready) fail("tready high 1 cycle after core reset");
@@ -229,14 +232,14 @@ module front_end
       fail("correction words changed during core reset");
     if (fe_valid) words_held = 0;
 
-    if (fe_valid && (sample_rst_n || reset_edge)) begin
+    if (fe_valid && (sample_rst_n || (sample_released && !reset_settled))) begin
       if (last_fe_valid) fail("fe_valid high for more than one cycle");
       else take_strobe();
     end
     last_fe_valid = fe_valid;
 
     if (tvalid && tready) begin
-      if (!sample_rst_n && !reset_edge) fail("sample accepted during sample reset");
+      if (reset_settled) fail("sample accepted 2 cycles into sample reset");
       if (!core_rst_n && core_low_edges >= 3) fail("sample accepted during core reset");
       if (pending[0].user == 0) begin
         raw_accepted++;
@@ -261,6 +264,8 @@ module front_end
     core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
     core_high_edges = core_rst_n ? core_high_edges + 1 : 0;
     sample_high_edges = sample_rst_n ? sample_high_edges + 1 : 0;
+    sample_low_edges = sample_rst_n ? 0 : sample_low_edges + 1;
+    if (sample_rst_n) sample_released = 1;
   end
 
   initial begin

@@ -23,9 +23,9 @@ module ring_master
   logic [8:0] drive_queue [$];
   int         quiet_edges;
   int         release_edges = 100;
+  int         reset_edges = 0;
   longint     last_end = -100;
   realtime    start_time;
-  realtime    reset_time = -1.0;
 
   // Drive the ring and check the node delay
   always @(posedge ring_clk) begin
@@ -36,8 +36,8 @@ module ring_master
     cycle++;
     output_value = {out_frame, out_data};
     seen[(cycle - 1) % HISTORY] = output_value;
-    if ((!ring_rst_n || release_edges <= NODE_DELAY) && output_value != '0 && $realtime != reset_time)
-      fail($sformatf("ring output 0x%03h during ring reset or %0d cycles after it", output_value, release_edges));
+    if (((!ring_rst_n && reset_edges >= 2) || (ring_rst_n && release_edges <= NODE_DELAY)) && output_value != '0)
+      fail($sformatf("ring output 0x%03h 2 cycles into ring reset or %0d cycles after it", output_value, release_edges));
     if (ring_rst_n && quiet_edges > NODE_DELAY + 4) begin
       earlier = sent[(cycle - 1 - NODE_DELAY) % HISTORY];
       if (output_value[8] != earlier[8])
@@ -54,6 +54,17 @@ module ring_master
 
     quiet_edges = ring_rst_n ? quiet_edges + 1 : 0;
     release_edges = ring_rst_n ? release_edges + 1 : 0;
+    reset_edges = ring_rst_n ? 0 : reset_edges + 1;
+  end
+
+  // Check that the outputs change only at a rising ring_clk edge
+  realtime edge_time = -1.0;
+
+  always @(posedge ring_clk) edge_time = $realtime;
+
+  always @(out_data or out_frame) begin
+    if (edge_time >= 0.0 && $realtime != edge_time)
+      fail($sformatf("ring output changed %0.3f ns after a rising ring_clk edge", $realtime - edge_time));
   end
 
   localparam int KIND_FRAME = 0;
@@ -170,9 +181,6 @@ module ring_master
         fail($sformatf("%s of 0x%02h returned status 0x%02h", command[7] ? "write" : "read", address, status_out));
     end
   endtask
-
-  // Note when a ring reset starts, since it may fall on a clock edge
-  always @(negedge ring_rst_n) reset_time = $realtime;
 
   // Send frames in order
   request_t sent_requests [$];

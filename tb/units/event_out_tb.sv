@@ -174,14 +174,16 @@ module event_out_tb;
     check(expected.size() == 0, $sformatf("%0d words not delivered", expected.size()));
     check(words_out == EVENTS * 5, $sformatf("%0d words delivered", words_out));
 
-    // Check that a reset drops tvalid at once
-    $display("event_out_tb: reset drops tvalid");
+    // Check that a reset drops tvalid at the next edge and not before
+    $display("event_out_tb: reset drops tvalid at the next edge");
     ready_percent = 0;
     ecc_valid <= 1'b1;
     repeat (10) @(posedge clk);
     check(m_axis_tvalid, "tvalid before reset");
     #2 rst_n = 1'b0;
-    #1 check(!m_axis_tvalid, "tvalid falls with reset");
+    #1 check(m_axis_tvalid, "tvalid holds between edges");
+    @(posedge clk);
+    #1 check(!m_axis_tvalid, "tvalid falls at the edge after reset");
 
     if (errors == 0) begin
       $display("event_out_tb: PASS, %0d words", words_out);
