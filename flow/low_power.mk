@@ -14,9 +14,6 @@ export CHAIN_LIST := $(FINAL_DIR)/scan_chains.txt
 # Synthesize the patched RTL with the base flow's script
 $(STAMPS)/synth.sum: $(SRC_DIR)/low_power/design.json
 
-# Move the cells that timing-driven placement leaves in the keep-out
-SCRIPT_global_place := $(LOW_POWER_DIR)/global_place.tcl
-
 # Build the trees with the revision's own script and settings
 SCRIPT_cts := $(LOW_POWER_DIR)/cts.tcl
 CTS_INPUTS := $(LOW_POWER_DIR)/settings.tcl $(LOW_POWER_DIR)/clock_tree.tcl

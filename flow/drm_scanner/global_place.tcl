@@ -20,6 +20,30 @@ global_placement -density $place_density -timing_driven -routability_driven -pad
 global_connect
 puts "global_place: placed [llength [get_cells *]] instances"
 
+# Move cells out of the keep-out
+# The placer honours the keep-out's blockage for the netlist's cells, but a buffer that its timing repair adds can
+# stand with its centre just inside. Each cell whose centre lies inside moves across the nearer of the keep-out's
+# west and south edges, one micron clear of it, and detailed placement legalizes it there.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+lassign [lmap value [keepout_box] {expr {round($value * $unit)}}] keep_x1 keep_y1
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x <= $keep_x1 || $y <= $keep_y1} continue
+  if {$x - $keep_x1 <= $y - $keep_y1} {
+    $inst setLocation [expr {$keep_x1 - [$box getDX] - $unit}] [$box yMin]
+  } else {
+    $inst setLocation [$box xMin] [expr {$keep_y1 - [$box getDY] - $unit}]
+  }
+  puts "global_place: moved [$inst getName] out of the keep-out"
+  incr moved
+}
+puts "global_place: moved $moved cells out of the keep-out"
+
 # Stitch the scan chains in placement order
 stitch_scan_chains $build_dir/scan_chains.txt
 
