@@ -256,12 +256,12 @@ The ring is a daisy chain of nodes on ``ring_clk``. A packet is 8 bytes long, wi
 
 The node delays every byte and frame bit by exactly 8 ``ring_clk`` cycles, whether it owns the packet or not. Bytes outside a frame are forwarded unchanged. A frame that is not exactly 8 bytes long is forwarded without a hop decrement on its later bytes and without any access, and the hop count of its first byte is still decremented.
 
-The owner reports an error, and performs nothing, when the core or the node is in reset, when the previous access to the node has not finished, or, for a read, when the core has not answered in time. Leave at least 8 idle cycles, or other nodes' packets, between the end of one packet to this node and the start of the next. A write is reported done when the node has taken it, and takes effect in the core at most 12 ``ring_clk`` cycles after its last byte. A read returns the register value at a moment between the arrival of byte 2 and the departure of byte 3.
+The owner reports an error, and performs nothing, when the core or the node is in reset, when the previous access to the node has not finished, or, for a read, when the core has not answered in time. Leave at least 8 idle cycles, or other nodes' packets, between the end of one packet to this node and the start of the next. Any frame addressed to the node, refused or not and of any length, counts for this spacing. A write is reported done when the node has taken it, and takes effect in the core at most 12 ``ring_clk`` cycles after its last byte. A read returns the register value at a moment between the arrival of byte 2 and the departure of byte 3.
 
 Registers
 ---------
 
-Registers are 32 bits wide. A write to a read-only or unused address is done and changes nothing, and a read of an unused address returns 0.
+Registers are 32 bits wide. A write to a read-only or unused address is done and changes nothing, and a read of an unused address returns 0. Bits that no table lists read 0, in registers and in event words.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +277,11 @@ Registers are 32 bits wide. A write to a read-only or unused address is done and
    * - 0x01
      - ``CONTROL``
      - RW
-     - [0] ``START``, write 1 to start a scan, reads 0. [1] ``ABORT``, write 1 to end a scan, reads 0. [15:8] ``CHANNEL``, the channel number of the next scan.
+     - [0] ``START``, write 1 to start a scan, reads 0. [1] ``ABORT``, write 1 to end a scan, reads 0. A write with both aborts and starts nothing. [15:8] ``CHANNEL``, the channel number of the next scan.
    * - 0x02
      - ``STATUS``
      - RO
-     - [0] ``BUSY``. [1] ``TABLE_READY``. [7:4] ``STATE``. [8] ``FOUND``, [9] ``FAC_OK``, [10] ``SDC_OK`` of the last scan.
+     - [0] ``BUSY``. [1] ``TABLE_READY``, which rises one cycle before ``STATE`` leaves 1. [7:4] ``STATE``. [8] ``FOUND``, [9] ``FAC_OK``, [10] ``SDC_OK`` of the last scan.
    * - 0x03
      - ``RESULT``
      - RO
@@ -305,7 +305,7 @@ Registers are 32 bits wide. A write to a read-only or unused address is done and
    * - 0x08
      - ``TABLE_INDEX``
      - RW
-     - [7:0] entry. A write latches the whole entry into ``TABLE_LOW`` and ``TABLE_HIGH``.
+     - [7:0] entry. A write latches the whole entry into ``TABLE_LOW`` and ``TABLE_HIGH``, which keep that copy until the next ``TABLE_INDEX`` write.
    * - 0x09
      - ``TABLE_LOW``
      - RO
@@ -325,11 +325,13 @@ Registers are 32 bits wide. A write to a read-only or unused address is done and
    * - 0x0D
      - ``ECC_INJECT``
      - RW
-     - [5:0] first bit, [13:8] second bit, [16] flip the first, [17] flip the second. The next table write flips the armed codeword bits, and [17:16] then clear.
+     - [5:0] first bit, [13:8] second bit, [16] flip the first, [17] flip the second. The next table write flips the armed codeword bits, and [17:16] then clear. Both bits armed on one bit number flip it once, and a bit number above 47 flips nothing.
 
 ``STATE`` codes: 0 idle, 1 table clear, 2 capture and acquisition, 3 coarse correction, 4 pilot search, 5 fine correction, 6 symbol timing and channel estimate, 7 FAC and SDC decoding, 8 table update, 9 event.
 
-A ``START`` while ``BUSY`` is 1 is ignored. A ``START`` while ``TABLE_READY`` is 0 starts the scan once the table is clear. ``ABORT`` returns the block to idle with no event.
+Read the results once ``BUSY`` is 0. During a scan, ``FOUND``, ``FAC_OK`` and ``SDC_OK`` read 0, and the other fields change as the scan's steps end: mode, start and angle at the end of acquisition, offset and occupancy after the pilot search, and SNR at the table update. After a scan with ``FOUND`` 0, ``RESULT`` and ``TIMING`` hold no result.
+
+A ``START`` while ``BUSY`` is 1 is ignored. A ``START`` while ``TABLE_READY`` is 0 starts the scan once the table is clear. ``ABORT`` returns the block to idle with no event. ``STATE`` reads 0 as soon as the write takes effect, and ``BUSY`` stays 1 until the unit that is running has finished, at most 39,291 ``core_clk`` cycles (a pilot search in mode A that tests every occupancy), or longer while a sample reset holds a correction in transfer. Wait for ``BUSY`` 0 before the next ``START``.
 
 Service table
 -------------
@@ -354,9 +356,9 @@ The table holds 256 entries of 41 data bits, each stored with 7 check bits of an
    * - [40]
      - SDC CRC passed
 
-After a core reset the block writes an empty, correctly encoded word to every entry before it accepts a scan or a table latch, so power-up contents never appear as services or errors.
+After a core reset the block writes an empty, correctly encoded word to every entry before it accepts a scan or a table latch, so power-up contents never appear as services or errors. An ``ECC_INJECT`` written during the clear arms the clear's next write, so one cleared entry holds the armed error.
 
-A scan whose FAC passes its CRC updates one entry. It takes the valid entry with the same service identifier and channel, else the lowest-numbered entry that is not valid (an entry with a double error counts as not valid), else the entry with the lowest SNR if the new SNR is at least as high. Otherwise the table is unchanged.
+A scan whose FAC passes its CRC updates one entry. It takes the valid entry with the same service identifier and channel, else the lowest-numbered entry that is not valid (an entry with a double error counts as not valid), else the lowest-numbered entry with the lowest SNR, if the new SNR is at least as high. Otherwise the table is unchanged.
 
 A ``TABLE_INDEX`` write that arrives during a table clear or a table update is served after it, so the latch returns the entry as updated. The latch is never torn by an update. Ring accesses cannot write the table.
 
@@ -378,7 +380,7 @@ A read is counted before its result shows anywhere else. Once ``LATCHED`` reads 
 Events
 ------
 
-Events leave on the event stream as one or two words, with ``tlast`` on the last word. Bits [31:28] of the first word give the type and bits [27:20] the channel of the scan.
+Events leave on the event stream as one or two words, with ``tlast`` on the last word. Bits [31:28] of the first word give the type and bits [27:20] the channel of the current or last scan.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +398,7 @@ Events leave on the event stream as one or two words, with ``tlast`` on the last
      - ``ECC_ERROR``
      - Word 0: [11:4] entry. Sent once for each table read that finds a double error.
 
-A scan that finds a signal sends ``BLOCK_DONE`` for its FAC, ``BLOCK_DONE`` for its SDC and then ``SCAN_DONE``, in that order. A scan that finds no signal sends ``SCAN_DONE`` alone with bit 0 low. The event FIFO holds 16 words. When a whole event does not fit, the unit that makes it waits and the scan pauses, so no event is dropped and the order above holds under any back-pressure.
+A scan that finds a signal sends ``BLOCK_DONE`` for its FAC, ``BLOCK_DONE`` for its SDC and then ``SCAN_DONE``, in that order. A scan that finds no signal sends ``SCAN_DONE`` alone with bit 0 low. The event FIFO holds 16 words behind the output register, and the scorer holds one more ``ECC_ERROR`` event while it waits. When a whole event does not fit, the unit that makes it waits and the scan pauses, so no event is dropped and the order above holds under any back-pressure.
 
 Ordering where requests meet
 ----------------------------

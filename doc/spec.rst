@@ -190,7 +190,7 @@ For every raw sample r[n] and every mode, the correlator keeps the running sums 
 
   gamma(n) = sum r[m] conj(r[m − Tu]) and phi(n) = sum (|r[m]|^2 + |r[m − Tu]|^2) / 2,
 
-for m from n − Tg + 1 to n. It uses one shared complex multiplier and reads the older samples from the ring. From sample Tu + Tg − 1 on, where the first window is full, it tracks the position of the largest |gamma| − phi/2 up to sample 4,095, which spans at least two symbols of every mode. |gamma| is taken as max(|Re|, |Im|) + min(|Re|, |Im|)/2, which reads up to 11.8% high, so the peak can land on a neighbouring position where two positions are within that error, and the ratio test below fires at a true ratio of 0.447 to 0.5. The mode with the largest |gamma| / phi at its peak is chosen, and a signal is found if that ratio exceeds 0.5. The correlator uses the top 12 bits of I and Q. The symbol start is the peak's n − Tu − Tg + 1, modulo Ts. The fractional offset in carriers is angle(gamma) / 2 pi at the peak, found by CORDIC and reported as a signed 16-bit angle with 32,768 for pi. A testbench accepts a symbol start within 8 samples of the true one, modulo Ts, with the angle of the correlation at that start. The correction words follow from the reported start and angle exactly, with the mixer word rounded to nearest and halves rounded up.
+for m from n − Tg + 1 to n. It uses one shared complex multiplier and reads the older samples from the ring. From sample Tu + Tg − 1 on, where the first window is full, it tracks the position of the largest |gamma| − phi/2 up to sample 4,095, which spans at least two symbols of every mode. |gamma| is taken as max(|Re|, |Im|) + min(|Re|, |Im|)/2, which reads up to 11.8% high, so the peak can land on a neighbouring position where two positions are within that error, and the ratio test below fires at a true ratio of 0.447 to 0.5. The mode with the largest |gamma| / phi at its peak is chosen, and a signal is found if that ratio exceeds 0.5. The correlator uses the top 12 bits of I and Q. The symbol start is the peak's n − Tu − Tg + 1, modulo Ts. The fractional offset in carriers is angle(gamma) / 2 pi at the peak, found by CORDIC and reported as a signed 16-bit angle with 32,768 for pi. The reported start is exactly the peak of that metric, which need not be the true start. Over the 100 channels of each mode of the margin sweep below, it lies from 8 samples early to 8 late in mode A, 33 early to 13 late in mode B, 12 early to 9 late in mode C and exactly on the true start in mode D without noise (at 99 dB, where only the rounding of the samples adds noise), and from 52 early to 30 late, 29 early to 38 late, 0 to 45 late and 0 to 4 late from 20 to 30 dB. The testbench compares the reported start with the reference model's within 8 samples, and the angle with the model's angle of the correlation at the reported start. The correction words follow from the reported start and angle exactly, with the mixer word rounded to nearest and halves rounded up.
 
 Pilot search
 ~~~~~~~~~~~~
@@ -322,7 +322,7 @@ Mode A keeps its start, since it misses no channel from 20 dB on without a backo
 
 The acquisition loads the symbol start as the stored peak position less Ts − 1, and reduces it modulo Ts in later steps. In ``eco_abc`` the position is stored with an offset of Ts − 1 − B added, modulo 4096: 0 in mode A, 1,224 in mode B, 912 in mode C and 792 in mode D. The load, which is not changed, then gives the position less B, and the reduction takes it modulo Ts. The stored positions are read by the load alone, so no other output changes. The load gives the same value, bit for bit, as a lead subtracted at the load would, so the reduction takes at most five steps and ends within the 16 rotations of the CORDIC, which runs alongside it, and the block timing is that of ``eco_ab``. The offset is added between the peak position register and the four stored positions, a path of a whole cycle, while the load follows the mode decision and the read of the stored positions and had 2.04 ns to spare at the slow corner in ``eco_ab_spare``: a first placement of the change as a lead subtracted at the load put 15 spare gates on that path and missed by 8.1 ns. The change is combinational logic, with no new register. Synthesized with the settings of the flow, the block takes 45,123 cells against 45,177 in ``eco_ab``, with the same 7,021 flip-flops; mapped onto the spare cell types alone, the addition takes 39 cells.
 
-A testbench accepts a reported start within 8 samples of the true start less B. Its ``late_start`` scan, in the ``low_snr`` run, has a mode C channel with a second path 28 samples after the first and 3 dB above it. The correlator locks onto the stronger path, so the estimate comes out 34 samples late, and a window at the estimate takes in the next symbol of the first path. The pilot search then picks a wrong offset. With the backoff the window starts 14 samples ahead of the first path's useful part, and the scan decodes. The front end plays the symbols cut at the start that the block reports, either the backed-off start or the estimate, so the scan fails in ``eco_ab``.
+The reported start is the peak less B, so its error against the true start less B has the spread of ``eco_ab``. The testbench's ``late_start`` scan, in the ``low_snr`` run, has a mode C channel with a second path 28 samples after the first and 3 dB above it. The correlator locks onto the stronger path, so the estimate comes out 34 samples late, and a window at the estimate takes in the next symbol of the first path. The pilot search then picks a wrong offset. With the backoff the window starts 14 samples ahead of the first path's useful part, and the scan decodes. The front end plays the symbols cut at the start that the block reports, either the backed-off start or the estimate, so the scan fails in ``eco_ab``.
 
 Scans that acquire, out of 100 channels, in ``eco_ab`` and then in ``eco_abc``, from ``python3 model/pilot_margin.py --revision eco_ab`` and ``--revision eco_abc`` on the same channels and noise:
 
