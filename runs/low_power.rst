@@ -274,7 +274,7 @@ Second build
 The first build met the power limit and every limit of the specification and missed three of its own targets. The second build (``make gds finish views REVISION=low_power`` from global placement, commits 48b94ee and cd52aa1) changed three things, each from a cause read in the first build:
 
 - Port registers. ``u_capture.ring_rdata[52]``, behind a new bank gate, lay 0.241 ns late at the tree stage with no leaf near it that had room, and routing took it to 0.445 ns, where the timing ECO stage found no leaf either. The tree stage now balances ``core_clk``'s port registers within 0.10 ns (was 0.15 ns) and gives a late one that finds no leaf a clock buffer of its own from the lowest net above its leaf that has room, never above its gate. Clock buffers that such moves leave without a load are taken off (one, a repair buffer of placement on the clock net).
-- Keep-out. The revision's own global placement stage (``flow/low_power/global_place.tcl``) moves any cell whose centre lies in the PLL keep-out across the nearer edge, and detailed placement legalizes it. It moved one buffer, ``place8658``.
+- Keep-out. The revision's own global placement stage (then ``flow/low_power/global_place.tcl``, since e9737fd a step of the base stage) moves any cell whose centre lies in the PLL keep-out across the nearer edge, and detailed placement legalizes it. It moved one buffer, ``place8658``.
 - Balance loop. Corrections are halved after the third round. The loop still ended after six rounds with 3 branches moving, since a gate whose chain also feeds other gates cannot lose a cell of its own.
 
 The copy of a shared chain behind each gate, planned after the tenth trial, was not built: most full-rate chains are tapped delay lines that also feed leaves of ungated registers and SRAM clock taps, whose delay has to stay in front of them.

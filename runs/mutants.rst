@@ -345,3 +345,8 @@ The release run of all five revisions (``make signoff SIGNOFF_FLAGS=--release`` 
      - 32.2 s
 
 Every survivor has the verdict that the table of survivors gives.
+
+Repaired RTL
+------------
+
+After the repairs of ``runs/rtl_repairs.rst``, ``signoff run signoff/drm_scanner.toml --only coverage,mutants`` at 174332f caught 27 of 30 mutants (90%) and 19 of 20 in control logic (95%) in the base, with 98.2% of lines and 96.7% of branches covered. The survivors are 17, 25 and 28 over all modules and 90 in control logic, each with the verdict that the table of survivors gives. 108 and 109 no longer survive. The later revisions had not been run with the repaired RTL at that commit.

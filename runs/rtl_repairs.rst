@@ -1,0 +1,99 @@
+Repairs of the pilot search, the ABORT and the reset assertion
+==============================================================
+
+Three defects of the base RTL were repaired after release 1.1.1, and every revision is built again from the repaired RTL. The repairs are commits 5c36d33 (pilot search), eb659be (ABORT) and 9833c7c (resets). The ECO patches were rebased onto them in 0b81334 with their changes unchanged, and e9737fd moves low_power's keep-out step into the base's global placement stage. This record gives each cause, the repair and the test that fails before it and passes after it, and then the rebuild.
+
+Pilot search tie in mode D
+--------------------------
+
+The search summed the FFT power of the mode's three frequency pilots at each offset and kept the first of equal sums from −32 up. A gain reference carries the power of a pilot, so a shift that puts pilots on gain references scores as the true one does. In mode D at pattern position 1 the gain references lie on the carriers k ≡ 2 (mod 3), and the shifts of 7 and −14 carriers put the pilots 7, 21 and 28 on two gain references and the third pilot. Without noise all three shifts score 6 data-cell powers, and with noise the pick among them is random. The margin sweep placed the first fine symbol at pattern position 0 in every channel, which puts mode D's coarse symbol at position 2, so it never drew the tie.
+
+Each pilot now scores 4 P[k + d] − P[k + d − G] − P[k + d + G], with G the gain-reference spacing of one symbol (``doc/spec.rst``, Pilot search). The running score uses the adder of the range sum, the best score is held in ``best_sum``, and a pass of three reads sums the pilots at the best offset again for the found test, which is unchanged. The model scores the same way, and its self-check now computes the lead of the true offset over every other offset on ideal cell powers, over every offset, pattern position and occupancy:
+
+.. code-block:: text
+
+   $ python3 model/drm_model.py --check
+   pilot score lead of the true offset, modes A to D: 4 6 3 2
+   MODEL PASS
+
+With the plain sum put back into a copy of the check, it prints ``1 1 1 0`` and ``MODEL FAIL``.
+
+The sweep now draws the pattern position of each channel. Lowest SNR from which at least 90 of 100 channels acquire, and misses from 20 to 30 dB, from ``python3 model/pilot_margin.py`` at 5c36d33 and from the same sweep with the plain sum of HEAD before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - A
+     - B
+     - C
+     - D
+   * - Plain sum, base
+     - 15 dB, 0 misses
+     - 21 dB, 53
+     - 17 dB, 30
+     - 30 dB, 219
+   * - Comb score, base
+     - 14 dB, 0
+     - 17 dB, 17
+     - 17 dB, 30
+     - 21 dB, 37
+   * - Comb score, ``eco_abc``
+     - 14 dB, 0
+     - 15 dB, 0
+     - 17 dB, 2
+     - 21 dB, 32
+
+Mode C keeps its figures: its comb has a spacing of 4 and no shift put two of its pilots on it. The new case ``pilot_tie`` is a noiseless mode D channel at occupancy 5 and −18.01 carriers whose coarse symbol is at pattern position 1, scanned after ``mode_d`` in the ``mode_d`` run. With the search of release 1.1.1, the base and ``eco_abc`` both send the fine correction with an offset of −32:
+
+.. code-block:: text
+
+   front end: fine correction tag 4 mode 3 timing 474 (error 0) mixer 1198747 (error 524288) rate 0x1c00
+   BENCH FAIL
+
+With the repair the same line reads ``mixer 861704 (error -1)`` and the run passes. The search reads 588 bins instead of 195, which adds about 14,500 cycles to a scan (``bench_cycles`` 254,796 to 269,340). With all three repairs, synthesis gives 46,243 logic cells and 7,038 flip-flops against 45,885 and 7,032, and utilization at global placement is 46.18% (``make ci-flow check-floorplan``), within the 0.2 points that the floorplan check allows.
+
+ABORT as a gated unit finishes
+------------------------------
+
+The acquisition runs on a gated clock that is enabled while the sequencer's next state is ACQUIRE, and its ``done`` register clears only on that clock. An ABORT at the edge at which ``done`` rose moved the sequencer to DRAIN and closed the gate with ``done``, ``found``, mode, timing and angle still set. At the next START the sequencer tested ``acquisition_done`` in the first ACQUIRE cycle, before the unit's first clock had taken the start. A silent channel then ended with SCAN_DONE before any raw sample, and after an aborted scan that had found a signal the next scan sent a coarse correction with the old mode, timing and angle.
+
+The sequencer now ignores ``acquisition_done`` while ``acquisition_start`` is high, and ``fac_ready`` and ``sdc_ready`` while ``demapper_start`` is high. The same kind of fault stood where an FFT finished in the cycle of an ABORT during the pilot search or channel estimate: the sequencer issued ``pilot_search_start`` or ``equalizer_start_symbol`` to a unit whose clock stopped at that edge, counted the unit busy for good, and a later ABORT left ``BUSY`` at 1. Those starts are no longer issued on the way to DRAIN.
+
+The ``nosignal`` run times the end of acquisition from the last raw sample of a scan, and then aborts five silent scans 535 ns before their expected SCAN_DONE, each START five ring cycles later than the one before. The scan after each ABORT, on another channel, must take its 4,096 raw samples. On the sequencer of release 1.1.1 the fourth ABORT lands in the cycle in which acquisition ends:
+
+.. code-block:: text
+
+   FAIL SCAN_DONE after 0 raw samples of the scan after an ABORT
+   BENCH FAIL
+
+With the repair the run passes. The lost unit start was shown with a harness that forces ``scan_abort`` for one cycle inside the block, over four cycles either side of every unit event of a ``mode_c`` scan (183 runs), which the project's bench may not do because it would reach into the design. Before the repair an ABORT at the FFT's end in the pilot search or channel estimate, followed by a silent scan and a second ABORT, left ``BUSY`` at 1. After it the same sequences returned to idle.
+
+Reset assertion between edges
+-----------------------------
+
+Each reset synchronizer cleared both of its stages asynchronously, so a port reset cleared its domain's flops and ports at once, between clock edges. A sample reset near a rising ``sample_clk`` edge could clear ``tready`` inside the sampling window of the FIFO's write pointers and entry enable, which have no reset, and of the front end. Bits of the binary and Gray write pointers could then resolve on different sides, so that the core popped entries that were not written in this lap, and the front end could disagree with the FIFO on whether a sample was taken. ``fe_valid`` and the ``fe_*`` words were cleared the same way, and so were the event outputs at a core reset.
+
+The synchronizers now sample the port reset as data and have no reset, so each domain enters and leaves reset at the second edge of its own clock and every reset pin changes only after an edge. The event stream's output register takes the core reset through D, one edge later, so that sign-off times its clear against the 4.7 ns output budget. The other ports clear through their flops' reset pins in the cycle after the synchronizer's edge (``doc/spec.rst``, Crossings).
+
+The front end, the event monitor and the ring master of the bench now fail when one of their ports changes anywhere but at a rising edge of its clock, and ``pulse_resets`` moves a reset that would fall on a rising edge 0.25 ns past it. On the RTL of release 1.1.1 the bench fails 13 of 17 items, in all four reset runs:
+
+.. code-block:: text
+
+   reset_core    event output changed 8.827 ns after a rising core_clk edge
+   reset_sample  tready or correction output changed 29.060 ns after a rising sample_clk edge
+   reset_ring    ring output changed 13.000 ns after a rising ring_clk edge
+
+With the repair all 12 runs pass in every revision. The planted fault ``event_last_unreset`` is rewritten for the new output register, and the four-state run still reports ``FAIL m_axis_event_tlast`` with it.
+
+Checks on the repaired RTL
+--------------------------
+
+At 174332f, ``signoff run --only design,bench`` passes 17 of 17 items in ``base``, ``eco_a``, ``eco_ab``, ``eco_abc`` and ``low_power``, and ``--only coverage,mutants`` in the base passes with 90% of all mutants and 95% of the control mutants caught. The unit benches ``run_fft_pilot.sh`` and ``run_control.sh`` pass. The ``low_snr`` run of ``eco_abc`` ends at 20.73 ms, so its watchdog in ``eco/eco_a.patch`` moves from 21 to 22 ms.
+
+What was not tested
+-------------------
+
+- The ABORT sweep hits the end of acquisition through the phase of the three clocks, so a change of timing can make it miss that cycle and pass without testing it.
+- The lost unit start has no bench test, and the guard on ``fac_ready`` and ``sdc_ready`` was not reached by any run.
+- Sign-off does not time a reset pin's clear to a port. On ``sample_clk`` and ``ring_clk`` the output budgets leave 44 and 22 ns after the synchronizer's edge for the reset net and the clear, which were not measured.

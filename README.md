@@ -10,7 +10,7 @@ Six revisions are delivered (`doc/integration.rst`). `base` is the frozen RTL bu
 
 ## Targets and results
 
-The figures of `base`, `eco_ab` and `eco_abc` come from the release 1.1.1 run, which built all five earlier revisions from an empty build folder and signed them off with the release bars (`runs/releases.rst`). Those of `low_power` come from its third build and its sign-off run in a clean checkout of 00f1776 (`runs/low_power.rst`). It meets the power limit and the tree targets, and fails sign-off on the slew of two SRAM inputs, which the revision's timing ECO stage now buffers; the build with that stage has not yet been signed off (Open).
+The RTL was repaired after these runs (`runs/rtl_repairs.rst`): the pilot search scores each pilot against the gain-reference comb, an ABORT as a gated unit finishes no longer steers the next scan, and resets act at clock edges. Every revision is being built again from the repaired RTL, and no layout of it is signed off yet, so the table below describes the layouts of the RTL before the repairs. The figures of `base`, `eco_ab` and `eco_abc` come from the release 1.1.1 run, which built all five earlier revisions from an empty build folder and signed them off with the release bars (`runs/releases.rst`). Those of `low_power` come from its third build and its sign-off run in a clean checkout of 00f1776 (`runs/low_power.rst`). It meets the power limit and the tree targets, and fails sign-off on the slew of two SRAM inputs, which the revision's timing ECO stage now buffers; the build with that stage has not yet been signed off (Open).
 
 | Target | Specification | `base` | `eco_ab` | `eco_abc` | `low_power` |
 |---|---|---|---|---|---|
@@ -33,15 +33,17 @@ The figures of `base`, `eco_ab` and `eco_abc` come from the release 1.1.1 run, w
 
 ## Open
 
+- No layout of the repaired RTL (5c36d33, eb659be, 9833c7c) is built and signed off yet. The ECO chain and `low_power` are being built again from it, and each revision then needs its sign-off with `--record`, since every figure of `runs/signoff.csv` moves.
 - Release 1.2 is not made: `make signoff SIGNOFF_FLAGS=--release` from an empty build folder has not yet built and signed off all six revisions. At 00f1776, `make gds finish views` for each of the five released revisions in the build of the release 1.1.1 run ran no stage and left its 29 digest files unchanged (`runs/low_power.rst`).
 - `low_power` is not signed off at this commit. Its third build (00f1776) gave SIGNOFF FAIL on `electrical` alone: `A_DIN[8]` of the table SRAM at 0.622 ns and `A_WEN` of the deinterleaver SRAM at 0.604 ns, over the 0.5952 ns slew limit at slow. The revision's own timing ECO stage (`flow/low_power/eco_timing.tcl`) now buffers SRAM inputs over their slew limit as sign-off reads them; it buffered those two pins on the third build's routed database, and the rebuild from that stage and its sign-off are still to run. The second build (cd52aa1) gave SIGNOFF PASS at 11.69 mW with a `core_clk` skew of 1.082 ns over its 1.0 ns target.
 - `low_power` (`runs/low_power.rst`): balance cells on the ungated part of the `core_clk` tree take 0.62 mW at the tree stage against the tree target of 0.1 mW. They are the tree builder's tapped delay lines in front of the root bank gates, which also feed leaves of ungated registers and SRAM clock taps; three trials found no change that moves their delay behind the gates and keeps the other targets. The power limit is met with 4.8 mW to spare.
 - Sign-off's power check weights the SRAM clock-pin states by independent pin duties, so it counts too few reads in `low_power`, where the read enable is the select: 11.62 mW as measured, about 13.49 mW with the reads counted (estimate).
 - The kit's density deck fails on the block alone in every revision, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring (`runs/decks.rst`).
-- The `low_snr` bench run ends at 19.63 ms of its 21 ms watchdog in `eco_abc` and `low_power`, since it scans `carrier_three` and `low_scale` as well (`runs/mutants.rst`).
-- Surviving mutants: 17 and 28 of the base (16 and 27 in the later revisions) are caught only by unit benches, which sign-off's `mutants` check does not run, and 25, 90, 108, 109 and 110 of the base (24, 90, 108, 109 and 110 later) are equivalent at the block's ports (`runs/mutants.rst`).
-- The spare flip-flop path of the metal-only stage ran once, on a trial change (`runs/eco_abc.rst`); the pilot search's margin in modes B and D (`doc/design_review.rst`, row S4); the `deint_ram` clock lead of 0.72 ns in the first five revisions misses its 1.0 ns aim (1.14 ns in `low_power`).
+- The `low_snr` bench run ends at 20.73 ms of its 22 ms watchdog in `eco_abc` and `low_power`, since it scans `carrier_three` and `low_scale` as well (`runs/mutants.rst`).
+- Surviving mutants of the base at 174332f: 17 and 28 are caught only by unit benches, which sign-off's `mutants` check does not run, and 25 and 90 are equivalent at the block's ports (`runs/mutants.rst`). The later revisions' mutants are counted again at their sign-off.
+- The spare flip-flop path of the metal-only stage ran once, on a trial change (`runs/eco_abc.rst`); the `deint_ram` clock lead of 0.72 ns in the first five revisions misses its 1.0 ns aim (1.14 ns in `low_power`).
 - The checks of each ECO run inside existing bench runs, since the bench allows 12 runs and the base uses 12.
+- The ABORT test hits the end of acquisition through the phase of the three clocks, so a timing change can make it miss that cycle. The lost unit start at an ABORT as an FFT finishes was shown only with a harness that reaches into the block, which the bench may not do, and the demapper's guard against a stale ready was not reached by any run. Sign-off does not time a reset pin's clear to a port on `sample_clk` and `ring_clk` (`runs/rtl_repairs.rst`).
 
 ## Building and testing
 
