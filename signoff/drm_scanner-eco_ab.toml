@@ -77,7 +77,7 @@ reason = "held words are taken only after the synchronized request or acknowledg
 scheme = "reset"
 from = ["core_rst_n", "sample_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each raw reset is asserted asynchronously and released through a two-stage synchronizer in every domain it reaches"
+reason = "each raw reset, asynchronous at its port, reaches only the D input of two-stage synchronizers, which assert and release it at their second edge in every domain it reaches"
 
 [[crossing]]
 scheme = "other"
