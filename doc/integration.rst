@@ -122,7 +122,7 @@ GatPoly and every maximum density pass with the block alone. The abstract obstru
 Clocks and resets
 -----------------
 
-Drive ``core_clk``, ``sample_clk`` and ``ring_clk`` from independent sources. The block makes no assumption about their phase. Each reset can be asserted at any time, asynchronously, and must stay low for the minimum time in ``interface.rst`` with all three clocks running. Release at power-up needs no particular order.
+Drive ``core_clk``, ``sample_clk`` and ``ring_clk`` from independent sources. The block makes no assumption about their phase. Each reset can be asserted at any time, asynchronously, and must stay low for the minimum time in ``interface.rst`` with all three clocks running. A reset takes effect at the second edge of each clock that it reaches, so the block's flops and ports are undefined at power-up until the clocks have run for two cycles with the resets low. Release at power-up needs no particular order.
 
 Timing at the boundary
 ----------------------
