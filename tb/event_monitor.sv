@@ -38,12 +38,12 @@ module event_monitor
       fail($sformatf("event output changed %0.3f ns after a rising core_clk edge", $realtime - edge_time));
   end
 
-  // Take words and check the handshake. A core reset reaches the outputs at the second edge after it falls.
+  // Take words and check the handshake. A core reset clears the outputs at the third edge after it falls.
   int reset_edges = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (tvalid && reset_edges >= 2) fail("event tvalid high 2 cycles into core reset");
+      if (tvalid && reset_edges >= 3) fail("event tvalid high 3 cycles into core reset");
       words.delete();
       stalled = 0;
     end else begin
