@@ -257,6 +257,10 @@ proc balance_port_registers {clock_name label window radius leaf_limit buffer_ce
     dict for {net_name state} $leaves {
       lassign $state leaf_arrival sinks leaf_x leaf_y
       if {$net_name eq [$home getName] || $sinks >= $leaf_limit} continue
+
+      # Skip the buffers that delay one early register, which are too weak for more sinks
+      set leaf_driver [[$block findNet $net_name] getFirstOutput]
+      if {$leaf_driver ne "NULL" && [string match *_port_clock_buffer* [[$leaf_driver getInst] getName]]} continue
       if {abs($leaf_x - $x) + abs($leaf_y - $y) > $radius} continue
       set error [expr {abs($leaf_arrival - $mean)}]
       if {$error >= $best_error} continue
