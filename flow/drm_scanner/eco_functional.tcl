@@ -360,14 +360,86 @@ global_route -end_incremental -congestion_report_file $reports/${revision}_conge
 detailed_route -output_drc $reports/${revision}_route_drc.rpt -verbose 1
 puts "eco_functional: detailed routing done"
 
-# Repair antennas on the new wires
+# Repair antennas on the new wires with jumpers
+# Once the edits above had destroyed cells, repair_antennas stopped with a segmentation fault in its diode placement
+# (RepairAntennas::setDiodeLoc), so it only adds jumpers here and the diodes are placed below.
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
-  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
+  repair_antennas $antenna_cell -jumper_only -iterations 1 -ratio_margin $antenna_ratio_margin
   detailed_route -output_drc $reports/${revision}_route_drc.rpt -verbose 1
   incr rounds
 }
 check_antennas -report_file $reports/${revision}_antennas.rpt
+
+# Nets over the ratio in an antenna report
+proc violating_nets {report} {
+  set nets {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net: (\S+)} $line - name]} {
+      set current $name
+    } elseif {[string match "*(VIOLATED)*" $line] && $current ni $nets} {
+      lappend nets $current
+    }
+  }
+  close $handle
+  return $nets
+}
+
+# Give each net still over the ratio a new diode at the centre of its gates, legalized, and route it again
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+set diode_round 0
+while {[llength [set violating [violating_nets $reports/${revision}_antennas.rpt]]] > 0 && $diode_round < 2} {
+  global_route -start_incremental
+  set new_diodes {}
+  foreach name $violating {
+    set net [$block findNet $name]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        incr count
+      }
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_${revision}_diode_$diodes]
+    $diode setLocation [expr {$x / max(1, $count)}] [expr {$y / max(1, $count)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco_functional: $name takes diode [$diode getName]"
+    lappend new_diodes $diode
+    incr diodes
+  }
+
+  # Legalize the new diodes alone, since every other cell is routed
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $reports/${revision}_route_drc.rpt -verbose 1
+  check_antennas -report_file $reports/${revision}_antennas.rpt
+  incr diode_round
+}
+puts "eco_functional: [llength [violating_nets $reports/${revision}_antennas.rpt]] nets over the antenna ratio after\
+  $rounds jumper rounds, $diode_round diode rounds and $diodes diodes"
 
 # Fill the rows again
 filler_placement $fill_cells
