@@ -119,8 +119,29 @@ gds = "build/drm_scanner/$revision/final.gds"
 start = "build/drm_scanner/base/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
+  'ANTENNA_28',
+  'ANTENNA_29',
+  'ANTENNA_30',
+  '_45404_',
+  '_45408_',
+  '_45409_',
+  '_45410_',
+  '_45411_',
+  '_45412_',
+  '_45413_',
+  '_45415_',
+  '_45417_',
+  '_45418_',
+  '_45419_',
+  '_45420_',
+  '_45422_',
+  '_45423_',
+  '_45424_',
   '_45425_',
+  '_45426_',
+  '_45427_',
   '_45428_',
+  '_45429_',
   '_45430_',
   '_45431_',
   '_45432_',
@@ -129,6 +150,7 @@ except = [
   '_45435_',
   '_45436_',
   '_45437_',
+  '_45438_',
   '_45439_',
   '_45440_',
   '_45441_',
@@ -153,10 +175,10 @@ except = [
   '_45460_',
   '_45461_',
   '_45462_',
-  '_45463_',
   '_45464_',
   '_45465_',
   '_45466_',
+  '_45467_',
   '_45468_',
   '_45469_',
   '_45470_',
@@ -175,866 +197,856 @@ except = [
   '_45483_',
   '_45484_',
   '_45485_',
-  '_45486_',
-  '_45488_',
-  '_45489_',
-  '_45490_',
-  '_45491_',
-  '_45492_',
-  '_45493_',
-  '_45494_',
-  '_45495_',
-  '_45496_',
-  '_45497_',
-  '_45498_',
-  '_45499_',
-  '_45500_',
-  '_45501_',
-  '_45502_',
-  '_45503_',
-  '_45504_',
-  '_50967_',
-  '_50968_',
-  '_50969_',
-  '_50970_',
-  '_50971_',
-  '_50972_',
-  '_50973_',
-  '_50974_',
-  '_50975_',
-  '_50976_',
-  '_50977_',
-  '_50978_',
-  '_50979_',
-  '_50980_',
-  '_50981_',
-  '_50982_',
-  '_50983_',
-  '_50984_',
-  '_50985_',
-  '_50986_',
-  '_50987_',
-  '_50988_',
-  '_50989_',
-  '_50990_',
-  '_50991_',
-  '_50992_',
-  '_50993_',
-  '_50994_',
-  '_50995_',
-  '_50996_',
-  '_50997_',
-  '_50998_',
-  '_50999_',
-  '_51000_',
-  '_51001_',
-  '_51002_',
-  '_51003_',
-  '_51004_',
-  '_51005_',
-  '_51006_',
-  '_51007_',
-  '_51008_',
-  '_51009_',
-  '_51010_',
-  '_51011_',
-  '_51012_',
-  '_51013_',
-  '_51014_',
-  '_51015_',
-  '_51016_',
-  '_51017_',
-  '_51018_',
-  '_51019_',
-  '_51020_',
-  '_51021_',
-  '_51022_',
-  '_51023_',
-  '_51024_',
-  '_51025_',
-  '_51026_',
-  '_51027_',
-  '_51028_',
-  '_51029_',
-  '_51030_',
-  '_51031_',
-  '_51032_',
-  '_51033_',
-  '_65737_',
-  '_65738_',
-  '_65739_',
-  '_65740_',
-  '_65741_',
-  '_65742_',
-  '_65743_',
-  '_65744_',
-  '_65745_',
-  '_65746_',
-  '_65747_',
-  '_65748_',
-  '_65749_',
-  '_65750_',
-  '_65751_',
-  '_65752_',
-  '_65753_',
-  '_65754_',
-  '_65755_',
-  '_65756_',
-  '_65757_',
-  '_65758_',
-  '_65759_',
-  '_65760_',
-  '_65761_',
-  '_65762_',
-  '_65763_',
-  '_65764_',
-  '_65765_',
-  '_65766_',
-  '_65767_',
-  '_65768_',
-  '_65769_',
-  '_65770_',
-  '_65771_',
-  '_65772_',
-  '_65773_',
-  '_65774_',
-  '_65775_',
-  '_65776_',
-  '_65777_',
-  '_65778_',
-  '_65779_',
-  '_65780_',
-  '_65781_',
-  '_65782_',
-  '_65783_',
-  '_65784_',
-  '_65785_',
-  '_65786_',
-  '_65787_',
-  '_65788_',
-  '_65789_',
-  '_65790_',
-  '_65791_',
-  '_65792_',
-  '_65793_',
-  '_65794_',
-  '_65795_',
-  '_65796_',
-  '_65797_',
-  '_65798_',
-  '_65799_',
-  '_65800_',
-  '_65801_',
-  '_65802_',
-  '_65803_',
-  '_65804_',
-  '_65805_',
-  '_65806_',
-  '_65807_',
-  '_65808_',
-  '_65809_',
-  '_65810_',
-  '_65811_',
-  '_65812_',
-  '_65813_',
-  '_65814_',
-  '_65815_',
-  '_65816_',
-  '_65817_',
-  '_65818_',
-  '_65819_',
-  '_65820_',
-  '_65821_',
-  '_65822_',
-  '_65823_',
-  '_65824_',
-  '_65825_',
-  '_65826_',
-  '_65827_',
-  '_65828_',
-  '_65829_',
-  '_65830_',
-  '_65831_',
-  '_65832_',
-  '_65833_',
-  '_65834_',
-  '_65835_',
-  '_65836_',
-  '_65837_',
-  '_65838_',
-  '_65839_',
-  '_65840_',
-  '_65841_',
-  '_65842_',
-  '_65843_',
-  '_65844_',
-  '_65845_',
-  '_65846_',
-  '_65847_',
-  '_65848_',
-  '_65849_',
-  '_65850_',
-  '_65851_',
-  '_65852_',
-  '_65853_',
-  '_65854_',
-  '_65855_',
-  '_65856_',
-  '_65857_',
-  '_65858_',
-  '_65859_',
-  '_65860_',
-  '_65861_',
-  '_65862_',
-  '_65863_',
-  '_65864_',
-  '_65865_',
-  '_65866_',
-  '_65867_',
-  '_65868_',
-  '_65869_',
-  '_65870_',
-  '_65871_',
-  '_65872_',
-  '_65873_',
-  '_65874_',
-  '_65875_',
-  '_65876_',
-  '_65877_',
-  '_65878_',
-  '_65879_',
-  '_65880_',
-  '_65881_',
-  '_65882_',
-  '_65883_',
-  '_65884_',
-  '_65885_',
-  '_65886_',
-  '_65887_',
-  '_65888_',
-  '_65889_',
-  '_65890_',
-  '_65891_',
-  '_65892_',
-  '_65893_',
-  '_65894_',
-  '_65895_',
-  '_65896_',
-  '_65897_',
-  '_65898_',
-  '_65899_',
-  '_65900_',
-  '_65901_',
-  '_65902_',
-  '_65903_',
-  '_65904_',
-  '_65905_',
-  '_65906_',
-  '_65907_',
-  '_65908_',
-  '_65909_',
-  '_65910_',
-  '_65911_',
-  '_65912_',
-  '_65913_',
-  '_65914_',
-  '_65915_',
-  '_65916_',
-  '_65917_',
-  '_65918_',
-  '_65919_',
-  '_65920_',
-  '_65921_',
-  '_65922_',
-  '_65923_',
-  '_65924_',
-  '_65925_',
-  '_65926_',
-  '_65927_',
-  '_65928_',
-  '_65929_',
-  '_65930_',
-  '_65931_',
-  '_65932_',
-  '_65933_',
-  '_65934_',
-  '_65935_',
-  '_65936_',
-  '_65937_',
-  '_65938_',
-  '_65939_',
-  '_65940_',
-  '_65941_',
-  '_65942_',
-  '_65943_',
-  '_65944_',
-  '_65945_',
-  '_65946_',
-  '_65947_',
-  '_65948_',
-  '_65949_',
-  '_65950_',
-  '_65951_',
-  '_65952_',
-  '_65953_',
-  '_65954_',
-  '_65955_',
-  '_65956_',
-  '_65957_',
-  '_65958_',
-  '_65959_',
-  '_65960_',
-  '_65961_',
-  '_65962_',
-  '_65963_',
-  '_65964_',
-  '_65965_',
-  '_65966_',
-  '_65967_',
-  '_65968_',
-  '_65969_',
-  '_65970_',
-  '_65971_',
-  '_65972_',
-  '_65973_',
-  '_65974_',
-  '_65975_',
-  '_65976_',
-  '_65977_',
-  '_65978_',
-  '_65979_',
-  '_65980_',
-  '_65981_',
-  '_65982_',
-  '_65983_',
-  '_65984_',
-  '_65985_',
-  '_65986_',
-  '_65987_',
-  '_65988_',
-  '_65989_',
-  '_65990_',
-  '_65991_',
-  '_65992_',
-  '_65993_',
-  '_65994_',
-  '_65995_',
-  '_65996_',
-  '_65997_',
-  '_65998_',
-  '_65999_',
-  '_66000_',
-  '_66001_',
-  '_66002_',
-  '_66003_',
-  '_66004_',
-  '_66005_',
-  '_66006_',
-  '_66007_',
-  '_66008_',
-  '_66009_',
-  '_66010_',
-  '_66011_',
-  '_66012_',
-  '_66013_',
-  '_66014_',
-  '_66015_',
-  '_66016_',
-  '_66017_',
-  '_66018_',
-  '_66019_',
-  '_66020_',
-  '_66021_',
-  '_66022_',
-  '_66023_',
-  '_66024_',
-  '_66025_',
-  '_66026_',
-  '_66027_',
-  '_66028_',
-  '_66029_',
-  '_66030_',
-  '_66031_',
-  '_66032_',
-  '_66033_',
-  '_66034_',
-  '_66035_',
-  '_66036_',
-  '_66037_',
-  '_66038_',
-  '_66039_',
-  '_66040_',
-  '_66041_',
-  '_66042_',
-  '_66043_',
-  '_66044_',
-  '_66045_',
-  '_66046_',
-  '_66047_',
-  '_66048_',
-  '_66049_',
-  '_66050_',
-  '_66051_',
-  '_66052_',
-  '_66053_',
-  '_66054_',
-  '_66055_',
-  '_66056_',
-  '_66057_',
-  '_66058_',
-  '_66059_',
-  '_66060_',
-  '_66061_',
-  '_66062_',
-  '_66063_',
-  '_66064_',
-  '_66065_',
-  '_66066_',
-  '_66067_',
-  '_66068_',
-  '_66069_',
-  '_66070_',
-  '_66071_',
-  '_66072_',
-  '_66073_',
-  '_66074_',
-  '_66075_',
-  '_66076_',
-  '_66077_',
-  '_66078_',
-  '_66079_',
-  '_66080_',
-  '_66081_',
-  '_66082_',
-  '_66083_',
-  '_66084_',
-  '_66085_',
-  '_66086_',
-  '_66087_',
-  '_66088_',
-  '_66089_',
-  '_66090_',
-  '_66091_',
-  '_66092_',
-  '_66093_',
-  '_66094_',
-  '_66095_',
-  '_66096_',
-  '_66097_',
-  '_66098_',
-  '_66099_',
-  '_66100_',
-  '_66101_',
-  '_66102_',
-  '_66103_',
-  '_66104_',
-  '_66105_',
-  '_66106_',
-  '_66107_',
-  '_66108_',
-  '_66109_',
-  '_66110_',
-  '_66111_',
-  '_66112_',
-  '_66113_',
-  '_66114_',
-  '_66115_',
-  '_66116_',
-  '_66117_',
-  '_66118_',
-  '_66119_',
-  '_66120_',
-  '_66121_',
-  '_66122_',
-  '_66123_',
-  '_66124_',
-  '_66125_',
-  '_66126_',
-  '_66127_',
-  '_66128_',
-  '_66129_',
-  '_66130_',
-  '_66131_',
-  '_66132_',
-  '_66133_',
-  '_66134_',
-  '_66135_',
-  '_66136_',
-  '_66137_',
-  '_66138_',
-  '_66139_',
-  '_66140_',
-  '_66141_',
-  '_66142_',
-  '_66143_',
-  '_66144_',
-  '_66145_',
-  '_66146_',
-  '_66147_',
-  '_66148_',
-  '_66149_',
-  '_66150_',
-  '_66151_',
-  '_66152_',
-  '_66153_',
-  '_66154_',
-  '_66155_',
-  '_66156_',
-  '_66157_',
-  '_66158_',
-  '_66159_',
-  '_66160_',
-  '_66161_',
-  '_66162_',
-  '_66163_',
-  '_66164_',
-  '_66165_',
-  '_66166_',
-  '_66167_',
-  '_66168_',
-  '_66169_',
-  '_66170_',
-  '_66171_',
-  '_66172_',
-  '_66173_',
-  '_66174_',
-  '_66175_',
-  '_66176_',
-  '_66177_',
-  '_66178_',
-  '_66179_',
-  '_66180_',
-  '_66181_',
-  '_66182_',
-  '_66183_',
-  '_66184_',
-  '_66185_',
-  '_66186_',
-  '_66187_',
-  '_66188_',
-  '_66189_',
-  '_66190_',
-  '_66191_',
-  '_66192_',
-  '_66193_',
-  '_66194_',
-  '_66195_',
-  '_66196_',
-  '_66197_',
-  '_66198_',
-  '_66199_',
-  '_66200_',
-  '_66201_',
-  '_66202_',
-  '_66203_',
-  '_66204_',
-  '_66205_',
-  '_71480_',
-  '_71481_',
-  '_72797_',
-  '_72798_',
-  '_72800_',
-  '_72801_',
-  '_72802_',
-  '_72804_',
-  '_72805_',
-  '_72806_',
-  '_72808_',
-  '_72809_',
-  '_72810_',
-  '_72812_',
-  '_72813_',
-  '_72921_',
-  '_72922_',
-  '_72923_',
-  '_72924_',
-  '_72926_',
-  '_72927_',
-  '_72928_',
-  '_72929_',
-  '_72930_',
-  '_72931_',
-  '_72932_',
-  '_72933_',
-  '_73556_',
-  '_73557_',
-  '_73558_',
-  '_73559_',
-  '_73560_',
-  '_73561_',
-  '_73562_',
-  '_73563_',
-  '_73564_',
-  '_73565_',
-  '_73566_',
-  '_73567_',
-  '_73568_',
-  '_73569_',
-  '_73570_',
-  '_73571_',
-  '_73572_',
-  '_73573_',
-  '_73574_',
-  '_73575_',
-  '_73576_',
-  '_73577_',
-  '_73578_',
-  '_73579_',
-  '_73580_',
-  '_73581_',
-  '_73582_',
-  '_73583_',
-  '_73584_',
-  '_73585_',
-  '_73586_',
-  '_73587_',
-  '_73588_',
-  '_73589_',
-  '_73590_',
-  '_73591_',
-  '_73592_',
-  '_73593_',
-  '_73594_',
-  '_73595_',
-  '_73596_',
-  '_73597_',
-  '_73598_',
-  '_73599_',
-  '_73600_',
-  '_73601_',
-  '_73602_',
-  '_73603_',
-  '_73604_',
-  '_73605_',
-  '_73606_',
-  '_73607_',
-  '_73608_',
-  '_73609_',
-  '_73610_',
-  '_73611_',
-  '_73612_',
-  '_73613_',
-  '_73614_',
-  '_73615_',
-  '_73616_',
-  '_73617_',
-  '_73618_',
-  '_73619_',
-  '_73620_',
-  '_73621_',
-  '_73622_',
-  '_73623_',
-  '_75637_',
-  '_75670_',
-  '_75671_',
-  '_75672_',
-  '_75673_',
-  '_75674_',
-  '_75675_',
-  '_75676_',
-  '_75677_',
-  '_75678_',
-  '_75679_',
-  '_75680_',
-  '_75681_',
-  '_75682_',
-  '_75683_',
-  '_75684_',
-  '_75685_',
-  '_75686_',
-  '_75687_',
-  '_75688_',
-  '_75689_',
-  '_75690_',
-  '_75691_',
-  '_75692_',
-  '_75693_',
-  '_75694_',
-  '_75695_',
-  '_75696_',
-  '_75697_',
-  '_75698_',
-  '_75699_',
-  '_75700_',
-  '_75701_',
-  '_75847_',
-  '_75848_',
-  '_76810_',
-  'clkbuf_0__37954_',
-  'clkbuf_2_0__f__37954_',
-  'clkbuf_2_1__f__37954_',
-  'clkbuf_2_2__f__37954_',
-  'clkbuf_2_3__f__37954_',
-  'hold18714',
-  'hold18730',
-  'hold18880',
-  'hold19030',
-  'hold19323',
-  'place7901',
-  'place7902',
-  'place7903',
-  'place7904',
-  'place7905',
-  'place7906',
-  'place7907',
-  'place7908',
-  'place7909',
-  'place7910',
-  'place7911',
-  'place7912',
-  'place7913',
-  'place7914',
-  'place7915',
-  'place7916',
-  'place7917',
-  'place7918',
-  'place7919',
-  'place7920',
-  'place7921',
-  'place7922',
-  'place7923',
-  'place7924',
-  'place7925',
-  'place7926',
-  'place7927',
-  'place7928',
-  'place8185',
-  'place8186',
-  'place8187',
-  'place8188',
-  'place8189',
-  'place8190',
-  'place8191',
-  'place8192',
-  'place8193',
-  'place8194',
-  'place8195',
-  'place8196',
-  'place8197',
-  'place8198',
-  'place8199',
-  'place8200',
-  'place8201',
-  'place8202',
-  'place8203',
-  'place8204',
-  'place8205',
-  'place8206',
-  'place8208',
-  'place8210',
-  'place8211',
-  'place8212',
-  'place8213',
-  'place8214',
-  'place8216',
-  'place8217',
-  'place8218',
-  'place8219',
-  'place8220',
-  'place8221',
-  'place8222',
-  'place8223',
-  'place8224',
-  'place8225',
-  'place8226',
-  'place8227',
-  'place8228',
-  'place8229',
-  'place8230',
-  'place8231',
-  'place8232',
-  'place8233',
-  'place8234',
-  'place8235',
-  'place8236',
-  'place8237',
-  'place8238',
-  'place8239',
-  'place8240',
-  'place8241',
-  'place8889',
-  'place8891',
-  'place8892',
-  'place8893',
-  'place8895',
-  'place8896',
-  'place8897',
-  'place8898',
-  'place8899',
-  'place8901',
-  'place8902',
-  'place8903',
-  'place8905',
-  'place8906',
-  'place8907',
-  'place8908',
-  'place8909',
-  'place8910',
-  'place8911',
-  'place8912',
-  'place8913',
-  'place8914',
-  'place8915',
-  'place8916',
-  'place8917',
-  'place8918',
-  'place8919',
-  'place8920',
-  'place8921',
-  'place8922',
-  'place8923',
-  'place8924',
-  'place8925',
-  'place8926',
-  'place8927',
-  'place8928',
-  'place8929',
-  'place8930',
-  'place8931',
-  'place8932',
-  'place8933',
-  'place8934',
-  'place8935',
-  'place9061',
-  'place9062',
-  'place9063',
-  'place9064',
-  'place9068',
-  'place9069',
-  'place9070',
-  'place9071',
+  '_46185_',
+  '_46186_',
+  '_46187_',
+  '_46188_',
+  '_46189_',
+  '_46190_',
+  '_46191_',
+  '_46192_',
+  '_46193_',
+  '_46194_',
+  '_46195_',
+  '_46196_',
+  '_46197_',
+  '_46198_',
+  '_46199_',
+  '_46200_',
+  '_46201_',
+  '_46202_',
+  '_46203_',
+  '_46204_',
+  '_46205_',
+  '_46206_',
+  '_46207_',
+  '_46208_',
+  '_46209_',
+  '_46210_',
+  '_46211_',
+  '_46212_',
+  '_46213_',
+  '_46214_',
+  '_46215_',
+  '_46216_',
+  '_46217_',
+  '_46218_',
+  '_46219_',
+  '_46220_',
+  '_46221_',
+  '_46222_',
+  '_46223_',
+  '_46224_',
+  '_46225_',
+  '_46226_',
+  '_46227_',
+  '_46228_',
+  '_46229_',
+  '_46230_',
+  '_46231_',
+  '_46232_',
+  '_46233_',
+  '_46234_',
+  '_46235_',
+  '_46236_',
+  '_46237_',
+  '_46238_',
+  '_46239_',
+  '_46240_',
+  '_46241_',
+  '_46242_',
+  '_46243_',
+  '_46244_',
+  '_46245_',
+  '_46246_',
+  '_46247_',
+  '_46248_',
+  '_46249_',
+  '_46250_',
+  '_49663_',
+  '_49664_',
+  '_49665_',
+  '_49666_',
+  '_49667_',
+  '_49668_',
+  '_49670_',
+  '_49671_',
+  '_49672_',
+  '_49673_',
+  '_49674_',
+  '_49675_',
+  '_49676_',
+  '_49677_',
+  '_49678_',
+  '_49679_',
+  '_49680_',
+  '_49681_',
+  '_49682_',
+  '_49683_',
+  '_49684_',
+  '_49685_',
+  '_49686_',
+  '_49687_',
+  '_49689_',
+  '_49690_',
+  '_49691_',
+  '_49692_',
+  '_49693_',
+  '_49694_',
+  '_49695_',
+  '_49696_',
+  '_49697_',
+  '_49698_',
+  '_49699_',
+  '_49700_',
+  '_49701_',
+  '_49702_',
+  '_49703_',
+  '_49704_',
+  '_49705_',
+  '_49706_',
+  '_49707_',
+  '_49708_',
+  '_49709_',
+  '_49710_',
+  '_49711_',
+  '_49712_',
+  '_49713_',
+  '_49714_',
+  '_49715_',
+  '_49716_',
+  '_49717_',
+  '_49718_',
+  '_49719_',
+  '_49720_',
+  '_49721_',
+  '_49722_',
+  '_49723_',
+  '_49724_',
+  '_49725_',
+  '_49726_',
+  '_49727_',
+  '_49728_',
+  '_49729_',
+  '_49730_',
+  '_49731_',
+  '_49732_',
+  '_49733_',
+  '_49734_',
+  '_49735_',
+  '_49736_',
+  '_49852_',
+  '_49853_',
+  '_49854_',
+  '_49855_',
+  '_49856_',
+  '_49857_',
+  '_49858_',
+  '_49859_',
+  '_49860_',
+  '_49861_',
+  '_49862_',
+  '_49863_',
+  '_49864_',
+  '_49865_',
+  '_49866_',
+  '_49867_',
+  '_49868_',
+  '_49869_',
+  '_49870_',
+  '_49871_',
+  '_49872_',
+  '_49873_',
+  '_49874_',
+  '_49875_',
+  '_49876_',
+  '_49877_',
+  '_49878_',
+  '_49879_',
+  '_49880_',
+  '_49881_',
+  '_49882_',
+  '_49883_',
+  '_49884_',
+  '_49885_',
+  '_49886_',
+  '_49887_',
+  '_49888_',
+  '_49889_',
+  '_49890_',
+  '_49891_',
+  '_49892_',
+  '_49893_',
+  '_49894_',
+  '_49895_',
+  '_49896_',
+  '_49897_',
+  '_49898_',
+  '_49899_',
+  '_49900_',
+  '_49901_',
+  '_49902_',
+  '_49903_',
+  '_49904_',
+  '_49905_',
+  '_49906_',
+  '_49907_',
+  '_49908_',
+  '_49909_',
+  '_49910_',
+  '_49911_',
+  '_49912_',
+  '_49913_',
+  '_49914_',
+  '_49915_',
+  '_49916_',
+  '_49917_',
+  '_49918_',
+  '_49919_',
+  '_49920_',
+  '_49921_',
+  '_63182_',
+  '_63183_',
+  '_63184_',
+  '_63185_',
+  '_63186_',
+  '_63187_',
+  '_63189_',
+  '_63190_',
+  '_63191_',
+  '_63192_',
+  '_63193_',
+  '_63194_',
+  '_63195_',
+  '_63196_',
+  '_63197_',
+  '_63198_',
+  '_63199_',
+  '_63200_',
+  '_63201_',
+  '_63202_',
+  '_63203_',
+  '_63204_',
+  '_63205_',
+  '_63206_',
+  '_63207_',
+  '_63208_',
+  '_63209_',
+  '_63210_',
+  '_63211_',
+  '_63212_',
+  '_63213_',
+  '_63214_',
+  '_63215_',
+  '_63216_',
+  '_63217_',
+  '_63218_',
+  '_63219_',
+  '_63220_',
+  '_63221_',
+  '_63222_',
+  '_63223_',
+  '_63224_',
+  '_63225_',
+  '_63226_',
+  '_63227_',
+  '_63228_',
+  '_63229_',
+  '_63230_',
+  '_63231_',
+  '_63232_',
+  '_63233_',
+  '_63234_',
+  '_63235_',
+  '_63236_',
+  '_63237_',
+  '_63238_',
+  '_63239_',
+  '_63240_',
+  '_63241_',
+  '_63242_',
+  '_63243_',
+  '_63244_',
+  '_63245_',
+  '_63246_',
+  '_63247_',
+  '_63248_',
+  '_63249_',
+  '_63250_',
+  '_63251_',
+  '_63252_',
+  '_63253_',
+  '_63258_',
+  '_63259_',
+  '_63260_',
+  '_63261_',
+  '_63262_',
+  '_63263_',
+  '_63264_',
+  '_63265_',
+  '_63266_',
+  '_63267_',
+  '_63268_',
+  '_63269_',
+  '_63270_',
+  '_63271_',
+  '_63272_',
+  '_63273_',
+  '_63274_',
+  '_63275_',
+  '_63276_',
+  '_63277_',
+  '_63278_',
+  '_63279_',
+  '_63280_',
+  '_63281_',
+  '_63282_',
+  '_63283_',
+  '_63284_',
+  '_63285_',
+  '_63286_',
+  '_63287_',
+  '_63288_',
+  '_63289_',
+  '_63290_',
+  '_63291_',
+  '_63292_',
+  '_63293_',
+  '_63294_',
+  '_63295_',
+  '_63296_',
+  '_63297_',
+  '_63298_',
+  '_63299_',
+  '_63300_',
+  '_63301_',
+  '_63302_',
+  '_63303_',
+  '_63304_',
+  '_63305_',
+  '_63306_',
+  '_63307_',
+  '_63308_',
+  '_63309_',
+  '_63310_',
+  '_63311_',
+  '_63312_',
+  '_63313_',
+  '_63314_',
+  '_63315_',
+  '_63316_',
+  '_63317_',
+  '_63318_',
+  '_63319_',
+  '_63320_',
+  '_63321_',
+  '_63322_',
+  '_63323_',
+  '_67177_',
+  '_67178_',
+  '_67179_',
+  '_67180_',
+  '_67181_',
+  '_67182_',
+  '_67183_',
+  '_67184_',
+  '_67185_',
+  '_67186_',
+  '_67187_',
+  '_67188_',
+  '_67189_',
+  '_67190_',
+  '_67191_',
+  '_67192_',
+  '_67193_',
+  '_67194_',
+  '_67195_',
+  '_67196_',
+  '_67197_',
+  '_67198_',
+  '_67200_',
+  '_67201_',
+  '_67202_',
+  '_67203_',
+  '_67204_',
+  '_67205_',
+  '_67206_',
+  '_67207_',
+  '_67208_',
+  '_67209_',
+  '_67210_',
+  '_67211_',
+  '_67212_',
+  '_67213_',
+  '_67214_',
+  '_67215_',
+  '_67216_',
+  '_67217_',
+  '_67218_',
+  '_67219_',
+  '_67220_',
+  '_67221_',
+  '_67222_',
+  '_67223_',
+  '_67224_',
+  '_67225_',
+  '_67226_',
+  '_67227_',
+  '_67228_',
+  '_67229_',
+  '_67230_',
+  '_67231_',
+  '_67232_',
+  '_67233_',
+  '_67234_',
+  '_67235_',
+  '_67236_',
+  '_67237_',
+  '_67238_',
+  '_67239_',
+  '_67240_',
+  '_67241_',
+  '_67242_',
+  '_67243_',
+  '_67244_',
+  '_67245_',
+  '_67246_',
+  '_67247_',
+  '_67723_',
+  '_67724_',
+  '_67725_',
+  '_67726_',
+  '_67727_',
+  '_67728_',
+  '_67729_',
+  '_67730_',
+  '_67731_',
+  '_67732_',
+  '_67733_',
+  '_67734_',
+  '_67735_',
+  '_67736_',
+  '_67737_',
+  '_67738_',
+  '_67739_',
+  '_67740_',
+  '_67741_',
+  '_67742_',
+  '_67743_',
+  '_67744_',
+  '_67745_',
+  '_67746_',
+  '_67747_',
+  '_67748_',
+  '_67749_',
+  '_67750_',
+  '_67751_',
+  '_67752_',
+  '_67753_',
+  '_67754_',
+  '_67755_',
+  '_67756_',
+  '_67757_',
+  '_67758_',
+  '_67759_',
+  '_67760_',
+  '_67761_',
+  '_67762_',
+  '_67763_',
+  '_67764_',
+  '_67765_',
+  '_67766_',
+  '_67767_',
+  '_67768_',
+  '_67769_',
+  '_67770_',
+  '_67771_',
+  '_67772_',
+  '_67773_',
+  '_67774_',
+  '_67775_',
+  '_67776_',
+  '_67777_',
+  '_67778_',
+  '_67779_',
+  '_67780_',
+  '_67781_',
+  '_67782_',
+  '_67783_',
+  '_67784_',
+  '_67785_',
+  '_67786_',
+  '_67787_',
+  '_67788_',
+  '_67789_',
+  '_67790_',
+  '_67791_',
+  '_67792_',
+  '_67793_',
+  '_67794_',
+  '_67795_',
+  '_67796_',
+  '_67797_',
+  '_67798_',
+  '_67799_',
+  '_67800_',
+  '_67801_',
+  '_67802_',
+  '_67803_',
+  '_67804_',
+  '_67805_',
+  '_67806_',
+  '_67807_',
+  '_67808_',
+  '_67809_',
+  '_67810_',
+  '_67811_',
+  '_67812_',
+  '_67813_',
+  '_67814_',
+  '_67815_',
+  '_67816_',
+  '_67817_',
+  '_67818_',
+  '_67819_',
+  '_67820_',
+  '_67821_',
+  '_67822_',
+  '_67823_',
+  '_67824_',
+  '_67825_',
+  '_67826_',
+  '_67827_',
+  '_67828_',
+  '_67829_',
+  '_67830_',
+  '_67831_',
+  '_67832_',
+  '_67833_',
+  '_67834_',
+  '_67835_',
+  '_67836_',
+  '_67837_',
+  '_67838_',
+  '_67839_',
+  '_67840_',
+  '_67841_',
+  '_67842_',
+  '_67843_',
+  '_67844_',
+  '_67845_',
+  '_67846_',
+  '_67847_',
+  '_67848_',
+  '_67849_',
+  '_67850_',
+  '_67851_',
+  '_67852_',
+  '_67853_',
+  '_67854_',
+  '_72319_',
+  '_72320_',
+  '_73628_',
+  '_73629_',
+  '_73631_',
+  '_73632_',
+  '_73633_',
+  '_73635_',
+  '_73636_',
+  '_73637_',
+  '_73639_',
+  '_73640_',
+  '_73641_',
+  '_73643_',
+  '_73644_',
+  '_73753_',
+  '_73754_',
+  '_73755_',
+  '_73756_',
+  '_73758_',
+  '_73759_',
+  '_73760_',
+  '_73761_',
+  '_73762_',
+  '_73763_',
+  '_73764_',
+  '_73765_',
+  '_74412_',
+  '_74413_',
+  '_74414_',
+  '_74415_',
+  '_74416_',
+  '_74417_',
+  '_74418_',
+  '_74419_',
+  '_74420_',
+  '_74421_',
+  '_74422_',
+  '_74423_',
+  '_74424_',
+  '_74425_',
+  '_74426_',
+  '_74427_',
+  '_74428_',
+  '_74429_',
+  '_74430_',
+  '_74431_',
+  '_74432_',
+  '_74433_',
+  '_74434_',
+  '_74435_',
+  '_74436_',
+  '_74437_',
+  '_74438_',
+  '_74439_',
+  '_74440_',
+  '_74441_',
+  '_74442_',
+  '_74443_',
+  '_74444_',
+  '_74445_',
+  '_74446_',
+  '_74447_',
+  '_74448_',
+  '_74449_',
+  '_74450_',
+  '_74451_',
+  '_74452_',
+  '_74453_',
+  '_74454_',
+  '_74455_',
+  '_74456_',
+  '_74457_',
+  '_74458_',
+  '_74459_',
+  '_74460_',
+  '_74461_',
+  '_74462_',
+  '_74463_',
+  '_74464_',
+  '_74465_',
+  '_74466_',
+  '_74467_',
+  '_74468_',
+  '_74469_',
+  '_74470_',
+  '_74471_',
+  '_74472_',
+  '_74473_',
+  '_74474_',
+  '_74475_',
+  '_74476_',
+  '_74477_',
+  '_76276_',
+  '_76308_',
+  '_76309_',
+  '_76310_',
+  '_76311_',
+  '_76312_',
+  '_76313_',
+  '_76314_',
+  '_76315_',
+  '_76316_',
+  '_76317_',
+  '_76318_',
+  '_76319_',
+  '_76320_',
+  '_76321_',
+  '_76322_',
+  '_76323_',
+  '_76324_',
+  '_76325_',
+  '_76326_',
+  '_76327_',
+  '_76328_',
+  '_76329_',
+  '_76330_',
+  '_76331_',
+  '_76332_',
+  '_76333_',
+  '_76334_',
+  '_76335_',
+  '_76336_',
+  '_76337_',
+  '_76338_',
+  '_76339_',
+  '_76340_',
+  '_76341_',
+  '_76342_',
+  '_76343_',
+  '_76344_',
+  '_76494_',
+  '_76495_',
+  '_77518_',
+  'clkbuf_0__38310_',
+  'clkbuf_2_0_0__38310_',
+  'clkbuf_2_1_0__38310_',
+  'clkbuf_2_2_0__38310_',
+  'clkbuf_2_3_0__38310_',
+  'hold18889',
+  'hold19056',
+  'hold19325',
+  'hold19474',
+  'place8162',
+  'place8163',
+  'place8164',
+  'place8165',
+  'place8174',
+  'place8612',
+  'place8613',
+  'place8614',
+  'place8616',
+  'place8617',
+  'place8618',
+  'place8619',
+  'place8620',
+  'place8621',
+  'place8622',
+  'place8623',
+  'place8624',
+  'place8625',
+  'place8626',
+  'place8627',
+  'place8628',
+  'place8629',
+  'place8631',
+  'place8632',
+  'place8634',
+  'place8635',
+  'place8636',
+  'place8637',
+  'place8638',
+  'place8639',
+  'place8640',
+  'place8641',
+  'place8642',
+  'place8643',
+  'place8644',
+  'place8645',
+  'place8646',
+  'place8647',
+  'place8648',
+  'place8649',
+  'place8650',
+  'place8651',
+  'place8652',
+  'place8653',
+  'place8654',
+  'place8655',
+  'place8656',
+  'place8657',
+  'place8658',
+  'place8659',
+  'place8660',
+  'place8661',
+  'place8663',
+  'place8664',
+  'place8665',
+  'place8666',
+  'place8667',
+  'place8668',
+  'place8669',
+  'place8670',
+  'place8671',
+  'place8672',
+  'place8673',
+  'place8674',
+  'place8675',
+  'place8676',
+  'place8677',
+  'place8680',
+  'place8681',
+  'place8682',
+  'place8683',
+  'place8684',
+  'place8685',
+  'place8686',
+  'place8687',
+  'place8688',
+  'place8689',
+  'place9307',
+  'place9308',
+  'place9309',
+  'place9310',
+  'place9311',
+  'place9312',
+  'place9313',
+  'place9314',
+  'place9315',
+  'place9316',
+  'place9317',
+  'place9318',
+  'place9319',
+  'place9320',
+  'place9321',
+  'place9322',
+  'place9323',
+  'place9324',
+  'place9325',
+  'place9326',
+  'place9327',
+  'place9328',
+  'place9329',
+  'place9330',
+  'place9331',
+  'place9332',
+  'place9333',
+  'place9334',
+  'place9335',
+  'place9336',
+  'place9337',
+  'place9338',
+  'place9339',
+  'place9340',
+  'place9341',
+  'place9342',
+  'place9343',
+  'place9344',
+  'place9345',
+  'place9346',
+  'place9347',
+  'place9474',
+  'place9475',
+  'place9476',
+  'place9477',
+  'place9478',
+  'place9479',
+  'place9480',
+  'place9481',
+  'place9482',
+  'place9483',
   'u_viterbi.u_traceback.best_metric\[0\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[0\]$_DFF_P__16220',
+  'u_viterbi.u_traceback.best_metric\[0\]$_DFF_P__16400',
   'u_viterbi.u_traceback.best_metric\[1\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[1\]$_DFF_P__16221',
+  'u_viterbi.u_traceback.best_metric\[1\]$_DFF_P__16401',
   'u_viterbi.u_traceback.best_metric\[2\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[2\]$_DFF_P__16222',
+  'u_viterbi.u_traceback.best_metric\[2\]$_DFF_P__16402',
   'u_viterbi.u_traceback.best_metric\[3\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[3\]$_DFF_P__16223',
+  'u_viterbi.u_traceback.best_metric\[3\]$_DFF_P__16403',
   'u_viterbi.u_traceback.best_metric\[4\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[4\]$_DFF_P__16224',
+  'u_viterbi.u_traceback.best_metric\[4\]$_DFF_P__16404',
   'u_viterbi.u_traceback.best_metric\[5\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[5\]$_DFF_P__16225',
+  'u_viterbi.u_traceback.best_metric\[5\]$_DFF_P__16405',
   'u_viterbi.u_traceback.best_metric\[6\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[6\]$_DFF_P__16226',
+  'u_viterbi.u_traceback.best_metric\[6\]$_DFF_P__16406',
   'u_viterbi.u_traceback.best_metric\[7\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[7\]$_DFF_P__16227',
+  'u_viterbi.u_traceback.best_metric\[7\]$_DFF_P__16407',
   'u_viterbi.u_traceback.best_metric\[8\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[8\]$_DFF_P__16228',
+  'u_viterbi.u_traceback.best_metric\[8\]$_DFF_P__16408',
   'u_viterbi.u_traceback.best_metric\[9\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_metric\[9\]$_DFF_P__16229',
+  'u_viterbi.u_traceback.best_metric\[9\]$_DFF_P__16409',
   'u_viterbi.u_traceback.best_state\[0\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_state\[0\]$_DFF_P__16230',
+  'u_viterbi.u_traceback.best_state\[0\]$_DFF_P__16410',
   'u_viterbi.u_traceback.best_state\[1\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_state\[1\]$_DFF_P__16231',
+  'u_viterbi.u_traceback.best_state\[1\]$_DFF_P__16411',
   'u_viterbi.u_traceback.best_state\[2\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_state\[2\]$_DFF_P__16232',
+  'u_viterbi.u_traceback.best_state\[2\]$_DFF_P__16412',
   'u_viterbi.u_traceback.best_state\[3\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_state\[3\]$_DFF_P__16233',
+  'u_viterbi.u_traceback.best_state\[3\]$_DFF_P__16413',
   'u_viterbi.u_traceback.best_state\[4\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_state\[4\]$_DFF_P__16234',
+  'u_viterbi.u_traceback.best_state\[4\]$_DFF_P__16414',
   'u_viterbi.u_traceback.best_state\[5\]$_DFF_P_',
-  'u_viterbi.u_traceback.best_state\[5\]$_DFF_P__16235',
+  'u_viterbi.u_traceback.best_state\[5\]$_DFF_P__16415',
   'u_viterbi.u_traceback.start_state\[0\]$_DFFE_PN0P_',
   'u_viterbi.u_traceback.start_state\[1\]$_DFFE_PN0P_',
   'u_viterbi.u_traceback.start_state\[2\]$_DFFE_PN0P_',
@@ -1044,10 +1056,10 @@ except = [
 ]
 reason = "the functional ECO adds the patched logic and new registers in free sites and removes logic left without load; every other cell stays in place"
 
-# At most 1% of the base's 61,861 placed cells may move; cells added and nets rerouted are recorded
+# At most 1% of the base's 62,357 placed cells may move; cells added and nets rerouted are recorded
 [[goal]]
 figure = "cells_moved"
-max = 618
+max = 623
 
 [[goal]]
 figure = "cells_added"

@@ -177,10 +177,10 @@ except = [
 ]
 reason = "the functional ECO adds the patched logic and new registers in free sites and removes logic left without load; every other cell stays in place"
 
-# At most 1% of the base's 61,861 placed cells may move; cells added and nets rerouted are recorded
+# At most 1% of the base's 62,357 placed cells may move; cells added and nets rerouted are recorded
 [[goal]]
 figure = "cells_moved"
-max = 618
+max = 623
 
 [[goal]]
 figure = "cells_added"

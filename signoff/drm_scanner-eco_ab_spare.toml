@@ -122,10 +122,10 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ['spare_*_flop_*']
 reason = "the spare-cell stage adds islands of tied-off spare cells, a scan flop among them, in free sites; every existing cell stays in place and no clock pin of a spare flop is on a clock net"
 
-# At most 1% of the base's 61,861 placed cells may move; cells added and nets rerouted are recorded
+# At most 1% of the base's 62,357 placed cells may move; cells added and nets rerouted are recorded
 [[goal]]
 figure = "cells_moved"
-max = 618
+max = 623
 
 [[goal]]
 figure = "cells_added"
