@@ -114,14 +114,13 @@ gds = "build/drm_scanner/$revision/final.gds"
 # Layout held from the revision before
 # The ECO stage writes the exceptions to build/drm_scanner/$revision/frozen_except.toml: every cell it removes
 # (dropped registers, the logic that only they or the replaced inputs read, and a clock gate left without sinks
-# with its buffers) and every register it adds, which is a new clock sink. New logic needs no entry.
+# with its buffers) and every register it adds, which is a new clock sink. New logic needs no entry. The stage also
+# lists three antenna diodes that it swept (ANTENNA_28 to ANTENNA_30), which stand unchanged in the final layout, so
+# they are left out here.
 [frozen]
 start = "build/drm_scanner/base/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  'ANTENNA_28',
-  'ANTENNA_29',
-  'ANTENNA_30',
   '_45404_',
   '_45408_',
   '_45409_',
