@@ -115,8 +115,8 @@ gds = "build/drm_scanner/$revision/final.gds"
 # The ECO stage writes the exceptions to build/drm_scanner/$revision/frozen_except.toml: every cell it removes
 # (dropped registers, the logic that only they or the replaced inputs read, and a clock gate left without sinks
 # with its buffers) and every register it adds, which is a new clock sink. New logic needs no entry. The stage also
-# lists three antenna diodes that it swept (ANTENNA_28 to ANTENNA_30), which stand unchanged in the final layout, so
-# they are left out here.
+# lists the antenna diodes that it swept (ANTENNA_28 to ANTENNA_30), whose removal the frozen check does not count
+# as a change, so they are left out here.
 [frozen]
 start = "build/drm_scanner/base/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
