@@ -119,38 +119,41 @@ gds = "build/drm_scanner/$revision/final.gds"
 start = "build/drm_scanner/eco_a/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  '_73365_',
-  '_73366_',
-  '_73370_',
-  '_73372_',
-  '_73373_',
-  '_73377_',
-  '_73378_',
-  '_73380_',
-  '_73384_',
-  '_73386_',
-  '_73387_',
-  '_73389_',
-  '_73390_',
-  '_73391_',
-  '_73392_',
-  '_73393_',
-  '_73395_',
-  '_73397_',
-  '_73398_',
-  '_73399_',
-  '_73401_',
-  '_73402_',
-  '_73404_',
-  '_73405_',
-  '_73406_',
-  '_73407_',
-  '_73409_',
-  '_73413_',
-  '_73414_',
-  '_73416_',
-  '_73417_',
-  '_73420_',
+  '_74196_',
+  '_74197_',
+  '_74201_',
+  '_74203_',
+  '_74204_',
+  '_74208_',
+  '_74209_',
+  '_74210_',
+  '_74212_',
+  '_74213_',
+  '_74214_',
+  '_74215_',
+  '_74217_',
+  '_74218_',
+  '_74223_',
+  '_74225_',
+  '_74226_',
+  '_74228_',
+  '_74229_',
+  '_74230_',
+  '_74231_',
+  '_74232_',
+  '_74233_',
+  '_74234_',
+  '_74235_',
+  '_74236_',
+  '_74237_',
+  '_74238_',
+  '_74239_',
+  '_74241_',
+  '_74243_',
+  '_74245_',
+  '_74246_',
+  '_74247_',
+  '_74250_',
   'ecc_corrected_count\[0\]$_DFF_PN0_',
   'ecc_corrected_count\[1\]$_DFF_PN0_',
   'ecc_corrected_count\[2\]$_DFF_PN0_',
@@ -162,18 +165,9 @@ except = [
   'ecc_double$_DFF_PN0_',
   'ecc_double_flag$_DFF_PN0_',
   'ecc_single$_DFF_PN0_',
-  'hold18242',
-  'hold18243',
-  'hold18318',
-  'hold18324',
-  'hold18344',
-  'hold18345',
-  'hold18347',
-  'hold18348',
-  'hold18596',
-  'hold18597',
-  'hold18603',
-  'hold18684',
+  'eco_hold_119698',
+  'hold18652',
+  'hold18855',
 ]
 reason = "the functional ECO adds the patched logic and new registers in free sites and removes logic left without load; every other cell stays in place"
 
