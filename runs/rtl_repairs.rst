@@ -91,6 +91,50 @@ Checks on the repaired RTL
 
 At 174332f, ``signoff run --only design,bench`` passes 17 of 17 items in ``base``, ``eco_a``, ``eco_ab``, ``eco_abc`` and ``low_power``, and ``--only coverage,mutants`` in the base passes with 90% of all mutants and 95% of the control mutants caught. The unit benches ``run_fft_pilot.sh`` and ``run_control.sh`` pass. The ``low_snr`` run of ``eco_abc`` ends at 20.73 ms, so its watchdog in ``eco/eco_a.patch`` moves from 21 to 22 ms.
 
+Rebuild
+-------
+
+Every revision was built again in a clean checkout with an empty build folder (``/var/cache/drm_scanner/rel/r12``), the ECO chain in turn and ``low_power`` beside it, at the thread counts of the Makefile. The first build, at e9737fd, met its own tree and timing targets, but the base's sign-off failed ``clocks`` on seven pins:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 257.75 ps (at most 150), m_axis_event_tdata[26]$_SDFFE_PN0P_/CLK; 7 of 7038 pins over
+
+Six event output registers and the FIFO's read pointer hung on one ``sg13g2_buf_1`` up to 170 um away. The tree stage gives an early port register a short chain of ``sg13g2_buf_1`` of its own, and a later round of the port register balance had taken the last buffer's net as a leaf for the other early registers within its 250 um radius. Every other check of that sign-off passed. The leaf search now skips nets driven by those buffers (6e124fc), and the base and ``low_power`` were built again from the tree stage. In the rebuilt base no register moves to such a net, and 64 early port registers have buffers of their own.
+
+On the rebuilt base, ``eco_a``'s stage stopped twice with a segmentation fault in ``repair_antennas``, in its diode placement (``RepairAntennas::setDiodeLoc``), after the first detailed route of the ECO, which had destroyed 934 cells. The stage now repairs antennas with ``-jumper_only`` and places a diode of its own on each net still over the ratio (31aa556). In ``eco_a`` the jumpers left one net over the ratio, ``_34229_``, and one diode cleared it:
+
+.. code-block:: text
+
+   eco_functional: 0 nets over the antenna ratio after 3 jumper rounds, 1 diode rounds and 1 diodes
+   eco_functional: after, worst setup 0.341 ns and hold 0.051 ns over modes and corners
+
+The base's sign-off with ``--record`` at 6e124fc gave SIGNOFF PASS with 30 checks, and all six own checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.1
+     - Repaired RTL
+   * - Logic cells, flip-flops
+     - 45,885, 7,032
+     - 46,243, 7,038
+   * - Setup at slow, hold
+     - +0.877 ns, +0.050 ns
+     - +0.331 ns, +0.051 ns
+   * - Power on the workload run
+     - 20.4 mW
+     - 20.63 mW
+   * - Utilization (sign-off, whole core)
+     -
+     - 46.27%
+   * - Mutants, all and control
+     - 90%, 85%
+     - 90%, 95%
+
+The own clock report of the rebuilt base misses one target at slow: ``deint_ram``'s clock leads its registers by 0.697 ns against at least 0.700 ns (0.695 ns in ``eco_a``).
+
 What was not tested
 -------------------
 
