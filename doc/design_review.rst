@@ -133,7 +133,7 @@ Second review
      - high
      - Each pilot scores four times its power less the bins a gain-reference spacing either side, so a cell on the comb of gain references scores 4 data-cell powers and a frequency pilot 6 (``spec.rst``, Pilot search). Without noise the true offset leads every other by at least 2 data-cell powers at every pattern position, occupancy and offset. With the pattern position drawn at random, at least 90 of 100 channels acquire from 14, 17, 17 and 21 dB in modes A to D in the base, and from 14, 15, 17 and 21 dB in ``eco_abc``.
      - Reference model self-check, which also checks the score of every offset, pattern position and occupancy without noise (``python3 model/drm_model.py --check``), the margin sweeps (``python3 model/pilot_margin.py``, also with ``--revision eco_ab`` and ``--revision eco_abc``), and the ``pilot_tie`` scan in the ``mode_d`` run, which fails on the plain sum
-     - fixed in the RTL; no layout with the fix is signed off yet
+     - fixed; every revision rebuilt with the fix gave SIGNOFF PASS with ``--record`` (``runs/rtl_repairs.rst``), and no release run has been made with it
    * - S5
      - A sample reset that arrives in the cycle after ``fe_valid`` rises cut the strobe short, while the acknowledge had already gone back, so the correction was lost and the next one came with the following tag.
      - medium

@@ -409,3 +409,8 @@ Sign-off of the third build
 ``make signoff REVISION=low_power SIGNOFF_FLAGS=--record SIGNOFF_CORES=9`` in a clean checkout of 00f1776 with this build gave SIGNOFF FAIL on ``electrical`` alone: two SRAM inputs exceed their slew limit of 0.5952 ns at slow, ``A_DIN[8]`` of ``u_scorer.u_table_ram`` at 0.622 ns behind the scan flop ``u_scorer.mem_wdata[8]`` and ``A_WEN`` of ``u_demapper.u_deint_ram`` at 0.604 ns behind a ``nor2_1``, both over long wires. Every other check passed; power 11.62 mW, setup +0.961 ns, hold +0.048 ns, port registers 0.239 ns in sign-off's measure. The project's own checks ran after it: four-state, scan shift (10 chains, 7,027 registers), view read-back, current density (worst 0.07 of the limit), the floorplan targets at global placement and on the final layout, the register proof and the bench traces against ``eco_abc`` passed, eight of eight. With the SRAM reads counted with their selects the power is about 13.49 mW (estimate: the first build's difference of 1.874 mW on the SRAM clock pins added, since the RTL and the workload are the same). The flow's own extraction reads the two pins at 0.561 and 0.548 ns; read as the timing ECO stage reads the design, with sign-off's views and the corner's scaled extraction, they come to 0.622 and 0.603 ns, and ``report_check_types -max_slew`` names exactly these two.
 
 The timing ECO stage of the released revisions buffers only SRAM outputs over their capacitance limit, and it is a digest input of those revisions, so ``low_power`` now runs its own copy (``flow/low_power/eco_timing.tcl``), which also gives each SRAM input over its slew limit in that reading a ``buf_4`` 5 um from the pin. Run on the third build's routed database (375228e), it buffered exactly the two pins (22 cells added in place of 20), after which the same reading gives them 0.071 and 0.079 ns and names no pin over its slew limit, with setup +0.962 ns and hold +0.048 ns. A fourth build from the timing ECO stage on, with its sign-off, is the next step; until then the revision has no signed-off layout at the current commit. The second build (cd52aa1) is the last that gave SIGNOFF PASS, with the skew target missed.
+
+Rebuild from the repaired RTL
+-----------------------------
+
+The revision was built again from the repaired RTL with the rest of the chain (``runs/rtl_repairs.rst``), from the tree stage at 6e124fc with the timing ECO stage of 375228e. Its sign-off with ``--record`` gave SIGNOFF PASS with 31 checks at 11.64 mW, setup +0.713 ns and hold +0.051 ns, and port registers 0.142 ns from their clock's mean arrival. The clock report at final meets every target but the ``core_clk`` skew, 1.092 ns against 1.0 ns, with an insertion of 3.66 ns and a least SRAM lead of 0.754 ns. The fitted clock-wire values of the third build held the skew to 0.769 ns on the old netlist; on this one they do not, and no further tree trial was made.

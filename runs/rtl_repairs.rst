@@ -109,7 +109,48 @@ On the rebuilt base, ``eco_a``'s stage stopped twice with a segmentation fault i
    eco_functional: 0 nets over the antenna ratio after 3 jumper rounds, 1 diode rounds and 1 diodes
    eco_functional: after, worst setup 0.341 ns and hold 0.051 ns over modes and corners
 
-The base's sign-off with ``--record`` at 6e124fc gave SIGNOFF PASS with 30 checks, and all six own checks passed:
+Each revision was then signed off with ``--record`` in the same checkout, which renewed ``runs/signoff.csv``. The first sign-off of ``eco_a`` failed ``frozen`` on its except list alone: the stage lists the antenna diodes that it swept (``ANTENNA_28`` to ``ANTENNA_30``), whose removal the frozen check does not count as a change. They were left out, and the run was made again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Built
+     - Sign-off
+     - Setup, hold
+     - Power
+   * - ``base``
+     - 57 min from the tree stage
+     - PASS, 30 checks, own checks passed
+     - +0.331, +0.051 ns
+     - 20.63 mW
+   * - ``eco_a``
+     - 39 min
+     - PASS, 31 checks, own checks passed
+     - +0.333, +0.051 ns
+     - 20.63 mW
+   * - ``eco_ab``
+     - 38 min
+     - PASS, 31 checks, own checks passed
+     - +0.331, +0.050 ns
+     - 20.70 mW
+   * - ``eco_ab_spare``
+     - 17 min
+     - PASS, 31 checks, own checks passed
+     - +0.330, +0.048 ns
+     - 20.70 mW
+   * - ``eco_abc``
+     - 14 min, 42 gates on spares
+     - PASS, 31 checks, own checks passed
+     - +0.330, +0.048 ns
+     - 20.72 mW
+   * - ``low_power``
+     - 74 min from the tree stage
+     - PASS, 31 checks, own checks passed
+     - +0.713, +0.051 ns
+     - 11.64 mW
+
+The base against release 1.1.1:
 
 .. list-table::
    :header-rows: 1

@@ -49,3 +49,11 @@ low_power_tree_trial_11,flow/low_power/cts.tcl on the second build's placement,c
 low_power_tree_trial_12,flow/low_power/cts.tcl on the second build's placement,cts,,,,,,,"as 11 for gated clusters over 0.3 ns late: skew 0.976 ns, clock slew 0.769 ns, port registers 0.327 ns; not kept"
 low_power_tree_trial_13,flow/low_power/cts.tcl on the second build's placement,cts,0.607,0.000,0.095,,,,"clock wires estimated at 0.65e-3 kOhm/um and 1.3e-4 pF/um, fitted to the second build's extraction: skew 0.890 ns with those values, port registers 0.136 ns; built as the third build"
 low_power_3,make gds finish views REVISION=low_power,final,0.961,0.000,0.048,0,,946322,"third build at 00f1776 from the tree stage with fitted clock wires: skew 0.769 ns, insertion 3.701 ns, port registers 0.212 ns (sign-off 0.239 ns), least SRAM lead 0.831 ns, leaves of 6; sign-off FAIL on two SRAM input slews (0.622 and 0.604 ns over 0.5952 ns) at 11.62 mW; own timing ECO stage buffers them from 375228e"
+repaired_base_1,make gds finish views (clean checkout at e9737fd),final,0.186,0.000,0.053,0,0,1010062,"first build of the repaired RTL; sign-off FAIL on clocks alone: 7 event output register clock pins at 257.75 ps (typ, limit 150 ps) behind one port-register buf_1; leaf search fixed in 6e124fc, rebuilt from the tree stage"
+repaired_eco_a_1,make gds finish views REVISION=eco_a,eco_functional,,,,,,,"repair_antennas stopped with a segmentation fault in its diode placement, twice; jumpers and the stage's own diodes from 31aa556"
+repaired_base_2,make gds finish views (6e124fc from the tree stage),final,0.331,0.000,0.051,0,0,1010154,"sign-off --record PASS, 30 checks, 20.63 mW; deint_ram lead 0.697 ns misses the clock report's 0.700 ns"
+repaired_eco_a,make gds finish views REVISION=eco_a (31aa556),final,0.333,0.000,0.051,0,0,1000344,"one diode for the net that jumpers left over the ratio; sign-off --record PASS, 31 checks, after the swept diodes left the except list"
+repaired_eco_ab,make gds finish views REVISION=eco_ab,final,0.331,0.000,0.050,0,0,1001612,"two diodes after three jumper rounds; sign-off --record PASS, 31 checks, 20.70 mW"
+repaired_eco_ab_spare,make gds finish views REVISION=eco_ab_spare,final,0.330,0.000,0.048,0,0,1025454,"sign-off --record PASS, 31 checks"
+repaired_eco_abc,make gds finish views REVISION=eco_abc,final,0.330,0.000,0.048,0,0,1025454,"ECO C on 42 spare gates; sign-off --record PASS, 31 checks, 20.72 mW"
+repaired_low_power,make gds finish views REVISION=low_power (6e124fc from the tree stage),final,0.713,0.000,0.051,0,0,952558,"sign-off --record PASS, 31 checks, 11.64 mW; core_clk skew 1.092 ns misses 1.0 ns"
