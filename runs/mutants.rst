@@ -349,4 +349,4 @@ Every survivor has the verdict that the table of survivors gives.
 Repaired RTL
 ------------
 
-After the repairs of ``runs/rtl_repairs.rst``, ``signoff run signoff/drm_scanner.toml --only coverage,mutants`` at 174332f caught 27 of 30 mutants (90%) and 19 of 20 in control logic (95%) in the base, with 98.2% of lines and 96.7% of branches covered. The survivors are 17, 25 and 28 over all modules and 90 in control logic, each with the verdict that the table of survivors gives. 108 and 109 no longer survive. The later revisions had not been run with the repaired RTL at that commit.
+After the repairs of ``runs/rtl_repairs.rst``, ``signoff run signoff/drm_scanner.toml --only coverage,mutants`` at 174332f caught 27 of 30 mutants (90%) and 19 of 20 in control logic (95%) in the base, with 98.2% of lines and 96.7% of branches covered. The survivors are 17, 25 and 28 over all modules and 90 in control logic, each with the verdict that the table of survivors gives. 108 and 109 no longer survive. The sign-offs of the rebuilt revisions (``runs/rtl_repairs.rst``) drew the same mutants and caught 90% and 95% in every revision. Their survivors are 16, 24 and 27 over all modules and 110 in control logic in ``eco_a``, ``eco_ab``, ``eco_ab_spare`` and ``eco_abc``, and 16, 24 and 28 and 90 in ``low_power``, each the same change as a survivor of the table of survivors under another number.
