@@ -6,7 +6,7 @@
 
 The picture shows `low_power` as rebuilt from the repaired RTL: the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner. The other revisions share this floorplan (`runs/drm_scanner_routed.png` is the base).
 
-Six revisions are delivered (`doc/integration.rst`). `base` is the frozen RTL built from synthesis. `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` are ECOs on the routed layout of the revision before, the last one in metal only on spare cells. `low_power` has the function, pins and outline of `eco_abc`, built again from synthesis with a clock tree of small cells and a short RTL change, so that the SoC can take it in place of `eco_abc` (`doc/low_power.rst`, `runs/low_power.rst`). What each release closed is in `runs/releases.rst`.
+Six revisions are delivered (`doc/integration.rst`). `base` is the frozen RTL with the repairs of `runs/rtl_repairs.rst`, built from synthesis. `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` are ECOs on the routed layout of the revision before, the last one in metal only on spare cells. `low_power` has the function, pins and outline of `eco_abc`, built again from synthesis with a clock tree of small cells and a short RTL change, so that the SoC can take it in place of `eco_abc` (`doc/low_power.rst`, `runs/low_power.rst`). What each release closed is in `runs/releases.rst`.
 
 ## Targets and results
 
