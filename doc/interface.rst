@@ -329,9 +329,9 @@ Registers are 32 bits wide. A write to a read-only or unused address is done and
 
 ``STATE`` codes: 0 idle, 1 table clear, 2 capture and acquisition, 3 coarse correction, 4 pilot search, 5 fine correction, 6 symbol timing and channel estimate, 7 FAC and SDC decoding, 8 table update, 9 event.
 
-Read the results once ``BUSY`` is 0. During a scan, ``FOUND``, ``FAC_OK`` and ``SDC_OK`` read 0, and the other fields change as the scan's steps end: mode, start and angle at the end of acquisition, offset and occupancy after the pilot search, and SNR at the table update. After a scan with ``FOUND`` 0, ``RESULT`` and ``TIMING`` hold no result.
+Read the results once ``BUSY`` is 0. From the ``START``, ``FOUND``, ``FAC_OK`` and ``SDC_OK`` read 0 until the scan sets them, and the other fields change as the scan's steps end: mode, start and angle at the end of acquisition, offset and occupancy after the pilot search, and SNR at the table update. After a scan with ``FOUND`` 0, ``RESULT`` and ``TIMING`` hold no result.
 
-A ``START`` while ``BUSY`` is 1 is ignored. A ``START`` while ``TABLE_READY`` is 0 starts the scan once the table is clear. ``ABORT`` returns the block to idle with no event. ``STATE`` reads 0 as soon as the write takes effect, and ``BUSY`` stays 1 until the unit that is running has finished, at most 39,291 ``core_clk`` cycles (a pilot search in mode A that tests every occupancy), or longer while a sample reset holds a correction in transfer. Wait for ``BUSY`` 0 before the next ``START``.
+A ``START`` while ``BUSY`` is 1 is ignored. A ``START`` while ``TABLE_READY`` is 0 starts the scan once the table is clear. ``ABORT`` returns the block to idle with no event. ``STATE`` reads 0 as soon as the write takes effect, and ``BUSY`` stays 1 until the unit that is running has finished, at most 39,291 ``core_clk`` cycles (a pilot search in mode A that tests every occupancy), or longer while a sample reset holds a correction in transfer or a table update waits for room in the event path. Wait for ``BUSY`` 0 before the next ``START``.
 
 Service table
 -------------
