@@ -414,3 +414,5 @@ Rebuild from the repaired RTL
 -----------------------------
 
 The revision was built again from the repaired RTL with the rest of the chain (``runs/rtl_repairs.rst``), from the tree stage at 6e124fc with the timing ECO stage of 375228e. Its sign-off with ``--record`` gave SIGNOFF PASS with 31 checks at 11.64 mW, setup +0.713 ns and hold +0.051 ns, and port registers 0.142 ns from their clock's mean arrival. The clock report at final meets every target but the ``core_clk`` skew, 1.092 ns against 1.0 ns, with an insertion of 3.66 ns and a least SRAM lead of 0.754 ns. The fitted clock-wire values of the third build held the skew to 0.769 ns on the old netlist; on this one they do not, and no further tree trial was made.
+
+``flow/low_power/tree_power.tcl``, run in the rebuild's checkout on its tree database ``build/drm_scanner/low_power/cts.odb`` with ``ACTIVITY_RUN=build/signoff/drm_scanner-eco_abc`` (the rebuilt ``eco_abc``'s sign-off run), ``ANNOTATE=sequential`` and ``DELAY_PREFIXES=balance_buffer_``, gives 8.32 mW for the clock network with the register clock pins (7.92 mW in the third build), within the target of 9.0 mW. The balance cells on the ungated part of the ``core_clk`` tree come to 111 cells and 0.61 mW, so the tree target of 0.1 mW is still missed. ``make power-breakdown REVISION=low_power SIGNOFF_RUN=build/signoff/drm_scanner-low_power`` reproduces the sign-off run's 11.642 mW exactly and gives 6.87 mW for the clock network with the register clock pins, which the same tree-stage estimate with that run's own activity puts at 6.98 mW (1.7% high). With ``A_REN`` counted equal to ``A_MEN``, the single-port macros take 3.49 mW on their clock pins in place of the 1.64 mW that sign-off counts, and the total is about 13.49 mW (estimate, from the summary's state model on this run). The summary finds ``A_REN`` on the net of ``A_MEN`` at four macros only, because synthesis drives it through a buffer at ``deint_ram`` and ``gain_ram``, and counting those two as well adds 0.005 mW.
