@@ -123,17 +123,4 @@ $(FINAL_DIR)/final.odb: $(STAMPS)/$(REVISION).sum
 	  $(LOG_CHECK) $(BUILD_DIR)/$(ECO_STAGE)_$(REVISION).log; \
 	  echo "$(ECO_STAGE): $$(( $$(date +%s) - start )) s"
 
-# Sign off the revision with its own configuration and the project's checks on the patched sources
-signoff-checks:
-	signoff run signoff/$(DESIGN)-$(REVISION).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/$(DESIGN)-$(REVISION)
-	RTL_DIR=$(ECO_SRC)/rtl OUT=$(CURDIR)/build/fourstate/$(REVISION) sh tests/fourstate/run.sh
-	OUT=$(CURDIR)/build/scan/$(REVISION) sh tests/scan/run.sh $(FINAL_DIR)/final.odb
-	sh tests/views/run.sh $(VIEWS_DIR)
-	openroad -python -no_splash -threads 1 -exit flow/check/current_density.py $(FINAL_DIR)/final.odb \
-	  VDD=build/signoff/$(DESIGN)-$(REVISION)/ir/VDD.current.csv VSS=build/signoff/$(DESIGN)-$(REVISION)/ir/VSS.current.csv
-	STAGE=global_place $(OPENROAD) -log $(BUILD_DIR)/check_floorplan_$(REVISION).log flow/check/floorplan_targets.tcl
-	STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final_$(REVISION).log flow/check/floorplan_targets.tcl
-	$(LOG_CHECK) $(BUILD_DIR)/check_floorplan_$(REVISION).log $(BUILD_DIR)/check_final_$(REVISION).log
-
 endif

@@ -13,6 +13,12 @@ CHECK_ENV := RTL_DIR=$(SRC_DIR)/$(CHECK_LOGIC)/rtl OUT=$(CURDIR)/build/fourstate
 SCAN_ENV := OUT=$(CURDIR)/build/scan/$(REVISION)
 endif
 
+# The functional ECOs' frozen exceptions come from their own build
+ifneq ($(filter eco_a eco_ab,$(REVISION)),)
+SIGNOFF_CONFIG := build/signoff/config/$(DESIGN)-$(REVISION).toml
+SIGNOFF_CONFIG_FILE := $(SIGNOFF_CONFIG)
+endif
+
 # Checks of the revision's own beyond sign-off
 OWN_CHECKS := \
   "$(CHECK_ENV) sh tests/fourstate/run.sh" \
@@ -27,7 +33,7 @@ OWN_CHECKS := \
   $(if $(filter low_power,$(REVISION)),"sh eco/low_power/prove.sh" "sh eco/low_power/trace.sh")
 
 # Sign off the revision, then run every own check whatever the verdict, and fail if anything failed
-signoff-checks:
+signoff-checks: $(SIGNOFF_CONFIG_FILE)
 	@status=0; \
 	echo "signoff-checks: signoff run $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -36,3 +42,8 @@ signoff-checks:
 	  if sh -c "$$check"; then echo "signoff-checks: passed"; else echo "signoff-checks: FAILED"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Fill a functional ECO's configuration with the except list of its stage
+build/signoff/config/$(DESIGN)-%.toml: signoff/$(DESIGN)-%.toml FORCE
+	@mkdir -p $(@D)
+	python3 flow/lib/frozen_except.py $< $(BUILD_DIR)/$*/frozen_except.toml $(BUILD_DIR)/$*/eco/changes.txt $@

@@ -114,61 +114,14 @@ gds = "build/drm_scanner/$revision/final.gds"
 # Layout held from the revision before
 # The ECO stage writes the exceptions to build/drm_scanner/$revision/frozen_except.toml: every cell it removes
 # (dropped registers, the logic that only they or the replaced inputs read, and a clock gate left without sinks
-# with its buffers) and every register it adds, which is a new clock sink. New logic needs no entry.
+# with its buffers) and every register it adds, which is a new clock sink. New logic needs no entry. The hold buffers
+# among them are numbered in another order by each build, so 'make signoff-checks' fills the list below from the
+# build into build/signoff/config/ (flow/lib/frozen_except.py), leaving out the antenna diodes that the stage swept,
+# whose removal the frozen check does not count. Run from this file alone, the frozen check fails.
 [frozen]
 start = "build/drm_scanner/eco_a/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  '_74196_',
-  '_74197_',
-  '_74201_',
-  '_74203_',
-  '_74204_',
-  '_74208_',
-  '_74209_',
-  '_74210_',
-  '_74212_',
-  '_74213_',
-  '_74214_',
-  '_74215_',
-  '_74217_',
-  '_74218_',
-  '_74223_',
-  '_74225_',
-  '_74226_',
-  '_74228_',
-  '_74229_',
-  '_74230_',
-  '_74231_',
-  '_74232_',
-  '_74233_',
-  '_74234_',
-  '_74235_',
-  '_74236_',
-  '_74237_',
-  '_74238_',
-  '_74239_',
-  '_74241_',
-  '_74243_',
-  '_74245_',
-  '_74246_',
-  '_74247_',
-  '_74250_',
-  'ecc_corrected_count\[0\]$_DFF_PN0_',
-  'ecc_corrected_count\[1\]$_DFF_PN0_',
-  'ecc_corrected_count\[2\]$_DFF_PN0_',
-  'ecc_corrected_count\[3\]$_DFF_PN0_',
-  'ecc_corrected_count\[4\]$_DFF_PN0_',
-  'ecc_corrected_count\[5\]$_DFF_PN0_',
-  'ecc_corrected_count\[6\]$_DFF_PN0_',
-  'ecc_corrected_count\[7\]$_DFF_PN0_',
-  'ecc_double$_DFF_PN0_',
-  'ecc_double_flag$_DFF_PN0_',
-  'ecc_single$_DFF_PN0_',
-  'eco_hold_119698',
-  'hold18652',
-  'hold18855',
-]
+except = []
 reason = "the functional ECO adds the patched logic and new registers in free sites and removes logic left without load; every other cell stays in place"
 
 # At most 1% of the base's 62,357 placed cells may move; cells added and nets rerouted are recorded
