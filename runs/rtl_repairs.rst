@@ -60,14 +60,22 @@ The acquisition runs on a gated clock that is enabled while the sequencer's next
 
 The sequencer now ignores ``acquisition_done`` while ``acquisition_start`` is high, and ``fac_ready`` and ``sdc_ready`` while ``demapper_start`` is high. The same kind of fault stood where an FFT finished in the cycle of an ABORT during the pilot search or channel estimate: the sequencer issued ``pilot_search_start`` or ``equalizer_start_symbol`` to a unit whose clock stopped at that edge, counted the unit busy for good, and a later ABORT left ``BUSY`` at 1. Those starts are no longer issued on the way to DRAIN.
 
-The ``nosignal`` run times the end of acquisition from the last raw sample of a scan, and then aborts five silent scans 535 ns before their expected SCAN_DONE, each START five ring cycles later than the one before. The scan after each ABORT, on another channel, must take its 4,096 raw samples. On the sequencer of release 1.1.1 the fourth ABORT lands in the cycle in which acquisition ends:
+The ``nosignal`` run places each ABORT in a chosen ``core_clk`` cycle. The bench counts core edges from the edge that takes a reference sample of the stream, holds the stream for up to 20 sample cycles before that sample so that a ring edge gives the wanted cycle, and reads the outcome at the ports: SCAN_DONE sent after an ABORT at the end of acquisition, or ``BUSY`` 1 with ``STATE`` 0 after an ABORT at the FFT's end. Each sweep steps from the expected race until the outcome changes and must cover the race cycle and one cycle on either side of it, at the end of acquisition and at the FFT's end in the pilot search and in the channel estimate of a ``mode_c`` scan. A silent scan follows each aborted found scan and is aborted in turn, and every scan after an ABORT must return to idle or take its 4,096 raw samples. On the current RTL the log reads:
+
+.. code-block:: text
+
+   ABORT sweep at the end of acquisition: 4 attempts, 4 landing cycles from -2 to 1, race in cycle -1
+   ABORT sweep at the FFT's end in the pilot search: 3 attempts, 3 landing cycles from -1 to 1, race in cycle 0
+   ABORT sweep at the FFT's end in the channel estimate: 3 attempts, 3 landing cycles from -1 to 1, race in cycle 0
+
+On the sequencer of release 1.1.1 the run fails at the end of acquisition, and with only the starts on the way to DRAIN put back it fails in the pilot search (and, with only the channel estimate's start put back, in the channel estimate):
 
 .. code-block:: text
 
    FAIL SCAN_DONE after 0 raw samples of the scan after an ABORT
-   BENCH FAIL
+   FAIL STATUS never reached idle after the ABORT of the scan after an ABORT at the FFT's end in the pilot search (last 0x00000003)
 
-With the repair the run passes. The lost unit start was shown with a harness that forces ``scan_abort`` for one cycle inside the block, over four cycles either side of every unit event of a ``mode_c`` scan (183 runs), which the project's bench may not do because it would reach into the design. Before the repair an ABORT at the FFT's end in the pilot search or channel estimate, followed by a silent scan and a second ABORT, left ``BUSY`` at 1. After it the same sequences returned to idle.
+The run now simulates 12.6 ms in place of 5.2 ms, and the bench item takes 20 to 26 s in the five revisions, under the 40 s limit. Its watchdog allowance in ``nosignal`` is 20,000 us.
 
 Reset assertion between edges
 -----------------------------
@@ -174,11 +182,20 @@ The base against release 1.1.1:
      - 90%, 85%
      - 90%, 95%
 
+The worst setup path of the rebuilt base is no longer inside the Viterbi unit (``u_viterbi.branch[31]`` to ``u_viterbi.metric[452]``, now +0.753 ns). It runs from ``m_axis_event_tready`` into the event output register, whose enable now shares its D logic with the synchronous reset. The input arrives 4.2 ns after its reference register's clock, passes a 0.62 ns hold delay cell (``sg13g2_dlygate4sd3_1``) and a ``nand2_1`` that drives 98 fF at 0.97 ns of slew, and reaches the output register's bits through three levels of ``buf_1``. Sign-off's ``sta.tsv`` of the base at slow gives 18 setup endpoints under 0.75 ns, and every one is a bit of that register behind ``tready``:
+
+.. code-block:: text
+
+   0.330981  m_axis_event_tdata[0]$_SDFFE_PN0P_/D      m_axis_event_tready
+   0.753358  u_viterbi.metric[452]$_SDFFE_PP0P_/D      u_viterbi.branch[31]$_DFF_P_
+
+The path meets timing with 0.331 ns to spare, so the layout was left as built. A later build can give the stall net a stronger driver than repair chose while the slack stayed above its margin.
+
 The own clock report of the rebuilt base misses one target at slow: ``deint_ram``'s clock leads its registers by 0.697 ns against at least 0.700 ns (0.695 ns in ``eco_a``).
 
 What was not tested
 -------------------
 
-- The ABORT sweep hits the end of acquisition through the phase of the three clocks, so a change of timing can make it miss that cycle and pass without testing it.
-- The lost unit start has no bench test, and the guard on ``fac_ready`` and ``sdc_ready`` was not reached by any run.
+- The guard on ``fac_ready`` and ``sdc_ready`` is reached by no run. Each ready rises while the equalizer works on a symbol or one cycle after its done, so after an ABORT the demapper's clock runs one more edge and clears the ready. An ABORT forced inside the block in each of the 11 cycles around both readies of a ``mode_c`` scan left no ready set.
+- The ABORT sweeps rest on measured latencies: acquisition ends 65,627 cycles after the first raw sample, the FFT's done comes 21,634 cycles after the reference sample, and ``scan_abort`` follows the ring write by 420 ns and three core cycles. A change of more than about three cycles makes a sweep fail as missing the race cycle, and the figures must then be measured again. The race cycle itself is not visible at the ports of the repaired RTL and is inferred from where the outcome changes. Only ``mode_c`` and the first FFT of the channel estimate are swept.
 - Sign-off does not time a reset pin's clear to a port. On ``sample_clk`` and ``ring_clk`` the output budgets leave 44 and 22 ns after the synchronizer's edge for the reset net and the clear, which were not measured.

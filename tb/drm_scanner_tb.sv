@@ -459,50 +459,326 @@ module drm_scanner_tb;
     expect_register(REG_STATUS, 32'hF1, 32'h0, "idle after the scan");
   endtask
 
-  // ABORT scans of a silent band in the cycle in which acquisition ends. A write takes effect in the core about 470 ns
-  // after it is sent and SCAN_DONE leaves 6 cycles after acquisition ends, so each ABORT is sent 535 ns before the
-  // expected SCAN_DONE. Each START is 5 ring cycles later than the one before, which moves the end of acquisition
-  // against the ring clock until an ABORT lands in that cycle. The scan after each ABORT, on another channel, must
-  // take its own raw samples.
-  task automatic sweep_abort_acquisition(realtime end_delay);
-    string   name;
-    realtime launch;
+  // ABORT sweeps around the ends of gated units
+  //
+  // An ABORT in the cycle in which a gated unit finishes can leave its done, or a start, behind its stopped clock.
+  // The bench places each ABORT in a chosen core_clk cycle from its own count of core_clk edges. The node raises its
+  // request at the rising ring_clk edge 420 ns after a write is launched at a falling edge, and scan_abort follows
+  // 3 core cycles later. A unit ends a fixed number of core cycles after the edge that takes a reference sample: the
+  // first raw sample for the acquisition, and the last sample of the first symbol after a correction for the FFT.
+  // Ring edges lie 4.24 core cycles apart, so the stream is held for a few sample cycles before the reference sample
+  // until a ring edge gives the wanted cycle.
+  localparam int     ACQUISITION_CYCLES = 65627;
+  localparam int     FFT_CYCLES = 21634;
+  localparam int     ABORT_CYCLES = 3;
+  localparam longint ABORT_LEAD_PS = 420000;
+  localparam longint RING_PS = 40000;
+  localparam longint SAMPLE_PS = 81380;
+  localparam int     HOLD_LIMIT = 64;
+  localparam int     HOLD_FOREVER = 1 << 30;
+  localparam int     SWEEP_SPAN = 16;
+  localparam int     SWEEP_ATTEMPTS = 6;
 
-    for (int attempt = 0; attempt < 5; attempt++) begin
-      name = attempt % 2 ? "quiet" : "nosignal";
-      ring.idle(5 * attempt);
-      start_scan(name);
-      while (fe.raw_accepted < RAW_SAMPLES && events.events.size() == 0) @(posedge ring_clk);
-      if (events.events.size() != 0) begin
-        fail($sformatf("SCAN_DONE after %0d raw samples of the scan after an ABORT", fe.raw_accepted));
-        fe.flush();
-        return;
+  localparam int SWEEP_ACQUISITION = 0;
+  localparam int SWEEP_PILOT = 1;
+  localparam int SWEEP_ESTIMATE = 2;
+
+  // The race lies this many cycles from the last ABORT that stops a scan before the unit's result is used. At the
+  // end of acquisition it is the cycle before, whose ABORT leaves done set behind the closed gate.
+  localparam int    RACE_FROM_BOUNDARY [3] = '{-1, 0, 0};
+  localparam string SWEEP_NAME [3] = '{"the end of acquisition", "the FFT's end in the pilot search",
+                                      "the FFT's end in the channel estimate"};
+
+  // Outcome by landing cycle: -1 not covered, 0 stopped before the unit's result, 1 after it
+  int sweep_late [3][2 * SWEEP_SPAN + 1];
+  int sweep_attempts [3];
+
+  // Core edge counts at the reference samples
+  bit     raw_start_watch;
+  longint raw_start_core;
+  bit     symbol_end_watch;
+  longint symbol_end_core;
+
+  always @(posedge sample_clk) begin
+    if (s_axis_sample_tvalid && s_axis_sample_tready) begin
+      if (raw_start_watch && s_axis_sample_tuser == 4'd0) begin
+        raw_start_core = core_cycles;
+        raw_start_watch = 0;
       end
+      if (symbol_end_watch && s_axis_sample_tuser != 4'd0 && s_axis_sample_tlast) begin
+        symbol_end_core = core_cycles;
+        symbol_end_watch = 0;
+      end
+    end
+  end
 
-      launch = fe.raw_done_time + end_delay - 535.0;
-      #(launch - $realtime);
-      $display("[%0.0f ns] ABORT %0.0f ns before the expected SCAN_DONE", $realtime,
-               fe.raw_done_time + end_delay - $realtime);
-      write(REG_CONTROL, 32'h2);
+  // Take the time through a variable, because Verilator truncates $realtime to whole ns in a product in a function
+  function automatic longint time_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // The clocks step in whole picoseconds, so later edges follow exactly from the last one seen
+  function automatic longint core_step_ps();
+    return 2 * longint'(core_period * 500.0);
+  endfunction
+
+  function automatic longint core_count_at(longint at_ps);
+    return core_cycles + (at_ps - longint'(last_rise[0] * 1000.0)) / core_step_ps();
+  endfunction
+
+  // Rising ring_clk edge at a core edge count, else the nearer of the two edges around it
+  function automatic longint request_edge(longint count, output bit exact);
+    longint core_edge_ps;
+    longint ring_ps;
+    longint after_ps;
+    core_edge_ps = longint'(last_rise[0] * 1000.0) + (count - core_cycles) * core_step_ps();
+    ring_ps = longint'(last_rise[2] * 1000.0);
+    after_ps = ring_ps + ((core_edge_ps - ring_ps) / RING_PS + 1) * RING_PS;
+    exact = core_count_at(after_ps) == count;
+    if (exact || core_count_at(after_ps) - count <= count - core_count_at(after_ps - RING_PS)) return after_ps;
+    return after_ps - RING_PS;
+  endfunction
+
+  // Next landing cycle, counted from the unit's expected end. The sweep steps up from the cycle before the expected
+  // race to the first late cycle, or down from a late one, and then covers the race cycle and its neighbours. A
+  // cycle outside the span means that the sweep is complete, or broken if a late ABORT precedes an early one.
+  function automatic int sweep_target(int kind, output bit complete);
+    int high_early;
+    int low_late;
+    int race;
+    complete = 0;
+    high_early = -SWEEP_SPAN - 1;
+    low_late = SWEEP_SPAN + 1;
+    for (int cycle = SWEEP_SPAN; cycle >= -SWEEP_SPAN; cycle--)
+      if (sweep_late[kind][cycle + SWEEP_SPAN] == 1) low_late = cycle;
+    for (int cycle = -SWEEP_SPAN; cycle <= SWEEP_SPAN; cycle++)
+      if (sweep_late[kind][cycle + SWEEP_SPAN] == 0) high_early = cycle;
+    if (high_early < -SWEEP_SPAN && low_late > SWEEP_SPAN) return RACE_FROM_BOUNDARY[kind] - 1;
+    if (high_early < -SWEEP_SPAN) return low_late - 1;
+    if (high_early > low_late) return SWEEP_SPAN + 1;
+    if (low_late > high_early + 1 || low_late > SWEEP_SPAN) return high_early + 1;
+    race = high_early + RACE_FROM_BOUNDARY[kind];
+    for (int cycle = race - 1; cycle <= low_late; cycle++)
+      if (cycle < -SWEEP_SPAN || sweep_late[kind][cycle + SWEEP_SPAN] < 0) return cycle;
+    complete = 1;
+    return SWEEP_SPAN + 1;
+  endfunction
+
+  function automatic bit sweep_open(int kind);
+    int target;
+    bit complete;
+    target = sweep_target(kind, complete);
+    return target >= -SWEEP_SPAN && target <= SWEEP_SPAN && sweep_attempts[kind] < SWEEP_ATTEMPTS;
+  endfunction
+
+  // Release the held stream at a falling sample_clk edge so that the reference sample, the given number of samples
+  // on, lets some ring edge land the ABORT in the wanted cycle
+  task automatic align_reference(int kind, int target, int samples, output int hold);
+    longint now_ps;
+    longint reference_ps;
+    longint request_ps;
+    int     latency;
+    bit     exact;
+
+    latency = kind == SWEEP_ACQUISITION ? ACQUISITION_CYCLES : FFT_CYCLES;
+    @(negedge sample_clk);
+    if (s_axis_sample_tvalid) fail("sample on the port while the stream is held");
+    now_ps = time_ps();
+    for (hold = 0; hold < HOLD_LIMIT; hold++) begin
+      reference_ps = now_ps + SAMPLE_PS / 2 + (hold + samples) * SAMPLE_PS;
+      request_ps = request_edge(core_count_at(reference_ps) + latency + target - ABORT_CYCLES, exact);
+      if (exact) break;
+    end
+    if (hold == HOLD_LIMIT) hold = 0;
+    fe.hold_cycles = hold;
+  endtask
+
+  // Launch the ABORT from the reference sample's core edge count and return the cycle it lands in
+  task automatic launch_abort(int kind, longint reference, int target, output int landed);
+    longint      request_ps;
+    longint      launch_ps;
+    int          latency;
+    bit          exact;
+    logic [7:0]  status;
+    logic [31:0] data;
+
+    latency = kind == SWEEP_ACQUISITION ? ACQUISITION_CYCLES : FFT_CYCLES;
+    request_ps = request_edge(reference + latency + target - ABORT_CYCLES, exact);
+    landed = int'(core_count_at(request_ps) + ABORT_CYCLES - reference - latency);
+    launch_ps = request_ps - ABORT_LEAD_PS;
+    #(real'(launch_ps - time_ps() - 10000) / 1000.0);
+    @(negedge ring_clk);
+    if (time_ps() != launch_ps) fail($sformatf("ABORT launched at %0d ps, %0d ps planned", time_ps(), launch_ps));
+    ring.access(8'd0, 1'b1, REG_CONTROL, 32'h2, 8'd0, -1, status, data);
+    if (status != 8'h01) fail($sformatf("ABORT returned status 0x%02h", status));
+  endtask
+
+  // Poll STATUS for as long as the longest unit runs after an ABORT
+  task automatic wait_idle(string what, output bit idle);
+    logic [31:0] status;
+    for (int poll = 0; poll < 150; poll++) begin
+      read(REG_STATUS, status);
+      idle = (status & 32'hF1) == 0;
+      if (idle) return;
+      ring.idle(100);
+    end
+    fail($sformatf("STATUS never reached idle %s (last 0x%08h)", what, status));
+  endtask
+
+  task automatic take_raw_band(string after, output bit ok);
+    while (fe.raw_accepted < RAW_SAMPLES && events.events.size() == 0) @(posedge ring_clk);
+    ok = events.events.size() == 0;
+    if (!ok) begin
+      fail($sformatf("SCAN_DONE after %0d raw samples of the scan after %s", fe.raw_accepted, after));
       fe.flush();
-      wait_status(32'hF1, 32'h0, "idle after ABORT");
-
-      // Drop the SCAN_DONE of a scan that ended before the ABORT
-      if (events.events.size() > 1 || (events.events.size() == 1 && events.events[0].kind != EVENT_SCAN_DONE))
-        fail($sformatf("%0d events after an ABORT at the end of acquisition", events.events.size()));
-      events.events.delete();
     end
   endtask
 
+  function automatic void note_landing(int kind, int landed, bit late);
+    sweep_attempts[kind]++;
+    if (landed < -SWEEP_SPAN || landed > SWEEP_SPAN)
+      fail($sformatf("ABORT landed %0d cycles from %s, outside the sweep", landed, SWEEP_NAME[kind]));
+    else
+      sweep_late[kind][landed + SWEEP_SPAN] = late;
+  endfunction
+
+  // Abort a silent scan around the end of acquisition, or during its raw band once that sweep is complete. Each
+  // found scan's ABORT is followed by one of these, which drains only if no unit is counted busy for good.
+  task automatic abort_silent(string name, string after, output bit ok);
+    int target;
+    int hold;
+    int landed;
+    bit late;
+    bit complete;
+
+    if (!sweep_open(SWEEP_ACQUISITION)) begin
+      start_scan(name);
+      while (fe.raw_accepted < 1000 && events.events.size() == 0) @(posedge ring_clk);
+      if (events.events.size() != 0)
+        fail($sformatf("SCAN_DONE after %0d raw samples of the scan after %s", fe.raw_accepted, after));
+      $display("[%0.0f ns] ABORT during the raw band", $realtime);
+      write(REG_CONTROL, 32'h2);
+      fe.flush();
+      wait_status(32'hF1, 32'h0, {"idle after the ABORT of the scan after ", after});
+      ok = errors == 0;
+      return;
+    end
+
+    target = sweep_target(SWEEP_ACQUISITION, complete);
+    fe.hold_cycles = HOLD_FOREVER;
+    raw_start_watch = 1;
+    start_scan(name);
+    align_reference(SWEEP_ACQUISITION, target, 1, hold);
+    take_raw_band(after, ok);
+    if (!ok) return;
+    launch_abort(SWEEP_ACQUISITION, raw_start_core, target, landed);
+    fe.flush();
+    wait_status(32'hF1, 32'h0, {"idle after the ABORT of the scan after ", after});
+    ok = errors == 0;
+    if (!ok) return;
+
+    // Drop the SCAN_DONE of a scan that ended before the ABORT
+    if (events.events.size() > 1 || (events.events.size() == 1 && events.events[0].kind != EVENT_SCAN_DONE))
+      fail($sformatf("%0d events after an ABORT at the end of acquisition", events.events.size()));
+    late = events.events.size() != 0;
+    events.events.delete();
+    $display("[%0.0f ns] ABORT in cycle %0d of %s, raw band held %0d samples: %0s", $realtime, landed,
+             SWEEP_NAME[SWEEP_ACQUISITION], hold, late ? "SCAN_DONE sent" : "no event");
+    note_landing(SWEEP_ACQUISITION, landed, late);
+    ok = errors == 0;
+  endtask
+
+  // Abort a found scan around the end of the FFT of the first symbol after its coarse or fine correction. A later
+  // ABORT finds the pilot search or the equalizer running, which keeps BUSY at 1 with STATE 0.
+  task automatic abort_found(int kind, string name, string after, output bit ok);
+    int          target;
+    int          hold;
+    int          landed;
+    bit          idle;
+    bit          complete;
+    logic [31:0] status;
+
+    target = sweep_target(kind, complete);
+    start_scan(name);
+    take_raw_band(after, ok);
+    if (!ok) return;
+    if (kind == SWEEP_ESTIMATE)
+      while (!(fe.scan_strobes == 1 && fe.pending.size() == 0) && events.events.size() == 0) @(posedge ring_clk);
+    fe.hold_cycles = HOLD_FOREVER;
+    symbol_end_watch = 1;
+    while (fe.scan_strobes < (kind == SWEEP_PILOT ? 1 : 2) && events.events.size() == 0) @(posedge ring_clk);
+    if (events.events.size() != 0) begin
+      fail($sformatf("%0d events before the correction of the scan after %s", events.events.size(), after));
+      fe.hold_cycles = 0;
+      ok = 0;
+      return;
+    end
+    align_reference(kind, target, SYMBOL_SAMPLES, hold);
+    while (symbol_end_watch) @(posedge ring_clk);
+    launch_abort(kind, symbol_end_core, target, landed);
+    read(REG_STATUS, status);
+    if (status[7:4] != 0) fail($sformatf("STATE %0d after an ABORT", status[7:4]));
+    $display("[%0.0f ns] ABORT in cycle %0d of %s, symbol held %0d samples: BUSY %0d", $realtime, landed,
+             SWEEP_NAME[kind], hold, status[0]);
+    note_landing(kind, landed, status[0]);
+    fe.flush();
+    wait_idle({"after an ABORT at ", SWEEP_NAME[kind]}, idle);
+    ring.idle(50);
+    if (events.events.size() != 0) fail("ABORT sent an event");
+    ok = idle && errors == 0;
+  endtask
+
+  function automatic void report_sweep(int kind);
+    int first;
+    int last;
+    int count;
+    int race;
+    bit complete;
+    race = SWEEP_SPAN + 1;
+    for (int cycle = -SWEEP_SPAN; cycle <= SWEEP_SPAN; cycle++) begin
+      if (sweep_late[kind][cycle + SWEEP_SPAN] < 0) continue;
+      if (count == 0) first = cycle;
+      last = cycle;
+      count++;
+      if (sweep_late[kind][cycle + SWEEP_SPAN] == 0) race = cycle + RACE_FROM_BOUNDARY[kind];
+    end
+    $display("[%0.0f ns] ABORT sweep at %s: %0d attempts, %0d landing cycles from %0d to %0d, race in cycle %0d",
+             $realtime, SWEEP_NAME[kind], sweep_attempts[kind], count, first, last, race);
+    void'(sweep_target(kind, complete));
+    if (!complete) fail($sformatf("ABORT sweep at %s missed the race cycle or a cycle next to it", SWEEP_NAME[kind]));
+  endfunction
+
+  // Sweep the three ends with silent scans between the found ones, so that a silent scan's ABORT follows each found
+  // scan's. The scan after each ABORT, on another channel, must take its own raw samples.
+  task automatic sweep_abort(output bit ok);
+    int    kind;
+    int    silent;
+    string after;
+
+    foreach (sweep_late[i, j]) sweep_late[i][j] = -1;
+    abort_silent("nosignal", "an ABORT", ok);
+    for (silent = 1; ok && silent < 4 * SWEEP_ATTEMPTS; silent++) begin
+      kind = sweep_open(SWEEP_PILOT) ? SWEEP_PILOT : sweep_open(SWEEP_ESTIMATE) ? SWEEP_ESTIMATE : SWEEP_ACQUISITION;
+      after = "an ABORT";
+      if (kind != SWEEP_ACQUISITION) begin
+        abort_found(kind, "mode_c", after, ok);
+        if (!ok) return;
+        after = {"an ABORT at ", SWEEP_NAME[kind]};
+      end else if (!sweep_open(SWEEP_ACQUISITION)) begin
+        break;
+      end
+      abort_silent(silent % 2 ? "quiet" : "nosignal", after, ok);
+    end
+    if (!ok) return;
+    for (int sweep = 0; sweep < 3; sweep++) report_sweep(sweep);
+    ok = errors == 0;
+  endtask
+
   task automatic test_nosignal();
-    realtime end_delay;
-
-    // Time the end of acquisition from the last raw sample
-    start_scan("nosignal");
-    @(events.event_taken);
-    end_delay = $realtime - fe.raw_done_time;
-    finish_scan("nosignal");
-
+    bit ok;
+    scan("nosignal");
     start_scan("mode_a");
     while (!(fe.raw_accepted >= 1000)) @(posedge ring_clk);
     write(REG_CONTROL, 32'h2);
@@ -510,7 +786,8 @@ module drm_scanner_tb;
     wait_status(32'hF1, 32'h0, "idle after ABORT");
     ring.idle(300);
     if (events.events.size() != 0) fail("ABORT sent an event");
-    sweep_abort_acquisition(end_delay);
+    sweep_abort(ok);
+    if (!ok) return;
     scan("nosignal");
 
     // Take weak noise, a few LSB at the correlator's 12 bits, as no signal too
@@ -907,8 +1184,8 @@ module drm_scanner_tb;
     // Allow for the replays after the low_snr cases
     if (test_name == "low_snr") watchdog_us += 5500.0;
 
-    // Allow for the ABORT sweep of the nosignal run
-    if (test_name == "nosignal") watchdog_us += 4000.0;
+    // Allow for the ABORT sweeps of the nosignal run
+    if (test_name == "nosignal") watchdog_us += 20000.0;
 
     #(CORE_RESET_MIN + 100.0);
     fork

@@ -40,6 +40,7 @@ module front_end
   bit      late_strobe_allowed;
   bit      stale_symbols;
   int      fine_advance;
+  int      hold_cycles;
   real     fine_gain = 1.0;
   int      raw_accepted;
   int      symbols_accepted;
@@ -218,6 +219,7 @@ module front_end
   // falls, so transfers at the first two edges are complete.
   always @(posedge sample_clk) begin
     bit reset_settled;
+    bit held;
     reset_settled = !sample_rst_n && sample_low_edges >= 2;
     if (reset_settled) begin
       if (tready) fail("tready high 2 cycles into sample reset");
@@ -249,7 +251,11 @@ module front_end
       end
       void'(pending.pop_front());
     end
-    if (pending.size() != 0) begin
+
+    // Leave the stream idle for hold_cycles edges once the sample on the port is taken
+    held = hold_cycles > 0 && !(tvalid && !tready);
+    if (held) hold_cycles--;
+    if (pending.size() != 0 && !held) begin
       tvalid <= 1'b1;
       tdata <= pending[0].data;
       tuser <= pending[0].user;
