@@ -18,7 +18,15 @@ cores=${RELEASE_SIGNOFF_CORES:-3}
 chain=${ECO_CHAIN:-"base eco_a eco_ab eco_ab_spare eco_abc"}
 out=build/signoff
 mkdir -p $out
-rm -f $out/built_* $out/make_*.status $out/memory.log
+
+# low_power's frozen check starts from eco_abc's final layout, so its sign-off waits for that build
+frozen_start=eco_abc
+if ! echo " $chain " | grep -q " $frozen_start "; then
+  echo "signoff: low_power needs $frozen_start, which is not in the chain '$chain'"
+  exit 1
+fi
+
+rm -f $out/built_* $out/make_*.status $out/make_*.log $out/memory.log
 
 # Sample used memory until the run ends
 (
@@ -70,7 +78,13 @@ while [ -n "$pending" ]; do
   waiting=""
   for revision in $pending; do
     built=$(cat $out/built_$revision 2>/dev/null || true)
-    if [ "$built" = 2 ]; then
+    start_built=0
+    [ $revision = low_power ] && start_built=$(cat $out/built_$frozen_start 2>/dev/null || true)
+    if [ "$built" = 0 ] && { [ "$start_built" = 1 ] || [ "$start_built" = 2 ]; }; then
+      echo "signoff: $revision not signed off, since $frozen_start, the start of its frozen check, was not built"
+      echo 1 > $out/make_$revision.status
+      status=1
+    elif [ "$built" = 2 ]; then
       echo "signoff: $revision not built, since a revision before it in the chain failed"
       echo 1 > $out/make_$revision.status
       status=1
@@ -79,7 +93,7 @@ while [ -n "$pending" ]; do
       tail -20 $out/build_$revision.log
       echo 1 > $out/make_$revision.status
       status=1
-    elif [ "$built" = 0 ] && [ $(echo $running | wc -w) -lt $jobs ]; then
+    elif [ "$built" = 0 ] && [ "$start_built" = 0 ] && [ $(echo $running | wc -w) -lt $jobs ]; then
       echo "signoff: $revision built, sign-off started at $(date +%H:%M), log in $out/make_$revision.log"
       {
         if $make --no-print-directory signoff-checks REVISION=$revision SIGNOFF_CORES=$cores \
