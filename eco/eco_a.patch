@@ -1,6 +1,6 @@
 diff -ruN a/rtl/viterbi.sv b/rtl/viterbi.sv
---- a/rtl/viterbi.sv	2026-12-27 10:31:49.145609343 +0000
-+++ b/rtl/viterbi.sv	2026-12-27 10:31:49.151749521 +0000
+--- a/rtl/viterbi.sv
++++ b/rtl/viterbi.sv
 @@ -180,7 +180,6 @@
      .clear       (start),
      .start       (forward_done),
@@ -10,8 +10,8 @@ diff -ruN a/rtl/viterbi.sv b/rtl/viterbi.sv
      .read_addr   (read_addr),
      .survivor_lo (survivor_lo),
 diff -ruN a/rtl/viterbi_traceback.sv b/rtl/viterbi_traceback.sv
---- a/rtl/viterbi_traceback.sv	2026-12-27 10:31:49.144579381 +0000
-+++ b/rtl/viterbi_traceback.sv	2026-12-27 10:31:49.151367324 +0000
+--- a/rtl/viterbi_traceback.sv
++++ b/rtl/viterbi_traceback.sv
 @@ -8,7 +8,6 @@
    input  logic                         clear,
    input  logic                         start,
@@ -78,8 +78,8 @@ diff -ruN a/rtl/viterbi_traceback.sv b/rtl/viterbi_traceback.sv
        path_state <= {path_state[4:0], survivor[path_state]};
      end
 diff -ruN a/rtl/viterbi_trellis.sv b/rtl/viterbi_trellis.sv
---- a/rtl/viterbi_trellis.sv	2026-12-27 10:31:49.144436724 +0000
-+++ b/rtl/viterbi_trellis.sv	2026-12-27 10:31:49.150276028 +0000
+--- a/rtl/viterbi_trellis.sv
++++ b/rtl/viterbi_trellis.sv
 @@ -14,7 +14,8 @@
  
    // Start value of each state at the first step of a block. Every state loads
@@ -128,9 +128,9 @@ diff -ruN a/rtl/viterbi_trellis.sv b/rtl/viterbi_trellis.sv
    always_ff @(posedge clk) begin
      if (step) begin
 diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
---- a/tb/drm_scanner_tb.sv	2026-12-27 10:31:49.147061477 +0000
-+++ b/tb/drm_scanner_tb.sv	2026-12-27 10:31:49.151855360 +0000
-@@ -520,8 +520,18 @@
+--- a/tb/drm_scanner_tb.sv
++++ b/tb/drm_scanner_tb.sv
+@@ -797,8 +797,18 @@
    task automatic test_low_snr();
      scan("low_snr");
  
@@ -150,7 +150,7 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
    endtask
  
    task automatic test_ring_regs();
-@@ -899,7 +909,7 @@
+@@ -1176,7 +1186,7 @@
        "ecc":          watchdog_us = 6000.0;
        "reset_core":   watchdog_us = 4500.0;
        "reset_min":    watchdog_us = 13000.0;
@@ -160,8 +160,8 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
      endcase
      $display("[%0.0f ns] run %s, core clock %0.3f ns", $realtime, test_name, core_period);
 diff -ruN a/tb/drm_tb_pkg.sv b/tb/drm_tb_pkg.sv
---- a/tb/drm_tb_pkg.sv	2026-12-27 10:31:49.146943997 +0000
-+++ b/tb/drm_tb_pkg.sv	2026-12-27 10:31:49.153359321 +0000
+--- a/tb/drm_tb_pkg.sv
++++ b/tb/drm_tb_pkg.sv
 @@ -51,15 +51,15 @@
      $display("[%0.0f ns] FAIL %s", $realtime, message);
    endfunction
@@ -182,8 +182,8 @@ diff -ruN a/tb/drm_tb_pkg.sv b/tb/drm_tb_pkg.sv
      end
      while (!$feof(fd)) begin
 diff -ruN a/tb/units/viterbi_tb.sv b/tb/units/viterbi_tb.sv
---- a/tb/units/viterbi_tb.sv	2026-12-27 10:31:49.146078543 +0000
-+++ b/tb/units/viterbi_tb.sv	2026-12-27 10:31:49.153201285 +0000
+--- a/tb/units/viterbi_tb.sv
++++ b/tb/units/viterbi_tb.sv
 @@ -169,9 +169,9 @@
  
    // Encode, puncture, damage and store the block in the deinterleaver model.

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/drm_scanner.sv b/rtl/drm_scanner.sv
---- a/rtl/drm_scanner.sv	2026-12-27 10:31:49.197870358 +0000
-+++ b/rtl/drm_scanner.sv	2026-12-27 10:31:49.208096451 +0000
+--- a/rtl/drm_scanner.sv
++++ b/rtl/drm_scanner.sv
 @@ -388,10 +388,10 @@
    logic        ecc_valid;
    logic [7:0]  ecc_index;
@@ -35,8 +35,8 @@ diff -ruN a/rtl/drm_scanner.sv b/rtl/drm_scanner.sv
      .inject_clear    (inject_clear),
      .busy            (busy),
 diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
---- a/rtl/ring_node.sv	2026-12-27 10:31:49.199792333 +0000
-+++ b/rtl/ring_node.sv	2026-12-27 10:31:49.205441740 +0000
+--- a/rtl/ring_node.sv
++++ b/rtl/ring_node.sv
 @@ -19,6 +19,8 @@
    input  logic [40:0] latch_data,
    input  logic        latch_single,
@@ -56,8 +56,8 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
      .inject_clear   (inject_clear),
      .busy           (busy),
 diff -ruN a/rtl/ring_node_registers.sv b/rtl/ring_node_registers.sv
---- a/rtl/ring_node_registers.sv	2026-12-27 10:31:49.198487485 +0000
-+++ b/rtl/ring_node_registers.sv	2026-12-27 10:31:49.207382942 +0000
+--- a/rtl/ring_node_registers.sv
++++ b/rtl/ring_node_registers.sv
 @@ -19,6 +19,8 @@
    input  logic [40:0] latch_data,
    input  logic        latch_single,
@@ -86,8 +86,8 @@ diff -ruN a/rtl/ring_node_registers.sv b/rtl/ring_node_registers.sv
          default:          read_value <= '0;
        endcase
 diff -ruN a/rtl/scorer.sv b/rtl/scorer.sv
---- a/rtl/scorer.sv	2026-12-27 10:31:49.200207993 +0000
-+++ b/rtl/scorer.sv	2026-12-27 10:31:49.206073105 +0000
+--- a/rtl/scorer.sv
++++ b/rtl/scorer.sv
 @@ -30,7 +30,9 @@
    output logic [7:0]  ecc_index,
    input  logic        ecc_ready,
@@ -124,9 +124,9 @@ diff -ruN a/rtl/scorer.sv b/rtl/scorer.sv
    function automatic logic [7:0] log_fraction(logic [4:0] index);
      case (index)
 diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
---- a/tb/drm_scanner_tb.sv	2026-12-27 10:31:49.200683104 +0000
-+++ b/tb/drm_scanner_tb.sv	2026-12-27 10:31:49.208232796 +0000
-@@ -879,6 +879,176 @@
+--- a/tb/drm_scanner_tb.sv
++++ b/tb/drm_scanner_tb.sv
+@@ -1156,6 +1156,176 @@
      scan("mode_c");
    endtask
  
@@ -303,7 +303,7 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
    // Watchdog
    initial begin
      logic [31:0] status;
-@@ -906,7 +1076,7 @@
+@@ -1183,7 +1353,7 @@
        "mode_d":       watchdog_us = 5500.0;
        "nosignal":     watchdog_us = 2500.0;
        "ring_regs":    watchdog_us = 500.0;
@@ -311,8 +311,8 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
 +      "ecc":          watchdog_us = 13000.0;
        "reset_core":   watchdog_us = 4500.0;
        "reset_min":    watchdog_us = 13000.0;
-       "low_snr":      watchdog_us = 15500.0;
-@@ -940,7 +1110,10 @@
+       "low_snr":      watchdog_us = 16500.0;
+@@ -1217,7 +1387,10 @@
        end
        "nosignal":     test_nosignal();
        "ring_regs":    test_ring_regs();
@@ -325,8 +325,8 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
        "reset_core":   test_reset_core();
        "reset_sample": test_reset_sample();
 diff -ruN a/tb/units/ring_node_tb.sv b/tb/units/ring_node_tb.sv
---- a/tb/units/ring_node_tb.sv	2026-12-27 10:31:49.202207754 +0000
-+++ b/tb/units/ring_node_tb.sv	2026-12-27 10:31:49.208412253 +0000
+--- a/tb/units/ring_node_tb.sv
++++ b/tb/units/ring_node_tb.sv
 @@ -23,6 +23,8 @@
    logic [40:0] latch_data = '0;
    logic        latch_single = 1'b0;
@@ -348,8 +348,8 @@ diff -ruN a/tb/units/ring_node_tb.sv b/tb/units/ring_node_tb.sv
  
      $display("ring_node_tb: register writes");
 diff -ruN a/tb/units/scorer_tb.sv b/tb/units/scorer_tb.sv
---- a/tb/units/scorer_tb.sv	2026-12-27 10:31:49.201275986 +0000
-+++ b/tb/units/scorer_tb.sv	2026-12-27 10:31:49.209772244 +0000
+--- a/tb/units/scorer_tb.sv
++++ b/tb/units/scorer_tb.sv
 @@ -32,6 +32,8 @@
    logic        ecc_ready = 1'b0;
    logic        ecc_single;

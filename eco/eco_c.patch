@@ -1,6 +1,6 @@
 diff -ruN a/rtl/acquisition.sv b/rtl/acquisition.sv
---- a/rtl/acquisition.sv	2026-12-27 10:31:49.257254925 +0000
-+++ b/rtl/acquisition.sv	2026-12-27 10:31:49.266319549 +0000
+--- a/rtl/acquisition.sv
++++ b/rtl/acquisition.sv
 @@ -410,6 +410,23 @@
      endcase
    end
@@ -44,9 +44,9 @@ diff -ruN a/rtl/acquisition.sv b/rtl/acquisition.sv
      if (decision == TIMING_LOAD) begin
        symbol_start <= best_n[best_index] - symbol_length + 12'd1;
 diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
---- a/tb/drm_scanner_tb.sv	2026-12-27 10:31:49.258952289 +0000
-+++ b/tb/drm_scanner_tb.sv	2026-12-27 10:31:49.266518222 +0000
-@@ -532,6 +532,10 @@
+--- a/tb/drm_scanner_tb.sv
++++ b/tb/drm_scanner_tb.sv
+@@ -809,6 +809,10 @@
  
      // Weak fine symbols at shift 0 and 3 dB, where a soft value off by 512 LSB loses the FAC
      scan("low_scale");
@@ -58,8 +58,8 @@ diff -ruN a/tb/drm_scanner_tb.sv b/tb/drm_scanner_tb.sv
  
    task automatic test_ring_regs();
 diff -ruN a/tb/drm_tb_pkg.sv b/tb/drm_tb_pkg.sv
---- a/tb/drm_tb_pkg.sv	2026-12-27 10:31:49.260542532 +0000
-+++ b/tb/drm_tb_pkg.sv	2026-12-27 10:31:49.266632877 +0000
+--- a/tb/drm_tb_pkg.sv
++++ b/tb/drm_tb_pkg.sv
 @@ -51,15 +51,15 @@
      $display("[%0.0f ns] FAIL %s", $realtime, message);
    endfunction
@@ -80,8 +80,8 @@ diff -ruN a/tb/drm_tb_pkg.sv b/tb/drm_tb_pkg.sv
      end
      while (!$feof(fd)) begin
 diff -ruN a/tb/front_end.sv b/tb/front_end.sv
---- a/tb/front_end.sv	2026-12-27 10:31:49.260593267 +0000
-+++ b/tb/front_end.sv	2026-12-27 10:31:49.268340870 +0000
+--- a/tb/front_end.sv
++++ b/tb/front_end.sv
 @@ -30,6 +30,8 @@
    logic [31:0] raw_words [RAW_SAMPLES];
    logic [31:0] coarse_words [2 * SYMBOL_SAMPLES];
@@ -91,7 +91,7 @@ diff -ruN a/tb/front_end.sv b/tb/front_end.sv
    beat_t       pending [$];
  
    string   case_name;
-@@ -64,8 +66,10 @@
+@@ -65,8 +67,10 @@
      load_expect(name);
      $readmemh({"tests/cases/", name, "/raw.hex"}, raw_words);
      if (expect_value(name, "found") != 0) begin
@@ -104,7 +104,7 @@ diff -ruN a/tb/front_end.sv b/tb/front_end.sv
      end
    endtask
  
-@@ -129,6 +133,7 @@
+@@ -130,6 +134,7 @@
    task automatic take_strobe();
      int mode;
      int timing_error;
@@ -112,7 +112,7 @@ diff -ruN a/tb/front_end.sv b/tb/front_end.sv
      int mixer;
      int mixer_expected;
      int low;
-@@ -176,6 +181,15 @@
+@@ -177,6 +182,15 @@
      if (mixer < low || mixer > high)
        fail($sformatf("%s correction mixer %0d outside %0d to %0d", kind, mixer, low, high));
      if (timing_error > 8 || timing_error < -8) fail($sformatf("%s correction timing error %0d", kind, timing_error));
@@ -129,8 +129,8 @@ diff -ruN a/tb/front_end.sv b/tb/front_end.sv
      if (timing_error < 0) timing_error = -timing_error;
      if (timing_error > worst_timing_error) worst_timing_error = timing_error;
 diff -ruN a/tb/units/acquisition_tb.sv b/tb/units/acquisition_tb.sv
---- a/tb/units/acquisition_tb.sv	2026-12-27 10:31:49.260081697 +0000
-+++ b/tb/units/acquisition_tb.sv	2026-12-27 10:31:49.268156976 +0000
+--- a/tb/units/acquisition_tb.sv
++++ b/tb/units/acquisition_tb.sv
 @@ -83,6 +83,7 @@
    int          expected_timing;
    int          expected_angle;

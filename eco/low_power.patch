@@ -1,6 +1,6 @@
 diff -ruN a/rtl/capture.sv b/rtl/capture.sv
---- a/rtl/capture.sv	2026-12-27 10:31:49.317444813 +0000
-+++ b/rtl/capture.sv	2026-12-27 10:31:49.325328862 +0000
+--- a/rtl/capture.sv
++++ b/rtl/capture.sv
 @@ -329,6 +329,7 @@
  
    sram_1p_1024x32 u_ring_lo (
@@ -18,8 +18,8 @@ diff -ruN a/rtl/capture.sv b/rtl/capture.sv
      .write  (ring_write_enable[1]),
      .addr   (ring_addr[1]),
 diff -ruN a/rtl/corrections.sv b/rtl/corrections.sv
---- a/rtl/corrections.sv	2026-12-27 10:31:49.316988847 +0000
-+++ b/rtl/corrections.sv	2026-12-27 10:31:49.324799729 +0000
+--- a/rtl/corrections.sv
++++ b/rtl/corrections.sv
 @@ -125,18 +125,26 @@
      end
    end
@@ -59,8 +59,8 @@ diff -ruN a/rtl/corrections.sv b/rtl/corrections.sv
    end
  
 diff -ruN a/rtl/demapper.sv b/rtl/demapper.sv
---- a/rtl/demapper.sv	2026-12-27 10:31:49.316704384 +0000
-+++ b/rtl/demapper.sv	2026-12-27 10:31:49.324382136 +0000
+--- a/rtl/demapper.sv
++++ b/rtl/demapper.sv
 @@ -105,6 +105,7 @@
  
    sram_1p_1024x16 u_deint_ram (
@@ -70,8 +70,8 @@ diff -ruN a/rtl/demapper.sv b/rtl/demapper.sv
      .write  (ram_write),
      .addr   (ram_addr),
 diff -ruN a/rtl/equalizer.sv b/rtl/equalizer.sv
---- a/rtl/equalizer.sv	2026-12-27 10:31:49.317197569 +0000
-+++ b/rtl/equalizer.sv	2026-12-27 10:31:49.324128771 +0000
+--- a/rtl/equalizer.sv
++++ b/rtl/equalizer.sv
 @@ -141,6 +141,7 @@
    // Take the write data straight from the new estimate, which holds until the next reference lands
    sram_1p_256x32 u_gain_ram (
@@ -215,8 +215,8 @@ diff -ruN a/rtl/equalizer.sv b/rtl/equalizer.sv
            end else if (!imaginary) begin
              cell_re <= clipped_cell;
 diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
---- a/rtl/event_out.sv	2026-12-27 10:31:49.316453022 +0000
-+++ b/rtl/event_out.sv	2026-12-27 10:31:49.324556924 +0000
+--- a/rtl/event_out.sv
++++ b/rtl/event_out.sv
 @@ -95,15 +95,37 @@
      end
    end
@@ -263,8 +263,8 @@ diff -ruN a/rtl/event_out.sv b/rtl/event_out.sv
    end
  
 diff -ruN a/rtl/fft.sv b/rtl/fft.sv
---- a/rtl/fft.sv	2026-12-27 10:31:49.317272279 +0000
-+++ b/rtl/fft.sv	2026-12-27 10:31:49.323942361 +0000
+--- a/rtl/fft.sv
++++ b/rtl/fft.sv
 @@ -254,6 +254,7 @@
  
    sram_1p_1024x32 u_fft_ram (
@@ -274,8 +274,8 @@ diff -ruN a/rtl/fft.sv b/rtl/fft.sv
      .write (ram_write),
      .addr  (ram_addr),
 diff -ruN a/rtl/scorer.sv b/rtl/scorer.sv
---- a/rtl/scorer.sv	2026-12-27 10:31:49.315718474 +0000
-+++ b/rtl/scorer.sv	2026-12-27 10:31:49.324618359 +0000
+--- a/rtl/scorer.sv
++++ b/rtl/scorer.sv
 @@ -65,6 +65,7 @@
  
    sram_1p_256x48 u_table_ram (
@@ -315,8 +315,8 @@ diff -ruN a/rtl/scorer.sv b/rtl/scorer.sv
    end
  
 diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
---- a/rtl/sequencer.sv	2026-12-27 10:31:49.316275289 +0000
-+++ b/rtl/sequencer.sv	2026-12-27 10:31:49.323278426 +0000
+--- a/rtl/sequencer.sv
++++ b/rtl/sequencer.sv
 @@ -532,7 +532,6 @@
        scan_entry      <= '0;
        scan_mode       <= '0;
@@ -369,8 +369,8 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
    assign update_sdc_ok     = scan_sdc_ok;
    assign update_service_id = scan_service_id;
 diff -ruN a/rtl/sram_1p_1024x16.sv b/rtl/sram_1p_1024x16.sv
---- a/rtl/sram_1p_1024x16.sv	2026-12-27 10:31:49.317510155 +0000
-+++ b/rtl/sram_1p_1024x16.sv	2026-12-27 10:31:49.323791708 +0000
+--- a/rtl/sram_1p_1024x16.sv
++++ b/rtl/sram_1p_1024x16.sv
 @@ -2,6 +2,7 @@
  
  module sram_1p_1024x16 (
@@ -422,8 +422,8 @@ diff -ruN a/rtl/sram_1p_1024x16.sv b/rtl/sram_1p_1024x16.sv
  
  endmodule
 diff -ruN a/rtl/sram_1p_1024x32.sv b/rtl/sram_1p_1024x32.sv
---- a/rtl/sram_1p_1024x32.sv	2026-12-27 10:31:49.315785560 +0000
-+++ b/rtl/sram_1p_1024x32.sv	2026-12-27 10:31:49.324887444 +0000
+--- a/rtl/sram_1p_1024x32.sv
++++ b/rtl/sram_1p_1024x32.sv
 @@ -2,6 +2,7 @@
  
  module sram_1p_1024x32 (
@@ -475,8 +475,8 @@ diff -ruN a/rtl/sram_1p_1024x32.sv b/rtl/sram_1p_1024x32.sv
  
  endmodule
 diff -ruN a/rtl/sram_1p_256x32.sv b/rtl/sram_1p_256x32.sv
---- a/rtl/sram_1p_256x32.sv	2026-12-27 10:31:49.317387475 +0000
-+++ b/rtl/sram_1p_256x32.sv	2026-12-27 10:31:49.323348487 +0000
+--- a/rtl/sram_1p_256x32.sv
++++ b/rtl/sram_1p_256x32.sv
 @@ -2,6 +2,7 @@
  
  module sram_1p_256x32 (
@@ -528,8 +528,8 @@ diff -ruN a/rtl/sram_1p_256x32.sv b/rtl/sram_1p_256x32.sv
  
  endmodule
 diff -ruN a/rtl/sram_1p_256x48.sv b/rtl/sram_1p_256x48.sv
---- a/rtl/sram_1p_256x48.sv	2026-12-27 10:31:49.316345841 +0000
-+++ b/rtl/sram_1p_256x48.sv	2026-12-27 10:31:49.324743895 +0000
+--- a/rtl/sram_1p_256x48.sv
++++ b/rtl/sram_1p_256x48.sv
 @@ -2,6 +2,7 @@
  
  module sram_1p_256x48 (
