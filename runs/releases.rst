@@ -10,6 +10,103 @@ Five revisions are delivered. ``base`` is the frozen RTL, built by ``make`` from
 
 Two revisions for a metal-only change after tapeout follow release 1.0.1. ``eco_ab_spare`` is ``eco_ab`` with 88 islands of tied-off spare cells in its base layers, 2.34% of the standard-cell area, placed by a scripted stage that moves no cell (``runs/eco_ab_spare.rst``, ``doc/spec.rst``, Spare cells). ``eco_abc`` adds ECO C, which reports the symbol start early in modes B to D (``doc/spec.rst``, ECO C), in metal only on those spares: 39 spare gates and 4 spare buffers, no cell added, removed or moved, and base layers that sign-off finds unchanged from ``eco_ab_spare`` (``runs/eco_abc.rst``). Take ``eco_abc`` for the SoC; ``eco_ab_spare`` has the same base layers without ECO C (``doc/integration.rst``).
 
+``low_power`` has the function, pins and outline of ``eco_abc``, built again from synthesis with a clock tree of small cells and a short RTL change, so that the SoC can take it in place of ``eco_abc`` (``doc/low_power.rst``, ``runs/low_power.rst``). It is delivered from release 1.2 on.
+
+Release 1.2
+-----------
+
+Release 1.2 was signed off at ce60cca, and the commits after it add its records only. It delivers the three RTL repairs of ``runs/rtl_repairs.rst`` in all six revisions, ``low_power`` among them for the first time. Its figures come from one build of all six in a clean checkout with an empty build folder, where ``make signoff SIGNOFF_FLAGS=--release`` began at 8a1a67f at 16:18 and had built every revision by 18:21. That run showed two faults of the sign-off loop, and both were mended while it ran:
+
+- The build was not byte for byte the ``--record`` build of ``runs/rtl_repairs.rst``. From the base's tree stage on, the hold buffers were numbered in another order (``hold19611`` and ``hold19612`` changed places, and mirroring ended 0.9 um of HPWL apart), and the base's timing ECO stage added 18 cells in place of 22. The ECO stages of ``eco_a`` and ``eco_ab`` remove some of those buffers, so the committed except list of ``eco_ab`` named ``eco_hold_119698``, which this build does not have, and its ``frozen`` check would have failed. From bf8a1fc, which the checkout took while ``eco_a`` was being built, ``make signoff-checks`` fills both configurations with their own stage's list (``flow/lib/frozen_except.py``). ``low_power``'s DEF is the earlier build's byte for byte and its GDS equal by ``strmcmp``.
+- ``low_power`` was built ahead of ``eco_abc``, and its sign-off stopped on the ``frozen`` check, whose start is ``eco_abc``'s final layout (31 checks passed, ``frozen`` failed). From 9d45438 its sign-off waits for ``eco_abc``.
+
+In that run ``base`` and ``eco_a`` gave SIGNOFF PASS with the release bars. Once ``eco_abc`` was built the run was stopped, the checkout moved to ce60cca, which adds the bench's ABORT sweeps (cf73070) and the regenerated ECO patches, and ``make signoff SIGNOFF_FLAGS=--release`` ran again. It built nothing: every stage reported nothing to be done, and the patched sources were copied again with the new bench and unchanged RTL. It signed off all six side by side, four at a time on three cores each, in 1 h 10 min (4,175 s). Every revision gave SIGNOFF PASS with the release bars and record 17 of 17, and every own check passed. The command printed a memory peak of 41.0 GB at 18:31, when two DRC deck runs of about 8 GB ran beside it. From 18:33 to 19:04 nothing else ran, and ``build/signoff/memory.log`` peaks at 35.4 GB there, with four sign-offs running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - ``base``
+     - ``eco_ab``
+     - ``eco_abc``
+     - ``low_power``
+   * - Sign-off
+     - SIGNOFF PASS
+     - ``--release`` PASS, 31 checks, record 17 of 17
+     - ``--release`` PASS, 32 checks, record 17 of 17
+     - ``--release`` PASS, 32 checks, record 17 of 17
+     - ``--release`` PASS, 32 checks, record 17 of 17
+   * - Setup at slow, hold at fast
+     - no negative slack
+     - +0.328 ns, +0.045 ns
+     - +0.328 ns, +0.047 ns
+     - +0.328 ns, +0.046 ns
+     - +0.713 ns, +0.051 ns
+   * - Power on the workload run
+     - 16.4 mW for ``low_power``
+     - 20.62 mW
+     - 20.69 mW
+     - 20.71 mW
+     - 11.64 mW (about 13.49 mW with SRAM reads counted, estimate)
+   * - Port registers of ``core_clk`` from the mean arrival, at slow
+     - 0.5 ns, with 0.1 ns to spare
+     - 0.157 ns
+     - 0.157 ns
+     - 0.157 ns
+     - 0.112 ns
+   * - Own clock report at slow
+     - ``doc/spec.rst``, Clock tree and scan
+     - insertion 4.136 ns, skew 0.923 ns; ``deint_ram`` lead 0.696 ns misses 0.700 ns
+     - ``deint_ram`` lead 0.695 ns misses 0.700 ns
+     - the tree of ``eco_ab_spare``, lead 0.695 ns
+     - insertion 3.659 ns; skew 1.092 ns misses 1.0 ns; least lead 0.754 ns
+   * - Frozen layout
+     - at most 1% of the placed cells moved; none added or moved in ``eco_abc``
+     - not applicable
+     - 0 moved, 99 added, 37 removed
+     - 0 added, removed or moved, 95 nets rerouted
+     - ports, pins and outline of ``eco_abc``
+   * - Static IR drop, grid current density
+     - 3% per rail, LEF limits
+     - 0.13%, worst 0.27 of the limit
+     - 0.13%, worst 0.27 of the limit
+     - 0.13%, worst 0.27 of the limit
+     - 0.08%, worst 0.11 of the limit
+   * - Kit's extra DRC rules
+     - clean
+     - not run on this GDS
+     - not run on this GDS
+     - not yet run on this GDS
+     - not yet run on this GDS
+   * - Size
+     - about 32,000 cells (corrected to about 44,000)
+     - 46,243 logic cells
+     - 45,697 logic cells
+     - 49,476 logic cells mapped onto the spare types
+     - 45,632 logic cells
+   * - Coverage, mutants
+     - 90% of lines and branches; 85% of 30, 70% of 20 in control logic
+     - 98.20%, 96.81%; 90%, 95%
+     - 98.31%, 96.89%; 90%, 95%
+     - 98.32%, 96.97%; 90%, 95%
+     - 98.35%, 97.08%; 90%, 95%
+
+``eco_a`` passed 32 checks at +0.330 ns and +0.043 ns, 20.62 mW, with 0 cells moved, 23 added and 931 removed, and ``eco_ab_spare`` 32 checks at +0.329 ns and +0.046 ns, 20.70 mW, with 0 moved and 1,890 added as sign-off counts them. Testbench, trellis throughput (500), equivalence, DRC and LVS passed in every revision.
+
+Closed in release 1.2, with the commit of each figure:
+
+- the pilot search's tie in mode D, the lost ABORT at a gated unit's end, and the reset assertion between edges, each with a test that fails on the RTL of release 1.1.1 (``runs/rtl_repairs.rst``, 5c36d33, eb659be, 9833c7c, 5a1ec64),
+- the ABORT sweeps of the ``nosignal`` run land in chosen core cycles and cover the lost unit start at an FFT's end (cf73070),
+- every revision rebuilt from the repaired RTL and signed off with ``--record`` (efcdb98), then built again from an empty folder and signed off with ``--release`` as above,
+- the sign-off configurations of ``eco_a`` and ``eco_ab`` filled from their own build (bf8a1fc), and ``low_power``'s sign-off ordered after ``eco_abc`` (9d45438),
+- the tree-stage clock power of ``low_power``'s rebuild and its power with SRAM reads counted (``runs/low_power.rst``, c221e96),
+- the worst setup path of the rebuilt base, from ``m_axis_event_tready`` into the event output register (``runs/rtl_repairs.rst``, cf73070),
+- the Registers section of ``doc/interface.rst``: the scan flags from START and the ABORT's wait on a table update (8a1a67f),
+- CI in a clean clone with an empty HOME at ce60cca: 18 of 18 steps passed in 421 s.
+
+The open items at release 1.2 are listed in the README.
+
 Release 1.1.1
 -------------
 

@@ -4,47 +4,46 @@
 
 ![Routed low_power layout](runs/drm_scanner_low_power.png)
 
-The picture shows `low_power` as rebuilt from the repaired RTL: the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner. The other revisions share this floorplan (`runs/drm_scanner_routed.png` is the base).
+The picture shows `low_power` of release 1.2: the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner. The other revisions share this floorplan (`runs/drm_scanner_routed.png` is the base of the same build).
 
 Six revisions are delivered (`doc/integration.rst`). `base` is the frozen RTL with the repairs of `runs/rtl_repairs.rst`, built from synthesis. `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` are ECOs on the routed layout of the revision before, the last one in metal only on spare cells. `low_power` has the function, pins and outline of `eco_abc`, built again from synthesis with a clock tree of small cells and a short RTL change, so that the SoC can take it in place of `eco_abc` (`doc/low_power.rst`, `runs/low_power.rst`). What each release closed is in `runs/releases.rst`.
 
 ## Targets and results
 
-The table gives the layouts of the repaired RTL (`runs/rtl_repairs.rst`), all built in one clean checkout with an empty build folder and signed off there with `--record`, which renewed `runs/signoff.csv`. The base and `low_power` were built at 6e124fc, and the ECO chain at 31aa556, which changes only the functional ECO stage. Each ECO revision was signed off once its configuration held the frozen exceptions of this build (578ab55 for `eco_ab`). `eco_a` and `eco_ab_spare` also gave SIGNOFF PASS with 31 checks. These runs are not release runs: release 1.2 is not made (Open).
+The table gives release 1.2 (`runs/releases.rst`): every revision of the repaired RTL (`runs/rtl_repairs.rst`) built from an empty build folder in one clean checkout and signed off there with `make signoff SIGNOFF_FLAGS=--release` at ce60cca. `eco_a` and `eco_ab_spare` also gave SIGNOFF PASS with 32 checks.
 
 | Target | Specification | `base` | `eco_ab` | `eco_abc` | `low_power` |
 |---|---|---|---|---|---|
-| Commit of the build | | 6e124fc | 31aa556 | 31aa556 | 6e124fc |
-| Sign-off | SIGNOFF PASS | `--record` PASS, 30 checks; own checks 6 of 6 | `--record` PASS, 31 checks; own checks 6 of 6 | `--record` PASS, 31 checks; own checks 6 of 6 | `--record` PASS, 31 checks; own checks 8 of 8 |
-| Power on the workload run | 16.4 mW for `low_power` | 20.63 mW | 20.70 mW | 20.72 mW | 11.64 mW |
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.331 ns | +0.331 ns | +0.330 ns | +0.713 ns |
-| Hold, worst mode and corner | no negative slack | +0.051 ns | +0.050 ns | +0.048 ns | +0.051 ns |
-| Port registers from their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.160 ns | 0.162 ns | 0.161 ns | 0.142 ns |
-| Clock tree (insertion, skew, least SRAM lead) | `doc/spec.rst`, Clock tree and scan | 4.14 ns, 0.91 ns; `deint_ram` lead 0.697 ns misses 0.700 ns | 4.14 ns, 0.91 ns; `deint_ram` lead 0.695 ns misses 0.700 ns | the tree of `eco_ab`, lead 0.695 ns | 3.66 ns; skew 1.09 ns misses 1.0 ns; least lead 0.754 ns |
+| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17; own checks 6 of 6 | `--release` PASS, 32 checks, record 17 of 17; own checks 6 of 6 | `--release` PASS, 32 checks, record 17 of 17; own checks 6 of 6 | `--release` PASS, 32 checks, record 17 of 17; own checks 8 of 8 |
+| Power on the workload run | 16.4 mW for `low_power` | 20.62 mW | 20.69 mW | 20.71 mW | 11.64 mW |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.328 ns | +0.328 ns | +0.328 ns | +0.713 ns |
+| Hold, worst mode and corner | no negative slack | +0.045 ns | +0.047 ns | +0.046 ns | +0.051 ns |
+| Port registers from their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.157 ns | 0.157 ns | 0.157 ns | 0.112 ns |
+| Clock tree (insertion, skew, least SRAM lead) | `doc/spec.rst`, Clock tree and scan | 4.14 ns, 0.92 ns; `deint_ram` lead 0.696 ns misses 0.700 ns | 4.14 ns, 0.93 ns; `deint_ram` lead 0.695 ns misses 0.700 ns | the tree of `eco_ab_spare`, lead 0.695 ns | 3.66 ns; skew 1.09 ns misses 1.0 ns; least lead 0.754 ns |
 | Outline, keep-out, pins, macros, supply layers | specification | 2,580 x 1,612 um, pass | pass | pass | pass at global placement and on the final layout, `frozen` to `eco_abc` |
 | Static IR drop, grid current density | 3% per rail, LEF limits | 0.13%, worst 0.27 of the limit | 0.13%, worst 0.27 of the limit | 0.13%, worst 0.27 of the limit | 0.08%, worst 0.11 of the limit |
 | DRC, LVS | clean | pass | pass | pass | pass |
-| Kit's extra DRC rules | clean | not run on these GDS (Open) | not run | not run | not run |
+| Kit's extra DRC rules | clean | not run on this GDS | not run on this GDS | not yet run on this GDS | not yet run on this GDS |
 | Equivalence | routed netlist equal to synthesis and RTL | pass | pass | pass | pass; every register equal to `eco_abc`'s by proof and traces |
 | Size | about 32,000 cells (corrected to about 44,000) | 46,243 logic cells | 45,697 logic cells | 49,476 logic cells | 45,632 logic cells |
 | Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | 500 | 500 |
-| Testbench, coverage | every run passes, 90% of lines and branches | 12 of 12, 98.20%, 96.67% | 12 of 12, 98.31%, 96.75% | 12 of 12, 98.32%, 96.83% | 12 of 12, 98.35%, 96.94% |
+| Testbench, coverage | every run passes, 90% of lines and branches | 12 of 12, 98.20%, 96.81% | 12 of 12, 98.31%, 96.89% | 12 of 12, 98.32%, 96.97% | 12 of 12, 98.35%, 97.08% |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90%, 95% | 90%, 95% | 90%, 95% | 90%, 95% |
 
 `eco_abc`'s size is that of its synthesis onto the spare cell types alone, which its metal-only change maps onto.
 
 ## Open
 
-- Release 1.2 is not made. The layouts above were signed off with `--record`, and `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at the release commit has not been run. It must rebuild every revision byte for byte as these builds did and pass with the release bars, which compare against the renewed records.
-- The kit's extra DRC rules and its density deck have not been run on the GDS of these builds (`runs/decks.rst` gives their runs on the layouts before the repairs). The density deck fails on the block alone in every revision, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring.
-- The clock report misses one target in `base` to `eco_abc`: `deint_ram`'s clock leads its registers by 0.697 ns in `base` and 0.695 ns in the ECO revisions, against at least 0.700 ns at slow. In `low_power` the `core_clk` skew is 1.092 ns against the tree target of 1.0 ns, as in its second build (`runs/low_power.rst`).
-- `low_power` (`runs/low_power.rst`): on its third build, balance cells on the ungated part of the `core_clk` tree took 0.62 mW at the tree stage against the tree target of 0.1 mW. They are the tree builder's tapped delay lines in front of the root bank gates, which also feed leaves of ungated registers and SRAM clock taps; three trials found no change that moves their delay behind the gates and keeps the other targets. The rebuild was not measured for them. The power limit is met with 4.8 mW to spare.
-- Sign-off's power check weights the SRAM clock-pin states by independent pin duties, so it counts too few reads in `low_power`, where the read enable is the select. On the third build that was 11.62 mW as measured and about 13.49 mW with the reads counted (estimate, `runs/low_power.rst`); the estimate was not made again on the rebuild.
+- Two builds of the same commit at the same thread counts are not byte for byte equal. From the base's tree stage on, hold buffers were numbered in another order and the layouts differ by a few cells and wires (`runs/releases.rst`, Release 1.2). The sign-off configurations of `eco_a` and `eco_ab` therefore take their frozen exceptions from the build. The cause inside the tools was not found.
+- The kit's extra DRC rules and its density deck have not yet been run on the GDS of release 1.2 (`runs/decks.rst` gives their runs on the layouts before the repairs). The density deck fails on the block alone in every revision, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring.
+- The clock report misses one target in `base` to `eco_abc`: `deint_ram`'s clock leads its registers by 0.696 ns in `base` and 0.695 ns in the ECO revisions of release 1.2, against at least 0.700 ns at slow. In `low_power` the `core_clk` skew is 1.092 ns against the tree target of 1.0 ns, as in its second build (`runs/low_power.rst`).
+- `low_power` (`runs/low_power.rst`): on the rebuild's tree database, balance cells on the ungated part of the `core_clk` tree come to 111 cells and 0.61 mW against the tree target of 0.1 mW. They are the tree builder's tapped delay lines in front of the root bank gates, which also feed leaves of ungated registers and SRAM clock taps; three trials found no change that moves their delay behind the gates and keeps the other targets. The power limit is met with 4.8 mW to spare.
+- Sign-off's power check weights the SRAM clock-pin states by independent pin duties, so it counts too few reads in `low_power`, where the read enable is the select. On the rebuild that is 11.64 mW as measured and about 13.49 mW with the reads counted (estimate, `make power-breakdown` on its sign-off run).
 - The `low_snr` bench run ends at 20.73 ms of its 22 ms watchdog in `eco_abc` and `low_power`, since it scans `carrier_three` and `low_scale` as well (`runs/mutants.rst`).
 - Surviving mutants: 17 and 28 of the base (16 and 27 in the ECO revisions, 16 and 28 in `low_power`) are caught only by unit benches, which sign-off's `mutants` check does not run, and 25 and 90 of the base (24 and 110 in the ECO revisions, 24 and 90 in `low_power`) are equivalent at the block's ports (`runs/mutants.rst`).
 - The spare flip-flop path of the metal-only stage ran once, on a trial change (`runs/eco_abc.rst`).
 - The checks of each ECO run inside existing bench runs, since the bench allows 12 runs and the base uses 12.
-- The ABORT test hits the end of acquisition through the phase of the three clocks, so a timing change can make it miss that cycle. The lost unit start at an ABORT as an FFT finishes was shown only with a harness that reaches into the block, which the bench may not do, and the demapper's guard against a stale ready was not reached by any run. Sign-off does not time a reset pin's clear to a port on `sample_clk` and `ring_clk` (`runs/rtl_repairs.rst`).
+- The `nosignal` run's ABORT sweeps rest on measured unit latencies and infer the race cycle from where the outcome changes, and the demapper's guard against a stale ready is reached by no run. Sign-off does not time a reset pin's clear to a port on `sample_clk` and `ring_clk` (`runs/rtl_repairs.rst`, What was not tested).
 
 ## Building and testing
 
@@ -54,7 +53,7 @@ The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the
 
 | Command | Result |
 |---|---|
-| `make signoff` | builds the ECO chain in turn and `low_power` beside it, and signs off each revision once it is built, `RELEASE_SIGNOFF_JOBS` (4) at a time on `RELEASE_SIGNOFF_CORES` (3) cores each, with the project's own checks of each whatever its verdict (`flow/signoff_all.sh`); logs in `build/signoff/make_<revision>.log`, used memory in `build/signoff/memory.log` with its peak printed. `REVISION=` picks one, `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
+| `make signoff` | builds the ECO chain in turn and `low_power` beside it, and signs off each revision once it is built, `RELEASE_SIGNOFF_JOBS` (4) at a time on `RELEASE_SIGNOFF_CORES` (3) cores each, with the project's own checks of each whatever its verdict (`flow/signoff_all.sh`); logs in `build/signoff/make_<revision>.log`, used memory in `build/signoff/memory.log` with its peak printed. `REVISION=` picks one, `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv`. `eco_a` and `eco_ab` are signed off from `build/signoff/config/`, their configuration filled with the frozen exceptions of their own build, and `low_power` once `eco_abc` is built. Four sign-offs side by side used 35.4 GB in release 1.2 |
 | `make gds finish views REVISION=<revision>` | one revision's final database, GDS and views under `build/drm_scanner/` (`low_power` under `build/drm_scanner/low_power/`) |
 | `make place report`, `make cts` | the base to placement or its tree, with timing and clock reports |
 | `make power-breakdown REVISION=<revision>` | power by group, clock, gate and chain from the revision's sign-off run (`runs/power.rst`) |
