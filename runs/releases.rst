@@ -18,6 +18,8 @@ Release 1.2
 Release 1.2 was signed off at ce60cca, and the commits after it add its records only. It delivers the three RTL repairs of ``runs/rtl_repairs.rst`` in all six revisions, ``low_power`` among them for the first time. Its figures come from one build of all six in a clean checkout with an empty build folder, where ``make signoff SIGNOFF_FLAGS=--release`` began at 8a1a67f at 16:18 and had built every revision by 18:21. That run showed two faults of the sign-off loop, and both were mended while it ran:
 
 - The build was not byte for byte the ``--record`` build of ``runs/rtl_repairs.rst``. From the base's tree stage on, the hold buffers were numbered in another order (``hold19611`` and ``hold19612`` changed places, and mirroring ended 0.9 um of HPWL apart), and the base's timing ECO stage added 18 cells in place of 22. The ECO stages of ``eco_a`` and ``eco_ab`` remove some of those buffers, so the committed except list of ``eco_ab`` named ``eco_hold_119698``, which this build does not have, and its ``frozen`` check would have failed. From bf8a1fc, which the checkout took while ``eco_a`` was being built, ``make signoff-checks`` fills both configurations with their own stage's list (``flow/lib/frozen_except.py``). ``low_power``'s DEF is the earlier build's byte for byte and its GDS equal by ``strmcmp``.
+
+  The tree stage ran twice more on the same placed database in a scratch checkout at 8 threads, with its database written just before ``optimize_mirroring``. Both written databases were equal byte for byte, but the stage's results were not: one equalled the ``--record`` build's tree database and the other the release build's, and their logs differ only in the HPWL after mirroring (2,434,732.4 against 2,434,731.5 um). ``optimize_mirroring`` alone, in a session that read the written database, gave the release build's result in six runs out of six, three at 1 thread and three at 8. The order of the objects that the stage creates in memory therefore decides the mirroring, and a stage that mirrors in a session of its own should repeat exactly. That change needs a new build of every revision and has not been made.
 - ``low_power`` was built ahead of ``eco_abc``, and its sign-off stopped on the ``frozen`` check, whose start is ``eco_abc``'s final layout (31 checks passed, ``frozen`` failed). From 9d45438 its sign-off waits for ``eco_abc``.
 
 In that run ``base`` and ``eco_a`` gave SIGNOFF PASS with the release bars. Once ``eco_abc`` was built the run was stopped, the checkout moved to ce60cca, which adds the bench's ABORT sweeps (cf73070) and the regenerated ECO patches, and ``make signoff SIGNOFF_FLAGS=--release`` ran again. It built nothing: every stage reported nothing to be done, and the patched sources were copied again with the new bench and unchanged RTL. It signed off all six side by side, four at a time on three cores each, in 1 h 10 min (4,175 s). Every revision gave SIGNOFF PASS with the release bars and record 17 of 17, and every own check passed. The command printed a memory peak of 41.0 GB at 18:31, when two DRC deck runs of about 8 GB ran beside it. From 18:33 to 19:04 nothing else ran, and ``build/signoff/memory.log`` peaks at 35.4 GB there, with four sign-offs running.

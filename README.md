@@ -34,7 +34,7 @@ The table gives release 1.2 (`runs/releases.rst`): every revision of the repaire
 
 ## Open
 
-- Two builds of the same commit at the same thread counts are not byte for byte equal. From the base's tree stage on, hold buffers were numbered in another order and the layouts differ by a few cells and wires (`runs/releases.rst`, Release 1.2). The sign-off configurations of `eco_a` and `eco_ab` therefore take their frozen exceptions from the build. The cause inside the tools was not found.
+- Two builds of the same commit at the same thread counts are not byte for byte equal. From the base's tree stage on, hold buffers were numbered in another order and the layouts differ by a few cells and wires (`runs/releases.rst`, Release 1.2). The sign-off configurations of `eco_a` and `eco_ab` therefore take their frozen exceptions from the build. The tree stage's `optimize_mirroring` decides it: run twice on the same database state inside the stage it gave two results, and in a session that read that state back from a file it gave one result in six runs, at 1 and 8 threads. Mirroring in a session of its own should make the stage repeatable; it is not yet built that way.
 - The kit's extra DRC rules and its density deck have not yet been run on the GDS of release 1.2 (`runs/decks.rst` gives their runs on the layouts before the repairs). The density deck fails on the block alone in every revision, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring.
 - The clock report misses one target in `base` to `eco_abc`: `deint_ram`'s clock leads its registers by 0.696 ns in `base` and 0.695 ns in the ECO revisions of release 1.2, against at least 0.700 ns at slow. In `low_power` the `core_clk` skew is 1.092 ns against the tree target of 1.0 ns, as in its second build (`runs/low_power.rst`).
 - `low_power` (`runs/low_power.rst`): on the rebuild's tree database, balance cells on the ungated part of the `core_clk` tree come to 111 cells and 0.61 mW against the tree target of 0.1 mW. They are the tree builder's tapped delay lines in front of the root bank gates, which also feed leaves of ungated registers and SRAM clock taps; three trials found no change that moves their delay behind the gates and keeps the other targets. The power limit is met with 4.8 mW to spare.
