@@ -93,7 +93,7 @@ The block's supply pins (``VDD`` and ``VSS``) are its TopMetal1 straps, which ru
 Fill and density
 ----------------
 
-The block's GDS contains no metal or Activ fill, and the kit's density rules are judged on the whole chip, so your fill must bring the layers below to density. The figures are those of the block alone, from the kit's density deck on the GDS of ``eco_abc`` with the block's outline taken as the chip (``runs/decks.rst``). The figures of the base and ``eco_ab`` differ by at most 0.15 points. ``low_power`` lies within 0.6 points of ``eco_abc`` globally, and four more of its Metal1 windows fall under 25% (16 of 24, from 8.41 to 24.79%). Local windows are 800 x 800 um at a step of 400 um.
+The block's GDS contains no metal or Activ fill, and the kit's density rules are judged on the whole chip, so your fill must bring the layers below to density. The figures are those of the block alone, from the kit's density deck on the GDS of ``eco_abc`` in release 1.2 with the block's outline taken as the chip (``runs/decks.rst``). ``low_power`` lies within 0.6 points of ``eco_abc`` globally, and four more of its Metal1 windows fall under 25% (16 of 24, from 8.43 to 24.90%). Local windows are 800 x 800 um at a step of 400 um.
 
 .. list-table::
    :header-rows: 1
@@ -106,10 +106,10 @@ The block's GDS contains no metal or Activ fill, and the kit's density rules are
      - 28.2%, and 12.0 to 23.5% in the 6 windows that take in the keep-out corner
    * - Metal1
      - M1.j, at least 35% over the chip, and M1Fil.h, at least 25% in every window
-     - 21.9%, and 8.4 to 21.4% in the 12 windows east of 1,200 um
+     - 21.9%, and 8.4 to 21.7% in the 12 windows east of 1,200 um
    * - Metal2 to Metal5
      - M2.j to M5.j, at least 35% over the chip, and M2Fil.h to M5Fil.h, at least 25% in every window
-     - 11.8, 14.5, 10.9 and 5.2%, and under 25% in all 24 windows (Metal5 1.9 to 9.5%)
+     - 11.8, 14.5, 10.9 and 5.3%, and under 25% in all 24 windows (Metal5 2.0 to 9.4%)
    * - TopMetal1
      - TM1.c, at least 25% over the chip
      - 3.3% (the block's straps only)

@@ -217,3 +217,43 @@ The second build of ``low_power`` (cd52aa1, ``runs/low_power.rst``) moved its cl
    FAIL  drc          3 of 17 items passed, 2719 s      (density)
 
 The extra rules passed with no marker and the GDS matched the database. The density deck failed on the same 14 rules as before, with 16 Metal1 windows under 25% as in the first build. On the GDS of the third build (00f1776, ``build/decks8`` of its checkout) the density deck failed in 3,834 s on the same rules with the same counts (3 of 17 items passed, 16 Metal1 windows under 25%); its extra-rules run had not ended when this record was written.
+
+Release 1.2
+-----------
+
+Both decks ran on the GDS of release 1.2 (``runs/releases.rst``), each as one run with ``decks.extra_rules = true``, ``decks.density = true`` and ``patience = 3`` in a copy of the revision's configuration. ``eco_abc`` ran on ``build/drm_scanner/eco_abc/final.gds`` of the release checkout. ``low_power`` ran on the same file of the ``--record`` build of ``runs/rtl_repairs.rst``, whose ``low_power`` GDS equals the release one by ``strmcmp``. Both ran at ``-j 2`` beside other runs:
+
+.. code-block:: text
+
+   signoff run <copy> --only drc -j 2 --out build/decks9/<revision>
+   FAIL  drc          3 of 17 items passed, 4379 s      (eco_abc)
+   FAIL  drc          3 of 17 items passed, 4288 s      (low_power)
+
+In both runs the GDS matched the database, and the deck ran the kit's 862 rules with the density rules. Only the 14 density rules failed: ``eco_abc`` with the same 122 markers as before the repairs, and ``low_power`` with 126. No other rule found a marker, so both layouts are clean against the extra rules. The ``--record`` build's ``eco_abc``, which differs from the release one by a few cells and wires, gave the same on its own runs of both decks (``build/decks7``): the extra rules passed in 4,806 s, and density failed on the same rules with figures within 0.01 points of the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - ``eco_abc``
+     - ``low_power``
+   * - AFil.g, global Activ
+     - 28.21%
+     - 27.74%
+   * - AFil.g2, Activ windows under 25%
+     - 6, 12.02 to 23.53%
+     - 6, 12.05 to 23.48%
+   * - M1.j to M5.j, global metal
+     - 21.89, 11.80, 14.53, 10.89 and 5.27%
+     - 21.29, 11.77, 14.43, 10.80 and 5.15%
+   * - M1Fil.h, Metal1 windows under 25%
+     - 12, 8.36 to 21.65%
+     - 16, 8.43 to 24.90%
+   * - M2Fil.h to M5Fil.h, every window
+     - Metal2 5.37 to 19.23%, Metal3 6.04 to 22.89%, Metal4 2.34 to 20.17%, Metal5 2.02 to 9.43%
+     - Metal2 5.63 to 19.24%, Metal3 6.46 to 23.04%, Metal4 2.45 to 20.06%, Metal5 1.91 to 9.39%
+   * - TM1.c, global TopMetal1
+     - 3.28%
+     - 3.28%
+
+The figures are the deck's own, from the ratio of each marker in ``drc/density.lyrdb``. The twelve Metal1 windows of ``eco_abc`` all start at or east of 1,200 um. The integration notes give the figures of ``eco_abc``.
