@@ -57,3 +57,10 @@ repaired_eco_ab,make gds finish views REVISION=eco_ab,final,0.331,0.000,0.050,0,
 repaired_eco_ab_spare,make gds finish views REVISION=eco_ab_spare,final,0.330,0.000,0.048,0,0,1025454,"sign-off --record PASS, 31 checks"
 repaired_eco_abc,make gds finish views REVISION=eco_abc,final,0.330,0.000,0.048,0,0,1025454,"ECO C on 42 spare gates; sign-off --record PASS, 31 checks, 20.72 mW"
 repaired_low_power,make gds finish views REVISION=low_power (6e124fc from the tree stage),final,0.713,0.000,0.051,0,0,952558,"sign-off --record PASS, 31 checks, 11.64 mW; core_clk skew 1.092 ns misses 1.0 ns"
+release12_base,make signoff SIGNOFF_FLAGS=--release (empty build folder; built at 8a1a67f),final,0.328,0.000,0.045,0,0,1010089,"release 1.2: sign-off --release PASS, 31 checks, 20.62 mW; tree stage differs from the --record build at optimize_mirroring; deint_ram lead 0.696 ns misses 0.700 ns"
+release12_eco_a,same run,final,0.330,0.000,0.043,0,0,1000279,"release 1.2: sign-off --release PASS, 32 checks, frozen exceptions from the build"
+release12_eco_ab,same run,final,0.328,0.000,0.047,0,0,1001563,"release 1.2: sign-off --release PASS, 32 checks, 20.69 mW; the committed except list would have failed (eco_hold_119698 not in this build)"
+release12_eco_ab_spare,same run,final,0.329,0.000,0.046,0,0,1025405,"release 1.2: sign-off --release PASS, 32 checks"
+release12_eco_abc,same run,final,0.328,0.000,0.046,0,0,1025405,"release 1.2: sign-off --release PASS, 32 checks, 20.71 mW; extra rules clean, density left to the SoC"
+release12_low_power,same run,final,0.713,0.000,0.051,0,0,952558,"release 1.2: first sign-off failed frozen before eco_abc was built (9d45438); --release PASS, 32 checks, 11.64 mW; skew 1.092 ns misses 1.0 ns"
+tree_repeat,make cts twice on the release placed database (scratch checkout at 8 threads),cts,,,,,,,"two results, one equal to the --record build's cts.odb and one to the release build's; the database written before optimize_mirroring was equal in both; optimize_mirroring alone on it gave one result in 6 runs at 1 and 8 threads"
