@@ -257,3 +257,9 @@ In both runs the GDS matched the database, and the deck ran the kit's 862 rules 
      - 3.28%
 
 The figures are the deck's own, from the ratio of each marker in ``drc/density.lyrdb``. The twelve Metal1 windows of ``eco_abc`` all start at or east of 1,200 um. The integration notes give the figures of ``eco_abc``.
+
+The extra rules alone then ran on the release GDS of ``base``, ``eco_a``, ``eco_ab`` and ``eco_ab_spare``, from copies of their configurations with ``decks.extra_rules = true`` and ``patience = 3``, four side by side at ``-j 2`` (``build/decks10/<revision>``). All four passed: the GDS matched the database, and the kit's 862 rules found no marker, in 4,223 to 4,301 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed      (each of the four)

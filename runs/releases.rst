@@ -77,8 +77,8 @@ In that run ``base`` and ``eco_a`` gave SIGNOFF PASS with the release bars. Once
      - 0.08%, worst 0.11 of the limit
    * - Kit's extra DRC rules
      - clean
-     - not run on this GDS
-     - not run on this GDS
+     - pass, 862 rules, no marker
+     - pass, 862 rules, no marker
      - pass, 862 rules, no marker; density left to the SoC's fill
      - pass, 862 rules, no marker; density left to the SoC's fill
    * - Size
@@ -106,6 +106,7 @@ Closed in release 1.2, with the commit of each figure:
 - the worst setup path of the rebuilt base, from ``m_axis_event_tready`` into the event output register (``runs/rtl_repairs.rst``, cf73070),
 - the Registers section of ``doc/interface.rst``: the scan flags from START and the ABORT's wait on a table update (8a1a67f),
 - the kit's extra DRC rules and its density deck on the release GDS of ``eco_abc`` and ``low_power``: no marker but the 14 density rules, 122 and 126 markers, and the integration notes' density figures from ``eco_abc`` (``runs/decks.rst``),
+- the kit's extra DRC rules on the release GDS of ``base``, ``eco_a``, ``eco_ab`` and ``eco_ab_spare``: no marker (``runs/decks.rst``),
 - CI in a clean clone with an empty HOME at ce60cca: 18 of 18 steps passed in 421 s.
 
 The open items at release 1.2 are listed in the README.

@@ -23,7 +23,7 @@ The table gives release 1.2 (`runs/releases.rst`): every revision of the repaire
 | Outline, keep-out, pins, macros, supply layers | specification | 2,580 x 1,612 um, pass | pass | pass | pass at global placement and on the final layout, `frozen` to `eco_abc` |
 | Static IR drop, grid current density | 3% per rail, LEF limits | 0.13%, worst 0.27 of the limit | 0.13%, worst 0.27 of the limit | 0.13%, worst 0.27 of the limit | 0.08%, worst 0.11 of the limit |
 | DRC, LVS | clean | pass | pass | pass | pass |
-| Kit's extra DRC rules | clean | not run on this GDS | not run on this GDS | pass, 862 rules, no marker | pass, 862 rules, no marker |
+| Kit's extra DRC rules | clean | pass, 862 rules, no marker | pass, 862 rules, no marker | pass, 862 rules, no marker | pass, 862 rules, no marker |
 | Equivalence | routed netlist equal to synthesis and RTL | pass | pass | pass | pass; every register equal to `eco_abc`'s by proof and traces |
 | Size | about 32,000 cells (corrected to about 44,000) | 46,243 logic cells | 45,697 logic cells | 49,476 logic cells | 45,632 logic cells |
 | Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | 500 | 500 |
@@ -35,7 +35,7 @@ The table gives release 1.2 (`runs/releases.rst`): every revision of the repaire
 ## Open
 
 - Two builds of the same commit at the same thread counts are not byte for byte equal. From the base's tree stage on, hold buffers were numbered in another order and the layouts differ by a few cells and wires (`runs/releases.rst`, Release 1.2). The sign-off configurations of `eco_a` and `eco_ab` therefore take their frozen exceptions from the build. The tree stage's `optimize_mirroring` decides it: run twice on the same database state inside the stage it gave two results, and in a session that read that state back from a file it gave one result in six runs, at 1 and 8 threads. Mirroring in a session of its own should make the stage repeatable; it is not yet built that way.
-- The kit's extra DRC rules ran on the release GDS of `eco_abc` and `low_power` only, with no marker, and not on `base`, `eco_a`, `eco_ab` or `eco_ab_spare` (`runs/decks.rst`). The density deck fails on the block alone in every revision, on 14 rules with 122 markers in `eco_abc` and 126 in `low_power`, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring.
+- The kit's extra DRC rules pass on the release GDS of every revision (`runs/decks.rst`). The density deck fails on the block alone in every revision, on 14 rules with 122 markers in `eco_abc` and 126 in `low_power`, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring.
 - The clock report misses one target in `base` to `eco_abc`: `deint_ram`'s clock leads its registers by 0.696 ns in `base` and 0.695 ns in the ECO revisions of release 1.2, against at least 0.700 ns at slow. In `low_power` the `core_clk` skew is 1.092 ns against the tree target of 1.0 ns, as in its second build (`runs/low_power.rst`).
 - `low_power` (`runs/low_power.rst`): on the rebuild's tree database, balance cells on the ungated part of the `core_clk` tree come to 111 cells and 0.61 mW against the tree target of 0.1 mW. They are the tree builder's tapped delay lines in front of the root bank gates, which also feed leaves of ungated registers and SRAM clock taps; three trials found no change that moves their delay behind the gates and keeps the other targets. The power limit is met with 4.8 mW to spare.
 - Sign-off's power check weights the SRAM clock-pin states by independent pin duties, so it counts too few reads in `low_power`, where the read enable is the select. On the rebuild that is 11.64 mW as measured and about 13.49 mW with the reads counted (estimate, `make power-breakdown` on its sign-off run).
