@@ -30,6 +30,7 @@ CONFIG := flow/config.tcl
 SETUP := flow/lib/setup.tcl
 CLOCK_TREE := flow/lib/clock_tree.tcl
 ECO_MEASURE := flow/lib/eco_measure.tcl
+DIODES := flow/lib/macro_diodes.tcl
 SDC := constraints/drm_scanner_func.sdc constraints/drm_scanner_shift.sdc
 STAGE_DIR := flow/$(DESIGN)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -135,10 +136,10 @@ $(STAMPS)/cts.sum: $(BUILD_DIR)/placed.odb FORCE
 	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(SDC) $(or $(SCRIPT_cts),$(STAGE_DIR)/cts.tcl) $(CTS_INPUTS))
 
 $(STAMPS)/route.sum: $(BUILD_DIR)/cts.odb FORCE
-	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/route.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(DIODES) $(SDC) $(STAGE_DIR)/route.tcl)
 
 $(STAMPS)/finish.sum: $(BUILD_DIR)/global_route.odb FORCE
-	$(call digest,$< $(CONFIG) $(SETUP) $(SDC) $(STAGE_DIR)/finish.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(DIODES) $(SDC) $(STAGE_DIR)/finish.tcl)
 
 $(STAMPS)/$(REVISION)_gds.sum: $(FINAL_DIR)/final.odb FORCE
 	$(call digest,$(FINAL_DIR)/final.def flow/lib/stream_gds.py)
@@ -154,7 +155,7 @@ $(BUILD_DIR)/routed.odb: $(STAMPS)/finish.sum
 
 # Mend the last timing misses and port-register skew on the routed database
 $(STAMPS)/eco_timing.sum: $(BUILD_DIR)/routed.odb FORCE
-	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(ECO_MEASURE) $(SDC) $(STAGE_DIR)/eco_timing.tcl)
+	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(ECO_MEASURE) $(DIODES) $(SDC) $(STAGE_DIR)/eco_timing.tcl)
 
 $(FINAL_DIR)/final.odb: export ECO_INPUT := $(BUILD_DIR)/routed.odb
 $(FINAL_DIR)/final.odb: export ECO_OUTPUT := $(FINAL_DIR)

@@ -24,7 +24,7 @@ TIMING_DIR := $(BUILD_DIR)/timing
 SCRIPT_eco_timing := $(LOW_POWER_DIR)/eco_timing.tcl
 
 $(STAMPS)/eco_timing.sum: $(BUILD_DIR)/routed.odb FORCE
-	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(ECO_MEASURE) $(SDC) $(SCRIPT_eco_timing))
+	$(call digest,$< $(CONFIG) $(SETUP) $(CLOCK_TREE) $(ECO_MEASURE) $(DIODES) $(SDC) $(SCRIPT_eco_timing))
 
 $(TIMING_DIR)/final.odb: export ECO_INPUT := $(BUILD_DIR)/routed.odb
 $(TIMING_DIR)/final.odb: export ECO_OUTPUT := $(TIMING_DIR)

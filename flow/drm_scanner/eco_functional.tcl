@@ -296,6 +296,10 @@ foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -gro
 foreach net $frozen_nets {
   $net setDoNotTouch 0
 }
+
+# Give the SRAM pins and gates of changed nets the diodes that they lack
+source flow/lib/macro_diodes.tcl
+macro_diodes ${revision}_macro add 40.0
 global_connect
 set watched_repaired [watched_slack repaired]
 

@@ -117,6 +117,10 @@ foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -gro
   insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
   incr mended
 }
+
+# Give the SRAM pins and gates of buffered nets the diodes that they lack
+source flow/lib/macro_diodes.tcl
+macro_diodes eco_timing add 40.0
 global_connect
 puts [format "eco_timing: repaired, setup WNS %.3f ns, hold WNS %.3f ns over both corners, new nets unextracted" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -23,6 +23,8 @@ while {[check_antennas] > 0 && $rounds < 3} {
   incr rounds
 }
 check_antennas -report_file $reports/final_antennas.rpt
+source flow/lib/macro_diodes.tcl
+macro_diodes macro count 40.0
 
 # Fill the rows
 # Decap cells are left out because they break Metal1 spacing (M1.b) on this kit.

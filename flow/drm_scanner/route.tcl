@@ -16,6 +16,13 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer $routing_adjustment($layer)
 }
 
+# Put a diode beside each SRAM input and each gate that an SRAM output drives, and legalize them
+source flow/lib/macro_diodes.tcl
+macro_diodes macro add 12.0
+detailed_placement
+global_connect
+check_placement -verbose
+
 # Route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
@@ -31,7 +38,10 @@ repair_timing -hold -hold_margin $hold_margin
 global_connect
 
 # Legalize the repairs and route their nets again
+# The repairs can buffer an SRAM net, so its pins and gates are given the diodes that they then lack.
 global_route -start_incremental
+macro_diodes macro add 40.0
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
@@ -40,6 +50,7 @@ repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $ant
 check_placement -verbose
 check_antennas -report_file $reports/global_route_antennas.rpt
 global_connect
+macro_diodes macro count 40.0
 
 # Report timing with global-route parasitics
 estimate_parasitics -global_routing
