@@ -50,7 +50,7 @@ define stage
 	  $(LOG_CHECK) $(BUILD_DIR)/$(1).log; echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan check-current ci-flow early power-sources power-breakdown scan-sim signoff signoff-checks clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place report cts route routed finish gds views check-views check-floorplan check-current check-antenna ci-flow early power-sources power-breakdown scan-sim signoff signoff-checks clean FORCE
 
 all: place report
 
@@ -218,6 +218,11 @@ check-views: $(VIEWS_DIR)/views.done
 	@sh tests/views/run.sh $(VIEWS_DIR)
 
 # Checks
+# The strict antenna deck takes half an hour or more on the block
+check-antenna: $(FINAL_DIR)/final.gds
+	@echo "== check-antenna"
+	@ANTENNA_THREADS=$(ANTENNA_THREADS) bash flow/check/antenna_strict.sh $< $(DESIGN) $(ANTENNA_DIR)
+
 check-floorplan: $(BUILD_DIR)/global_place.odb
 	@echo "== check-floorplan"
 	@$(OPENROAD) -log $(BUILD_DIR)/check_floorplan.log flow/check/floorplan_targets.tcl \

@@ -20,6 +20,9 @@ SIGNOFF_CONFIG_FILE := $(SIGNOFF_CONFIG)
 endif
 
 # Checks of the revision's own beyond sign-off
+# The strict antenna deck reads the GDS with the SRAMs' own metal and gates, which sign-off's antenna check does not.
+ANTENNA_DIR := build/antenna/$(REVISION)
+ANTENNA_THREADS ?= 3
 OWN_CHECKS := \
   "$(CHECK_ENV) sh tests/fourstate/run.sh" \
   "$(SCAN_ENV) sh tests/scan/run.sh $(FINAL_DIR)/final.odb" \
@@ -30,6 +33,7 @@ OWN_CHECKS := \
     && $(LOG_CHECK) $(BUILD_DIR)/check_floorplan_$(REVISION).log" \
   "STAGE=$(REVISION)/final $(OPENROAD) -log $(BUILD_DIR)/check_final_$(REVISION).log flow/check/floorplan_targets.tcl \
     && $(LOG_CHECK) $(BUILD_DIR)/check_final_$(REVISION).log" \
+  "ANTENNA_THREADS=$(ANTENNA_THREADS) bash flow/check/antenna_strict.sh $(FINAL_DIR)/final.gds $(DESIGN) $(ANTENNA_DIR)" \
   $(if $(filter low_power,$(REVISION)),"sh eco/low_power/prove.sh" "sh eco/low_power/trace.sh")
 
 # Sign off the revision, then run every own check whatever the verdict, and fail if anything failed
