@@ -31,6 +31,7 @@ SETUP := flow/lib/setup.tcl
 CLOCK_TREE := flow/lib/clock_tree.tcl
 ECO_MEASURE := flow/lib/eco_measure.tcl
 DIODES := flow/lib/macro_diodes.tcl
+EXTRACTION_OPENS := flow/lib/extraction_opens.tcl flow/lib/spef_opens.py
 SDC := constraints/drm_scanner_func.sdc constraints/drm_scanner_shift.sdc
 STAGE_DIR := flow/$(DESIGN)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)

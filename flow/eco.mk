@@ -99,10 +99,10 @@ endif
 ECO_INPUTS_eco_functional = $(ECO_PREVIOUS_DIR)/scan_chains.txt $(ECO_PREVIOUS_DIR)/synth.v $(FINAL_DIR)/synth.v \
   $(CONFIG) $(SETUP) $(ECO_MEASURE) $(DIODES) $(SDC) $(STAGE_DIR)/eco_functional.tcl flow/lib/eco_patch.py
 ECO_INPUTS_spare_cells = $(ECO_PREVIOUS_DIR)/scan_chains.txt $(CONFIG) $(SETUP) $(ECO_MEASURE) $(SDC) \
-  $(STAGE_DIR)/spare_cells.tcl
+  $(STAGE_DIR)/spare_cells.tcl $(EXTRACTION_OPENS)
 ECO_INPUTS_eco_metal = $(ECO_PREVIOUS_DIR)/scan_chains.txt $(ECO_PREVIOUS_DIR)/spare_cells.txt \
   $(ECO_PREVIOUS_LOGIC_DIR)/synth.v $(FINAL_DIR)/synth.v $(CONFIG) $(SETUP) $(ECO_MEASURE) $(DIODES) $(SDC) \
-  $(STAGE_DIR)/eco_metal.tcl $(STAGE_DIR)/synth.tcl flow/lib/eco_patch.py \
+  $(STAGE_DIR)/eco_metal.tcl $(STAGE_DIR)/synth.tcl flow/lib/eco_patch.py $(EXTRACTION_OPENS) \
   flow/lib/spare_assign.py
 ECO_NETLISTS_eco_functional = $(ECO_PREVIOUS_DIR)/synth.json $(FINAL_DIR)/synth.json
 ECO_NETLISTS_eco_metal = $(ECO_PREVIOUS_LOGIC_DIR)/synth.json $(FINAL_DIR)/synth.json

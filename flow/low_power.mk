@@ -33,7 +33,8 @@ $(TIMING_DIR)/final.odb: $(STAMPS)/eco_timing.sum
 	$(call stage,eco_timing)
 
 $(STAMPS)/spare_cells.sum: $(TIMING_DIR)/final.odb FORCE
-	$(call digest,$< $(BUILD_DIR)/scan_chains.txt $(CONFIG) $(SETUP) $(ECO_MEASURE) $(SDC) $(STAGE_DIR)/spare_cells.tcl)
+	$(call digest,$< $(BUILD_DIR)/scan_chains.txt $(CONFIG) $(SETUP) $(ECO_MEASURE) $(SDC) $(STAGE_DIR)/spare_cells.tcl \
+	  $(EXTRACTION_OPENS))
 
 $(FINAL_DIR)/final.odb: $(STAMPS)/spare_cells.sum
 	@echo "== spare_cells $(REVISION)"

@@ -473,6 +473,10 @@ set antenna_nets [llength [violating_nets $reports/${revision}_antennas.rpt]]
 puts "eco_metal: $antenna_nets nets over the antenna ratio after $rounds jumper rounds and $diode_round diode rounds"
 source flow/lib/macro_diodes.tcl
 macro_diodes ${revision}_macro count 40.0
+
+# Route again the nets that the extraction leaves open
+source flow/lib/extraction_opens.tcl
+route_extraction_opens eco_metal $revision
 if {[llength [[ord::get_db_block] getInsts]] != $placed_before} {
   error "eco_metal: the antenna repair added cells"
 }

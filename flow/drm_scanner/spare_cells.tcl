@@ -643,6 +643,10 @@ while {[check_antennas] > 0 && $rounds < 3} {
 }
 check_antennas -report_file $reports/${revision}_antennas.rpt
 
+# Route again the nets that the extraction leaves open
+source flow/lib/extraction_opens.tcl
+route_extraction_opens spare_cells $revision
+
 # Count added, resized, moved and removed cells
 set cells_after [cell_states]
 foreach kind {added resized moved removed} {
