@@ -171,6 +171,8 @@ Run ``make views`` to rebuild them for the revision in ``REVISION`` and ``make c
 
 The abstract's supply pins are the ``VDD`` and ``VSS`` straps on TopMetal1. Metal1 to Metal5 are obstructed over the whole block except the keep-out corner, and TopMetal1 over the area that its straps span. The keep-out corner is free on all layers, and the abstract has nothing on TopMetal2.
 
+The abstract's pins carry no antenna values, so your router's antenna check does not see the gates and wires inside the block. Put a diode beside each input pin of the block and beside each gate that an output drives, as the block does at its own SRAMs. The block's GDS passes the kit's antenna rules on its own, with a driver or diode counted only from the metal that joins it (``make check-antenna``, ``runs/decks.rst``).
+
 The timing models hold ``scan_en`` and ``test_mode`` at 0. They leave out the input drivers of the constraints, and your timer adds its drivers against the pin capacitance of the model. Port delays, loads and on-chip derates are not in the models either, and you apply yours at the SoC. The clock-to-output arcs contain the block's clock insertion delay, so time the models with propagated clocks. With an ideal clock OpenSTA takes the model's clock tree path off each arc. The shift mode has no model. You time it flat with the netlist, the SPEF and ``drm_scanner_shift.sdc``.
 
 Every timing model was written with the cell Liberty that the block was implemented and signed off with, the flow platform's copy of the kit's cells (revision 0.1.3), and the kit's SRAM Liberty. Time the block with the same revision of the cell library, because the kit's revision 0.1.4 has larger pin capacitances.

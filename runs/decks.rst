@@ -263,3 +263,27 @@ The extra rules alone then ran on the release GDS of ``base``, ``eco_a``, ``eco_
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed      (each of the four)
+
+Strict antenna deck
+-------------------
+
+Sign-off's antenna check and OpenROAD's ``check_antennas`` read each SRAM through its abstract, and the kit's ``antenna.drc`` counts a driver or diode that only a higher metal joins. The project's own check, ``flow/check/antenna_strict.sh`` (``make check-antenna``, and an own check of ``make signoff-checks``), runs a copy of the kit's deck that is made at run time and counts a driver or diode only from the metal that joins it. It reads the whole GDS, with the metal and gates inside each SRAM, and fails on any marker above the technology limit of 200.
+
+The route stage places an ``sg13g2_antennanp`` just outside the halo beside each SRAM input and one beside each gate that an SRAM output drives (``flow/lib/macro_diodes.tcl``), before global routing, and again after the repairs for any SRAM net that they buffered. The timing ECO stage and the functional ECO stage add those that their edits leave missing. In the release 1.3 build the route stage placed 1,810 diodes in ``base`` and 1,806 in ``low_power`` for 1,812 targets, and 4 more in ``base`` after the repairs. Legalizing then left 2 targets of ``base`` without a diode within 40 um, and the timing ECO stage added 3 diodes there and 5 in ``low_power``. The ECO stages of ``eco_a``, ``eco_ab`` and ``eco_abc`` found every target covered.
+
+The check ran first on ``low_power``'s GDS of that build, at 3 threads. It found no marker on any of its 31 rules, in 1,121 s with a peak of 2.9 GB.
+
+.. code-block:: text
+
+   antenna_strict: klayout finished in 1121 s with status 0
+   antenna_strict: 31 categories, 0 markers
+   antenna_strict: PASS: no antenna markers
+
+To see the check fail on the block, the 1,836 diodes within 45 um of an SRAM were deleted from a copy of the same GDS with a KLayout script in a scratch folder, and the check ran on it. It failed with 26 markers on three nets, at cumulative ratios of 209.5, 337.0 and 481.3 from Metal3 or Metal4 up to TopMetal2, in 1,204 s. Neither the script nor the copy is part of the repository.
+
+.. code-block:: text
+
+   antenna_strict: 31 categories, 26 markers (Ant.b_Metal3 2, Ant.b_Metal4 6, Ant.b_Metal5 6, Ant.b_TopMetal1 6, Ant.b_TopMetal2 6)
+   antenna_strict: FAIL: antenna markers found
+
+The check on planted layouts (``tests/antenna/run.sh``, a CI step) shows the same difference in 10 s: a diode that only Metal2 joins leaves a gate under 300 um2 of Metal1 at a ratio of 300, which the strict copy reports on ``Ant.b_Metal1``. The kit's own deck, run once by hand on the same layout, reports nothing there.

@@ -49,13 +49,14 @@ The table gives release 1.2 (`runs/releases.rst`): every revision of the repaire
 
 You need Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3 with NumPy, the IHP SG13G2 PDK under `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off and is not part of this repository. `.ci/run` installs the Debian packages it needs.
 
-The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the design description and the testbench on every revision's RTL, the four-state run, the flow through global placement with its checks, and the early sign-off checks of the constraints, and ends with a line of passed and failed steps.
+The test command is `bash .ci/run`. It runs the sign-off checks of the lock, the design description and the testbench on every revision's RTL, the four-state run, the strict antenna check on planted layouts, the flow through global placement with its checks, and the early sign-off checks of the constraints, and ends with a line of passed and failed steps.
 
 | Command | Result |
 |---|---|
 | `make signoff` | builds the ECO chain in turn and `low_power` beside it, and signs off each revision once it is built, `RELEASE_SIGNOFF_JOBS` (4) at a time on `RELEASE_SIGNOFF_CORES` (3) cores each, with the project's own checks of each whatever its verdict (`flow/signoff_all.sh`); logs in `build/signoff/make_<revision>.log`, used memory in `build/signoff/memory.log` with its peak printed. `REVISION=` picks one, `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv`. `eco_a` and `eco_ab` are signed off from `build/signoff/config/`, their configuration filled with the frozen exceptions of their own build, and `low_power` once `eco_abc` is built. Four sign-offs side by side used 35.4 GB in release 1.2 |
 | `make gds finish views REVISION=<revision>` | one revision's final database, GDS and views under `build/drm_scanner/` (`low_power` under `build/drm_scanner/low_power/`) |
 | `make place report`, `make cts` | the base to placement or its tree, with timing and clock reports |
+| `make check-antenna REVISION=<revision>` | the kit's antenna deck on the revision's GDS with a driver or diode counted only from the metal that joins it, the SRAMs' own metal and gates included (`flow/check/antenna_strict.sh`, about 20 minutes at 3 threads and 3 GB); it is also an own check of `make signoff` |
 | `make power-breakdown REVISION=<revision>` | power by group, clock, gate and chain from the revision's sign-off run (`runs/power.rst`) |
 | `sh eco/low_power/prove.sh`, `sh eco/low_power/trace.sh` | the proof and the bench traces that every register of `low_power` holds `eco_abc`'s value |
 | `signoff run signoff/drm_scanner.toml --only design,bench --out build/so` | the testbench on the RTL |
