@@ -4,30 +4,28 @@
 
 ![Routed low_power layout](runs/drm_scanner_low_power.png)
 
-The picture shows `low_power` of release 1.2: the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner. The other revisions share this floorplan (`runs/drm_scanner_routed.png` is the base of the same build).
+The picture shows `low_power` of release 1.3: the three 1,024-word SRAMs along the north edge, the survivor SRAMs framing the decoder in the east, the table, gain and deinterleaver SRAMs along the south edge, and the empty PLL keep-out in the north-east corner. The other revisions share this floorplan (`runs/drm_scanner_routed.png` is the base of the same build).
 
 Six revisions are delivered (`doc/integration.rst`). `base` is the frozen RTL with the repairs of `runs/rtl_repairs.rst`, built from synthesis. `eco_a`, `eco_ab`, `eco_ab_spare` and `eco_abc` are ECOs on the routed layout of the revision before, the last one in metal only on spare cells. `low_power` has the function, pins and outline of `eco_abc`, built again from synthesis with a clock tree of small cells and a short RTL change, so that the SoC can take it in place of `eco_abc` (`doc/low_power.rst`, `runs/low_power.rst`). What each release closed is in `runs/releases.rst`.
 
 ## Targets and results
 
-The table gives release 1.2 (`runs/releases.rst`): every revision of the repaired RTL (`runs/rtl_repairs.rst`) built from an empty build folder in one clean checkout and signed off there with `make signoff SIGNOFF_FLAGS=--release` at ce60cca. `eco_a` and `eco_ab_spare` also gave SIGNOFF PASS with 32 checks.
+The table gives release 1.3 (`runs/releases.rst`): every revision built in one clean checkout from c939752 on and signed off there with `--release`. `eco_a` and `eco_ab_spare` also gave SIGNOFF PASS with 32 checks. Every revision's GDS passes the strict antenna check (`make check-antenna`, `runs/decks.rst`).
 
 | Target | Specification | `base` | `eco_ab` | `eco_abc` | `low_power` |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17; own checks 6 of 6 | `--release` PASS, 32 checks, record 17 of 17; own checks 6 of 6 | `--release` PASS, 32 checks, record 17 of 17; own checks 6 of 6 | `--release` PASS, 32 checks, record 17 of 17; own checks 8 of 8 |
-| Power on the workload run | 16.4 mW for `low_power` | 20.62 mW | 20.69 mW | 20.71 mW | 11.64 mW |
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.328 ns | +0.328 ns | +0.328 ns | +0.713 ns |
-| Hold, worst mode and corner | no negative slack | +0.045 ns | +0.047 ns | +0.046 ns | +0.051 ns |
-| Port registers from their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.157 ns | 0.157 ns | 0.157 ns | 0.112 ns |
-| Clock tree (insertion, skew, least SRAM lead) | `doc/spec.rst`, Clock tree and scan | 4.14 ns, 0.92 ns; `deint_ram` lead 0.696 ns misses 0.700 ns | 4.14 ns, 0.93 ns; `deint_ram` lead 0.695 ns misses 0.700 ns | the tree of `eco_ab_spare`, lead 0.695 ns | 3.66 ns; skew 1.09 ns misses 1.0 ns; least lead 0.754 ns |
-| Outline, keep-out, pins, macros, supply layers | specification | 2,580 x 1,612 um, pass | pass | pass | pass at global placement and on the final layout, `frozen` to `eco_abc` |
-| Static IR drop, grid current density | 3% per rail, LEF limits | 0.13%, worst 0.27 of the limit | 0.13%, worst 0.27 of the limit | 0.13%, worst 0.27 of the limit | 0.08%, worst 0.11 of the limit |
+| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 9 of 9 |
+| Power on the workload run | 16.4 mW for `low_power` | 20.63 mW | 20.70 mW | 20.72 mW | 11.65 mW |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.267 ns | +0.260 ns | +0.257 ns | +0.805 ns |
+| Hold, worst mode and corner | no negative slack | +0.051 ns | +0.051 ns | +0.045 ns | +0.063 ns |
+| Port registers from their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.135 ns | 0.127 ns | sign-off pass | 0.112 ns |
+| Clock tree (insertion, skew, SRAM lead) | `doc/spec.rst`, Clock tree and scan | 4.13 ns, 0.87 ns; `deint_ram` lead 0.690 ns misses 0.700 ns | the base's tree | the base's tree; `deint_ram` lead 0.690 ns misses 0.700 ns | 3.65 ns; skew 1.015 ns misses 1.0 ns; `deint_ram` lead 0.757 ns |
+| Strict antenna deck on the GDS | no marker over 200 | pass, 0 markers | pass, 0 markers | pass, 0 markers | pass, 0 markers |
+| Static IR drop, grid current density | 3% per rail, LEF limits | 0.13%, no segment over its limit | 0.13%, no segment over its limit | pass | 0.08%, no segment over its limit |
 | DRC, LVS | clean | pass | pass | pass | pass |
-| Kit's extra DRC rules | clean | pass, 862 rules, no marker | pass, 862 rules, no marker | pass, 862 rules, no marker | pass, 862 rules, no marker |
-| Equivalence | routed netlist equal to synthesis and RTL | pass | pass | pass | pass; every register equal to `eco_abc`'s by proof and traces |
-| Size | about 32,000 cells (corrected to about 44,000) | 46,243 logic cells | 45,697 logic cells | 49,476 logic cells | 45,632 logic cells |
-| Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | 500 | 500 |
-| Testbench, coverage | every run passes, 90% of lines and branches | 12 of 12, 98.20%, 96.81% | 12 of 12, 98.31%, 96.89% | 12 of 12, 98.32%, 96.97% | 12 of 12, 98.35%, 97.08% |
+| Kit's extra DRC rules | clean | not run on the release 1.3 GDS | not run on the release 1.3 GDS | not run on the release 1.3 GDS | not run on the release 1.3 GDS |
+| Size | about 32,000 cells (corrected to about 44,000) | 46,243 logic cells | 45,697 logic cells | see sign-off | 45,632 logic cells |
+| Testbench, coverage | every run passes, 90% of lines and branches | 12 of 12, 98.20%, 96.81% | 12 of 12, 98.31%, 96.89% | pass | 12 of 12, 98.35%, 97.08% |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90%, 95% | 90%, 95% | 90%, 95% | 90%, 95% |
 
 `eco_abc`'s size is that of its synthesis onto the spare cell types alone, which its metal-only change maps onto.
@@ -35,8 +33,8 @@ The table gives release 1.2 (`runs/releases.rst`): every revision of the repaire
 ## Open
 
 - Two builds of the same commit at the same thread counts are not byte for byte equal. From the base's tree stage on, hold buffers were numbered in another order and the layouts differ by a few cells and wires (`runs/releases.rst`, Release 1.2). The sign-off configurations of `eco_a` and `eco_ab` therefore take their frozen exceptions from the build. The tree stage's `optimize_mirroring` decides it: run twice on the same database state inside the stage it gave two results, and in a session that read that state back from a file it gave one result in six runs, at 1 and 8 threads. Mirroring in a session of its own should make the stage repeatable; it is not yet built that way.
-- The kit's extra DRC rules pass on the release GDS of every revision (`runs/decks.rst`). The density deck fails on the block alone in every revision, on 14 rules with 122 markers in `eco_abc` and 126 in `low_power`, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring.
-- The clock report misses one target in `base` to `eco_abc`: `deint_ram`'s clock leads its registers by 0.696 ns in `base` and 0.695 ns in the ECO revisions of release 1.2, against at least 0.700 ns at slow. In `low_power` the `core_clk` skew is 1.092 ns against the tree target of 1.0 ns, as in its second build (`runs/low_power.rst`).
+- The kit's extra DRC rules passed on the release 1.2 GDS of every revision and have not run on the release 1.3 GDS, which adds the SRAM diodes (`runs/decks.rst`). A run on `eco_abc`'s first 1.3 GDS passed, but that GDS was replaced when the spare stage routed a tie net again. The density deck fails on the block alone in every revision, on 14 rules with 122 markers in `eco_abc` and 126 in `low_power`, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring.
+- The clock report misses one target in `base` to `eco_abc`: `deint_ram`'s clock leads its registers by 0.690 ns in release 1.3, against at least 0.700 ns at slow. In `low_power` the `core_clk` skew is 1.015 ns against the tree target of 1.0 ns.
 - `low_power` (`runs/low_power.rst`): on the rebuild's tree database, balance cells on the ungated part of the `core_clk` tree come to 111 cells and 0.61 mW against the tree target of 0.1 mW. They are the tree builder's tapped delay lines in front of the root bank gates, which also feed leaves of ungated registers and SRAM clock taps; three trials found no change that moves their delay behind the gates and keeps the other targets. The power limit is met with 4.8 mW to spare.
 - Sign-off's power check weights the SRAM clock-pin states by independent pin duties, so it counts too few reads in `low_power`, where the read enable is the select. On the rebuild that is 11.64 mW as measured and about 13.49 mW with the reads counted (estimate, `make power-breakdown` on its sign-off run).
 - The `low_snr` bench run ends at 20.73 ms of its 22 ms watchdog in `eco_abc` and `low_power`, since it scans `carrier_three` and `low_scale` as well (`runs/mutants.rst`).
