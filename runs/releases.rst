@@ -12,6 +12,13 @@ Two revisions for a metal-only change after tapeout follow release 1.0.1. ``eco_
 
 ``low_power`` has the function, pins and outline of ``eco_abc``, built again from synthesis with a clock tree of small cells and a short RTL change, so that the SoC can take it in place of ``eco_abc`` (``doc/low_power.rst``, ``runs/low_power.rst``). It is delivered from release 1.2 on.
 
+Release 1.3
+-----------
+
+Release 1.3 puts an antenna diode beside every SRAM input and every gate that an SRAM output drives (``flow/lib/macro_diodes.tcl``) and adds the strict antenna check to each revision's own checks (``runs/decks.rst``, Strict antenna deck). The RTL, constraints and floorplan are those of release 1.2. ``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout at f4e97e6 from 06:28, with synthesis to the tree stage of ``base`` and ``low_power`` copied in from a build of the same inputs from an empty folder. ``base``, ``eco_a``, ``eco_ab`` and ``low_power`` gave SIGNOFF PASS. ``eco_ab_spare`` and ``eco_abc`` failed only ``parasitics``, because OpenRCX left the tie net ``spare_r2c02_tie_net_0`` in two parts although LVS passed. From c939752 the spare-cell and metal-only stages route such a net again, and ``make signoff REVISION=eco_ab_spare`` and ``REVISION=eco_abc`` with ``--release`` then passed with 32 checks. ``low_power``'s spare stage ran again at c939752 and wrote the same DEF byte for byte.
+
+Every revision passed with record 17 of 17, every own check passed, and the strict antenna deck found no marker on any GDS. Setup at slow and hold: ``base`` +0.267/+0.051 ns, ``eco_a`` +0.270/+0.051, ``eco_ab`` +0.260/+0.051, ``eco_ab_spare`` +0.259/+0.053, ``eco_abc`` +0.257/+0.045 and ``low_power`` +0.805/+0.063 ns. Power on the workload run: 20.63, 20.63, 20.70, 20.71, 20.72 and 11.65 mW. The kit's extra DRC rules have not run on the release 1.3 GDS.
+
 Release 1.2
 -----------
 

@@ -10,7 +10,7 @@ Six revisions are delivered (`doc/integration.rst`). `base` is the frozen RTL wi
 
 ## Targets and results
 
-The table gives release 1.3 (`runs/releases.rst`): every revision built in one clean checkout from c939752 on and signed off there with `--release`. `eco_a` and `eco_ab_spare` also gave SIGNOFF PASS with 32 checks. Every revision's GDS passes the strict antenna check (`make check-antenna`, `runs/decks.rst`).
+The table gives release 1.3 (`runs/releases.rst`): every revision built in one clean checkout with `make signoff SIGNOFF_FLAGS=--release` from f4e97e6, and `eco_ab_spare` and `eco_abc` built again and signed off at c939752. `eco_a` and `eco_ab_spare` also gave SIGNOFF PASS with 32 checks. Every revision's GDS passes the strict antenna check (`make check-antenna`, `runs/decks.rst`).
 
 | Target | Specification | `base` | `eco_ab` | `eco_abc` | `low_power` |
 |---|---|---|---|---|---|
