@@ -6,7 +6,7 @@ This page is for the SoC team that places ``drm_scanner``. The block is delivere
 Revisions
 ---------
 
-Six revisions of the block share one outline, pin placement and power grid. The first five also share one clock tree.
+Six revisions of the block share one outline, pin placement and power grid. The first five also share one clock tree. The cell counts below are those of the release 1.3 layouts. Another build of the same commit can differ by a few cells (``README.md``, Open).
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +19,16 @@ Six revisions of the block share one outline, pin placement and power grid. The 
      - Built by ``make`` from synthesis
    * - ``eco_a``
      - ECO A: state 0 starts each FAC and SDC block 256 ahead, and traceback starts from state 0
-     - ECO stage on the routed base: 19 cells added, 922 removed, none moved
+     - ECO stage on the routed base: 21 cells added, 934 removed, none moved
    * - ``eco_ab``
      - ECO A and ECO B: ``ECC_DOUBLE`` (0x0B) and ``ECC_CORRECTED`` (0x0C) report the table's errors
-     - ECO stage on the routed ``eco_a``: 105 cells added (11 registers), 44 removed, none moved
+     - ECO stage on the routed ``eco_a``: 100 cells added (11 registers), 38 removed, none moved
    * - ``eco_ab_spare``
      - As ``eco_ab``
-     - Spare-cell stage on the routed ``eco_ab``: 88 islands of tied-off spare cells, 2,025 cells added, none moved
+     - Spare-cell stage on the routed ``eco_ab``: 90 islands of tied-off spare cells, 2,070 cells added, none moved
    * - ``eco_abc``
      - ECO A, ECO B and ECO C: the symbol start is reported 56, 48 and 8 samples early in modes B to D
-     - Metal-only stage on the routed ``eco_ab_spare``: 39 spare gates and 4 spare buffers used, no cell added or moved
+     - Metal-only stage on the routed ``eco_ab_spare``: 41 spare gates and 1 spare buffer used, no cell added or moved
    * - ``low_power``
      - As ``eco_abc``
      - Built from synthesis with a clock tree of small cells and the RTL change of ``eco/low_power.patch``, with spare islands as in ``eco_ab_spare``
@@ -45,21 +45,50 @@ Take ``eco_abc``. Its base layers are those of ``eco_ab_spare``, cell for cell (
 Spare cells and metal-only changes
 ----------------------------------
 
-``eco_ab_spare`` and ``eco_abc`` carry 88 islands of tied-off spare cells in their base layers (``spec.rst``, Spare cells): 1,584 spares and 440 tie cells, 2.34% of the standard-cell area, so that every standard cell has an island within 150 um. The spare-cell stage writes their table to ``build/drm_scanner/eco_ab_spare/spare_cells.txt``, and each metal-only change writes it again into its own revision's folder with the spares it used marked ``used_by=`` and the gate they replaced.
+``eco_ab_spare`` and ``eco_abc`` carry 90 islands of tied-off spare cells in their base layers, so that every standard cell has an island within 150 um (``spec.rst``, Spare cells, gives their place and area). Besides the spares below, each island has five ``sg13g2_tielo`` cells, 450 in all, that tie the spares' inputs. The spare-cell stage writes their table to ``build/drm_scanner/eco_ab_spare/spare_cells.txt``, and each metal-only change writes it again into its own revision's folder with the spares it used marked ``used_by=`` and the gate they replaced.
 
 .. list-table::
    :header-rows: 1
 
    * - Type
-     - Spares
-   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - 176 each
-   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
-     - 88 each
-   * - ``sg13g2_sdfrbpq_1``, clock and reset tied low, in no scan chain
-     - 88
-   * - ``sg13g2_antennanp``
+     - In ``eco_ab_spare``
+     - Unused in ``eco_abc``
+   * - ``sg13g2_inv_1``
+     - 180
+     - 170
+   * - ``sg13g2_nand2_1``
+     - 180
+     - 177
+   * - ``sg13g2_nor2_1``
+     - 180
+     - 175
+   * - ``sg13g2_a21oi_1``
+     - 180
      - 176
+   * - ``sg13g2_o21ai_1``
+     - 180
+     - 176
+   * - ``sg13g2_xor2_1``
+     - 90
+     - 84
+   * - ``sg13g2_xnor2_1``
+     - 90
+     - 81
+   * - ``sg13g2_mux2_1``
+     - 90
+     - 90
+   * - ``sg13g2_buf_4``
+     - 90
+     - 89
+   * - ``sg13g2_dlygate4sd3_1``
+     - 90
+     - 90
+   * - ``sg13g2_sdfrbpq_1``, clock and reset tied low, in no scan chain
+     - 90
+     - 90
+   * - ``sg13g2_antennanp``
+     - 180
+     - 180
 
 A later metal-only change starts from the routed database of the last revision and its spare table. Add its RTL patch under ``eco/`` and a revision to ``flow/eco.mk`` whose stage is ``eco_metal`` and whose ``SYNTH_CELLS`` list the spare types. The stage synthesizes the patched RTL onto those types only, gives each new gate an unused spare of its type within 600 um, reports the gates that have none and maps again without that type, chooses among the spares in reach for wire length and then for the worst slack, puts spare buffers between existing nets with little slack and the new gates on them, unties the used inputs, routes the changed nets, and repairs antennas with jumpers and spare diodes. Keep the change on a path with room: ECO C stores each peak position with its offset already added, a whole cycle between registers, because the same addition at the start load, where 2 ns were free, missed by 8 ns on spare gates. It never adds, removes or moves a cell, so the masks below Metal1 stay as taped out. A spare flop that a change uses must join an existing clock leaf and scan chain, and it is then the only entry under ``[frozen]`` ``except``.
 

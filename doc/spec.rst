@@ -662,6 +662,6 @@ Revision ``eco_ab_spare`` adds islands of spare cells to the routed ``eco_ab``, 
 
 Islands stand on a staggered grid with a pitch of 260 um and rows 225.2 um apart, so that no point of the core lies more than 150 um from a grid point. A grid point inside a macro, its halo or the keep-out moves to the nearest free row, or is dropped when that row is more than half a pitch away. Extra islands are placed where at least 10 cells of a unit in which later changes are likely lie farther from every island than a radius of the unit: 70 um in the trellis, 130 um in the rest of the decoder and in the acquisition, and 100 um in the scorer and the ring node. Each island's cells are placed in free sites within 25 um of its point, with every existing cell locked.
 
-The stage (``flow/drm_scanner/spare_cells.tcl``) placed 88 islands: 62 on the grid, 10 in the trellis, 1 elsewhere in the decoder, 7 in the acquisition, 4 in the scorer, 2 in the ring node and 2 where a cell was still more than 150 um from an island. They hold 1,584 spares and 440 tie cells in 23,311 um2, 2.34% of the 997,218 um2 of standard cells. The usual 1 to 2% is exceeded by the diodes and the second NAND2 and NOR2 of each island, which a first mapping of ECO C onto islands without them showed to be short. Every standard cell lies within 149.5 um of an island, with a median of 72 um. The stage writes ``spare_cells.txt`` into the revision's build folder, one line for each spare with its master, place, island and unit, and one line for each island with its tie nets.
+In the release 1.3 layout the stage (``flow/drm_scanner/spare_cells.tcl``) placed 90 islands: 62 on the grid, 11 in the trellis, 1 elsewhere in the decoder, 9 in the acquisition, 4 in the scorer and 3 in the ring node. No cell was left more than 150 um from an island, so no island was added for that. The islands hold 1,620 spares and 450 tie cells in 23,841 um2, 2.36% of the 1,011,198 um2 of standard cells in ``eco_ab``. The usual 1 to 2% is exceeded by the diodes and the second NAND2 and NOR2 of each island, which a first mapping of ECO C onto islands without them showed to be short. Every standard cell lies within 149.1 um of an island, with a median of 70.0 um. The count of islands follows the placement, so each build of the layout can give another; the stage's log gives it. The stage writes ``spare_cells.txt`` into the revision's build folder, one line for each spare with its master, place, island and unit, and one line for each island with its tie nets.
 
-A metal-only change maps its logic onto the spare types only (``SYNTH_CELLS`` in ``flow/eco.mk``), and gives each new gate an unused spare of its type within 600 um of wire of the place that the comparison gives it. Where a type runs out within reach, the gates that miss are reported and the mapping is done again without that type, never with new cells. Among the spares in reach, the assignment keeps the new wires short and then raises the worst slack of the change as its own estimate gives it, from the timed arrivals and required times of the database before the change, and it puts a spare ``sg13g2_buf_4`` between an existing net with little slack and the new gates on it where that gains slack (``flow/lib/spare_assign.py``). ECO C used 39 gates and 4 such buffers from 10 islands (run record *ECO C in metal only on eco_ab_spare*).
+A metal-only change maps its logic onto the spare types only (``SYNTH_CELLS`` in ``flow/eco.mk``), and gives each new gate an unused spare of its type within 600 um of wire of the place that the comparison gives it. Where a type runs out within reach, the gates that miss are reported and the mapping is done again without that type, never with new cells. Among the spares in reach, the assignment keeps the new wires short and then raises the worst slack of the change as its own estimate gives it, from the timed arrivals and required times of the database before the change, and it puts a spare ``sg13g2_buf_4`` between an existing net with little slack and the new gates on it where that gains slack (``flow/lib/spare_assign.py``). In the release 1.3 layout ECO C uses 41 gates and 1 such buffer from 10 islands, marked ``used_by=`` in ``eco_abc``'s ``spare_cells.txt``.

@@ -1,7 +1,7 @@
 Spare cells on the routed eco_ab
 ================================
 
-Revision ``eco_ab_spare`` is ``eco_ab`` with 88 islands of tied-off spare cells in free sites, so that a change after the base layers are taped out can be made in metal only (``doc/spec.rst``, Spare cells). Its RTL and synthesis are those of ``eco_ab``. The stage is ``flow/drm_scanner/spare_cells.tcl`` on ``build/drm_scanner/eco_ab/final.odb``, run with the environment of the ``eco_ab_spare`` rule in ``flow/eco.mk`` at 6 threads.
+Revision ``eco_ab_spare`` is ``eco_ab`` with islands of tied-off spare cells in free sites, so that a change after the base layers are taped out can be made in metal only (``doc/spec.rst``, Spare cells). The run below placed 88 islands on the layout of its time; the release 1.3 layout has 90. Its RTL and synthesis are those of ``eco_ab``. The stage is ``flow/drm_scanner/spare_cells.tcl`` on ``build/drm_scanner/eco_ab/final.odb``, run with the environment of the ``eco_ab_spare`` rule in ``flow/eco.mk`` at 6 threads.
 
 What the stage did
 ------------------

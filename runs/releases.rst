@@ -6,9 +6,9 @@ This record keeps what each release closed, with the commit of each figure. The 
 Revisions
 ---------
 
-Five revisions are delivered. ``base`` is the frozen RTL, built by ``make`` from synthesis to GDS. ``eco_a`` is ECO A on the routed base (state 0 starts each FAC and SDC block ahead, traceback from state 0), and ``eco_ab`` is ECO B on the routed ``eco_a`` (sticky double-error flag and saturating corrected-error count on the ring). Each ECO is a scripted stage on the routed database of the revision before, with its RTL and test change as a patch under ``eco/`` (``runs/eco_a.rst``, ``runs/eco_ab.rst``). These three came with release 1.0.1. ``doc/integration.rst`` says what differs.
+Six revisions are delivered. ``base`` is the frozen RTL, built by ``make`` from synthesis to GDS. ``eco_a`` is ECO A on the routed base (state 0 starts each FAC and SDC block ahead, traceback from state 0), and ``eco_ab`` is ECO B on the routed ``eco_a`` (sticky double-error flag and saturating corrected-error count on the ring). Each ECO is a scripted stage on the routed database of the revision before, with its RTL and test change as a patch under ``eco/`` (``runs/eco_a.rst``, ``runs/eco_ab.rst``). These three came with release 1.0.1. ``doc/integration.rst`` says what differs.
 
-Two revisions for a metal-only change after tapeout follow release 1.0.1. ``eco_ab_spare`` is ``eco_ab`` with 88 islands of tied-off spare cells in its base layers, 2.34% of the standard-cell area, placed by a scripted stage that moves no cell (``runs/eco_ab_spare.rst``, ``doc/spec.rst``, Spare cells). ``eco_abc`` adds ECO C, which reports the symbol start early in modes B to D (``doc/spec.rst``, ECO C), in metal only on those spares: 39 spare gates and 4 spare buffers, no cell added, removed or moved, and base layers that sign-off finds unchanged from ``eco_ab_spare`` (``runs/eco_abc.rst``). Take ``eco_abc`` for the SoC; ``eco_ab_spare`` has the same base layers without ECO C (``doc/integration.rst``).
+Two revisions for a metal-only change after tapeout follow release 1.0.1. ``eco_ab_spare`` is ``eco_ab`` with islands of tied-off spare cells in its base layers, placed by a scripted stage that moves no cell (``runs/eco_ab_spare.rst``, ``doc/spec.rst``, Spare cells). ``eco_abc`` adds ECO C, which reports the symbol start early in modes B to D (``doc/spec.rst``, ECO C), in metal only on those spares, with no cell added, removed or moved, and base layers that sign-off finds unchanged from ``eco_ab_spare`` (``runs/eco_abc.rst``). Take ``eco_abc`` for the SoC; ``eco_ab_spare`` has the same base layers without ECO C (``doc/integration.rst``).
 
 ``low_power`` has the function, pins and outline of ``eco_abc``, built again from synthesis with a clock tree of small cells and a short RTL change, so that the SoC can take it in place of ``eco_abc`` (``doc/low_power.rst``, ``runs/low_power.rst``). It is delivered from release 1.2 on.
 
@@ -18,6 +18,8 @@ Release 1.3
 Release 1.3 puts an antenna diode beside every SRAM input and every gate that an SRAM output drives (``flow/lib/macro_diodes.tcl``) and adds the strict antenna check to each revision's own checks (``runs/decks.rst``, Strict antenna deck). The RTL, constraints and floorplan are those of release 1.2. ``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout at f4e97e6 from 06:28, with synthesis to the tree stage of ``base`` and ``low_power`` copied in from a build of the same inputs from an empty folder. ``base``, ``eco_a``, ``eco_ab`` and ``low_power`` gave SIGNOFF PASS. ``eco_ab_spare`` and ``eco_abc`` failed only ``parasitics``, because OpenRCX left the tie net ``spare_r2c02_tie_net_0`` in two parts although LVS passed. From c939752 the spare-cell and metal-only stages route such a net again, and ``make signoff REVISION=eco_ab_spare`` and ``REVISION=eco_abc`` with ``--release`` then passed with 32 checks. ``low_power``'s spare stage ran again at c939752 and wrote the same DEF byte for byte.
 
 Every revision passed with record 17 of 17, every own check passed, and the strict antenna deck found no marker on any GDS. Setup at slow and hold: ``base`` +0.267/+0.051 ns, ``eco_a`` +0.270/+0.051, ``eco_ab`` +0.260/+0.051, ``eco_ab_spare`` +0.259/+0.053, ``eco_abc`` +0.257/+0.045 and ``low_power`` +0.805/+0.063 ns. Power on the workload run: 20.63, 20.63, 20.70, 20.71, 20.72 and 11.65 mW. The kit's extra DRC rules have not run on the release 1.3 GDS.
+
+Since the route stage ran again, the stages after it ran on a new layout, and their logs in this build give new counts. The ``eco_a`` stage added 21 cells and removed 934, and the ``eco_ab`` stage added 100 (11 registers) and removed 38. The spare-cell stage placed 90 islands with 1,620 spares and 450 tie cells, 2,070 cells in all, where release 1.2 had 88 islands. ECO C took 41 spare gates and 1 spare buffer from 10 islands. ``doc/spec.rst`` (Spare cells), ``doc/integration.rst`` (Revisions) and the README give these layouts' figures, and ``runs/runs.csv`` has a row for each revision of this build.
 
 Release 1.2
 -----------

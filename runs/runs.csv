@@ -64,3 +64,9 @@ release12_eco_ab_spare,same run,final,0.329,0.000,0.046,0,0,1025405,"release 1.2
 release12_eco_abc,same run,final,0.328,0.000,0.046,0,0,1025405,"release 1.2: sign-off --release PASS, 32 checks, 20.71 mW; extra rules clean, density left to the SoC"
 release12_low_power,same run,final,0.713,0.000,0.051,0,0,952558,"release 1.2: first sign-off failed frozen before eco_abc was built (9d45438); --release PASS, 32 checks, 11.64 mW; skew 1.092 ns misses 1.0 ns"
 tree_repeat,make cts twice on the release placed database (scratch checkout at 8 threads),cts,,,,,,,"two results, one equal to the --record build's cts.odb and one to the release build's; the database written before optimize_mirroring was equal in both; optimize_mirroring alone on it gave one result in 6 runs at 1 and 8 threads"
+release13_base,make signoff SIGNOFF_FLAGS=--release (clean checkout at f4e97e6),final,0.267,0.000,0.051,0,0,1019722,"release 1.3: SRAM antenna diodes (1,810 and 4 at the route stage, 3 at the timing ECO); sign-off --release PASS, 31 checks, 20.63 mW; strict antenna deck 0 markers; deint_ram lead 0.689 ns misses 0.700 ns"
+release13_eco_a,same run,final,0.270,0.000,0.051,0,0,1009902,"release 1.3: sign-off --release PASS, 32 checks, 20.63 mW; stage added 21 cells and removed 934"
+release13_eco_ab,same run,final,0.260,0.000,0.051,0,0,1011198,"release 1.3: sign-off --release PASS, 32 checks, 20.70 mW; stage added 100 cells (11 registers) and removed 38"
+release13_eco_ab_spare,make signoff REVISION=eco_ab_spare SIGNOFF_FLAGS=--release (same checkout at c939752),final,0.259,0.000,0.053,0,0,1035039,"release 1.3: the run at f4e97e6 failed parasitics alone (tie net spare_r2c02_tie_net_0 split by OpenRCX); rebuilt with one reroute round, --release PASS, 32 checks, 20.71 mW; 90 islands, 1,620 spares, 450 tie cells"
+release13_eco_abc,make signoff REVISION=eco_abc SIGNOFF_FLAGS=--release (same checkout at c939752),final,0.257,0.000,0.045,0,0,1035039,"release 1.3: rebuilt on the new eco_ab_spare; 41 spare gates and 1 spare buffer from 10 islands, 0 cells added or moved; --release PASS, 32 checks, 20.72 mW"
+release13_low_power,make signoff SIGNOFF_FLAGS=--release (clean checkout at f4e97e6),final,0.805,0.000,0.063,0,0,962392,"release 1.3: SRAM antenna diodes (1,806 at the route stage, 5 at the timing ECO); --release PASS, 32 checks, 11.65 mW; skew 1.015 ns misses 1.0 ns; spare stage rerun at c939752 wrote the same DEF"

@@ -10,23 +10,27 @@ Six revisions are delivered (`doc/integration.rst`). `base` is the frozen RTL wi
 
 ## Targets and results
 
-The table gives release 1.3 (`runs/releases.rst`): every revision built in one clean checkout with `make signoff SIGNOFF_FLAGS=--release` from f4e97e6, and `eco_ab_spare` and `eco_abc` built again and signed off at c939752. `eco_a` and `eco_ab_spare` also gave SIGNOFF PASS with 32 checks. Every revision's GDS passes the strict antenna check (`make check-antenna`, `runs/decks.rst`).
+The table gives release 1.3 (`runs/releases.rst`): every revision built in one clean checkout with `make signoff SIGNOFF_FLAGS=--release` from f4e97e6, and `eco_ab_spare` and `eco_abc` built again and signed off at c939752. Sign-off figures are from each revision's `build/signoff/<configuration>/report.json`, the clock tree from the flow's clock report on the final layout (`flow/drm_scanner/clock_report.tcl`), and current density and the strict antenna deck from the project's own checks in the same run.
 
-| Target | Specification | `base` | `eco_ab` | `eco_abc` | `low_power` |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 9 of 9 |
-| Power on the workload run | 16.4 mW for `low_power` | 20.63 mW | 20.70 mW | 20.72 mW | 11.65 mW |
-| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.267 ns | +0.260 ns | +0.257 ns | +0.805 ns |
-| Hold, worst mode and corner | no negative slack | +0.051 ns | +0.051 ns | +0.045 ns | +0.063 ns |
-| Port registers from their clock's mean arrival | 0.5 ns on `core_clk`, with 0.1 ns to spare | 0.135 ns | 0.127 ns | sign-off pass | 0.112 ns |
-| Clock tree (insertion, skew, SRAM lead) | `doc/spec.rst`, Clock tree and scan | 4.13 ns, 0.87 ns; `deint_ram` lead 0.690 ns misses 0.700 ns | the base's tree | the base's tree; `deint_ram` lead 0.690 ns misses 0.700 ns | 3.65 ns; skew 1.015 ns misses 1.0 ns; `deint_ram` lead 0.757 ns |
-| Strict antenna deck on the GDS | no marker over 200 | pass, 0 markers | pass, 0 markers | pass, 0 markers | pass, 0 markers |
-| Static IR drop, grid current density | 3% per rail, LEF limits | 0.13%, no segment over its limit | 0.13%, no segment over its limit | pass | 0.08%, no segment over its limit |
-| DRC, LVS | clean | pass | pass | pass | pass |
-| Kit's extra DRC rules | clean | not run on the release 1.3 GDS | not run on the release 1.3 GDS | not run on the release 1.3 GDS | not run on the release 1.3 GDS |
-| Size | about 32,000 cells (corrected to about 44,000) | 46,243 logic cells | 45,697 logic cells | see sign-off | 45,632 logic cells |
-| Testbench, coverage | every run passes, 90% of lines and branches | 12 of 12, 98.20%, 96.81% | 12 of 12, 98.31%, 96.89% | pass | 12 of 12, 98.35%, 97.08% |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 95% | 90%, 95% | 90%, 95% | 90%, 95% |
+| Target | Specification | `base` | `eco_a` | `eco_ab` | `eco_ab_spare` | `eco_abc` | `low_power` |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `--release` PASS, 31 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 7 of 7 | `--release` PASS, 32 checks, record 17 of 17; own checks 9 of 9 |
+| Power on the workload run | 16.4 mW for `low_power` | 20.63 mW | 20.63 mW | 20.70 mW | 20.71 mW | 20.72 mW | 11.65 mW |
+| Core clock, setup at slow (1.08 V, 125 C) with 5% OCV | 106 MHz, no negative slack | +0.267 ns | +0.270 ns | +0.260 ns | +0.259 ns | +0.257 ns | +0.805 ns |
+| Hold, worst mode and corner | no negative slack | +0.051 ns | +0.051 ns | +0.051 ns | +0.053 ns | +0.045 ns | +0.063 ns |
+| Port registers of `core_clk` from their mean clock arrival, at slow | 0.5 ns, with 0.1 ns to spare | 0.135 ns | 0.138 ns | 0.127 ns | 0.126 ns | 0.124 ns | 0.112 ns |
+| Clock tree at slow: insertion, skew, least SRAM lead | `doc/spec.rst`, Clock tree and scan | 4.125 ns, 0.854 ns; `deint_ram` lead 0.689 ns misses 0.700 ns | 4.122 ns, 0.854 ns; `deint_ram` lead 0.690 ns misses 0.700 ns | 4.124 ns, 0.864 ns; `deint_ram` lead 0.690 ns misses 0.700 ns | 4.125 ns, 0.867 ns; `deint_ram` lead 0.690 ns misses 0.700 ns | 4.126 ns, 0.867 ns; `deint_ram` lead 0.690 ns misses 0.700 ns | 3.648 ns; skew 1.015 ns misses 1.0 ns; `deint_ram` lead 0.757 ns |
+| Outline, keep-out, pins, macros, supply layers | specification | 2,580 x 1,612 um, pass | pass | pass | pass | pass | pass |
+| Frozen layout, as sign-off counts cells | at most 1% of the placed cells moved; none added or moved in `eco_abc` | not applicable | 0 moved, 21 added, 931 removed | 0 moved, 100 added, 38 removed | 0 moved, 1,890 added | 0 added, removed or moved; 98 nets rerouted | ports, pins, pin order and outline of `eco_abc` |
+| Equivalence | routed netlist equal to synthesis and RTL | pass | pass | pass | pass | pass | pass; every register equal to `eco_abc`'s by proof and traces |
+| Strict antenna deck on the GDS | no marker over 200 | 0 markers | 0 markers | 0 markers | 0 markers | 0 markers | 0 markers |
+| Static IR drop, grid current density | 3% per rail, LEF limits | 0.13%, worst segment 0.22 of its limit | 0.13%, worst segment 0.22 of its limit | 0.13%, worst segment 0.22 of its limit | 0.13%, worst segment 0.22 of its limit | 0.13%, worst segment 0.22 of its limit | 0.08%, worst segment 0.12 of its limit |
+| DRC, LVS | clean | pass | pass | pass | pass | pass | pass |
+| Kit's extra DRC rules | clean | not run on the release 1.3 GDS | not run on the release 1.3 GDS | not run on the release 1.3 GDS | not run on the release 1.3 GDS | not run on the release 1.3 GDS | not run on the release 1.3 GDS |
+| Size | about 32,000 cells (corrected to about 44,000) | 46,243 logic cells | 45,503 logic cells | 45,697 logic cells | 45,697 logic cells | 49,476 logic cells | 45,632 logic cells |
+| Trellis throughput | at least 495 steps per 1,000 cycles | 500 | 500 | 500 | 500 | 500 | 500 |
+| Testbench, coverage | every run passes, 90% of lines and branches | 12 of 12, 98.20%, 96.81% | 12 of 12, 98.20%, 96.81% | 12 of 12, 98.31%, 96.89% | 12 of 12, 98.31%, 96.89% | 12 of 12, 98.32%, 96.97% | 12 of 12, 98.35%, 97.08% |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90%, 95% | 90%, 95% | 90%, 95% | 90%, 95% | 90%, 95% | 90%, 95% |
 
 `eco_abc`'s size is that of its synthesis onto the spare cell types alone, which its metal-only change maps onto.
 
@@ -36,7 +40,7 @@ The table gives release 1.3 (`runs/releases.rst`): every revision built in one c
 - The kit's extra DRC rules passed on the release 1.2 GDS of every revision and have not run on the release 1.3 GDS, which adds the SRAM diodes (`runs/decks.rst`). A run on `eco_abc`'s first 1.3 GDS passed, but that GDS was replaced when the spare stage routed a tie net again. The density deck fails on the block alone in every revision, on 14 rules with 122 markers in `eco_abc` and 126 in `low_power`, and the block has no metal fill; `doc/integration.rst` states what the SoC's fill must bring.
 - The clock report misses one target in `base` to `eco_abc`: `deint_ram`'s clock leads its registers by 0.690 ns in release 1.3, against at least 0.700 ns at slow. In `low_power` the `core_clk` skew is 1.015 ns against the tree target of 1.0 ns.
 - `low_power` (`runs/low_power.rst`): on the rebuild's tree database, balance cells on the ungated part of the `core_clk` tree come to 111 cells and 0.61 mW against the tree target of 0.1 mW. They are the tree builder's tapped delay lines in front of the root bank gates, which also feed leaves of ungated registers and SRAM clock taps; three trials found no change that moves their delay behind the gates and keeps the other targets. The power limit is met with 4.8 mW to spare.
-- Sign-off's power check weights the SRAM clock-pin states by independent pin duties, so it counts too few reads in `low_power`, where the read enable is the select. On the rebuild that is 11.64 mW as measured and about 13.49 mW with the reads counted (estimate, `make power-breakdown` on its sign-off run).
+- Sign-off's power check weights the SRAM clock-pin states by independent pin duties, so it counts too few reads in `low_power`, where the read enable is the select. In release 1.2 that was 11.64 mW as measured and about 13.49 mW with the reads counted (estimate, `make power-breakdown` on its sign-off run); the breakdown has not been run on release 1.3, which measures 11.65 mW.
 - The `low_snr` bench run ends at 20.73 ms of its 22 ms watchdog in `eco_abc` and `low_power`, since it scans `carrier_three` and `low_scale` as well (`runs/mutants.rst`).
 - Surviving mutants: 17 and 28 of the base (16 and 27 in the ECO revisions, 16 and 28 in `low_power`) are caught only by unit benches, which sign-off's `mutants` check does not run, and 25 and 90 of the base (24 and 110 in the ECO revisions, 24 and 90 in `low_power`) are equivalent at the block's ports (`runs/mutants.rst`).
 - The spare flip-flop path of the metal-only stage ran once, on a trial change (`runs/eco_abc.rst`).
